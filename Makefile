@@ -9,7 +9,8 @@ include flow/flow.mk
 -include model/model.mk
 
 .PHONY: all unit bench mutants early ci signoff signoff-slack clock-report domain-timing scan-shift \
-  reset-x clean
+  reset-x clean views
+# views writes the hand-off views for chip integration (rules in flow/flow.mk)
 
 all: flow
 

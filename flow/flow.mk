@@ -274,3 +274,38 @@ $(FLOW_STAMPS)/equivalence.pass: $(FLOW_STAMPS)/equivalence.stamp
 	  || { tail -30 $(FLOW_LOGS)/equivalence.log; exit 1; }
 	@tail -3 $(FLOW_LOGS)/equivalence.log
 	@touch $@
+
+# Hand-off views for chip integration
+# The GDS stays where the flow writes it. The SDC files are copied as the flow
+# reads them.
+FLOW_VIEWS := $(FLOW_BUILD)/views
+FLOW_VIEW_SLOW := ss_100C_1v60
+FLOW_VIEW_FAST := ff_n40C_1v95
+FLOW_VIEW_FILES := $(FLOW_VIEWS)/$(DESIGN).lef $(FLOW_VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(FLOW_VIEW_SLOW) $(FLOW_VIEW_FAST),$(FLOW_VIEWS)/$(DESIGN)_$(corner).lib \
+  $(FLOW_VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(addprefix $(FLOW_VIEWS)/,$(notdir $(FLOW_SDC)))
+
+views: $(FLOW_FINAL)/$(DESIGN).gds $(FLOW_VIEW_FILES)
+
+# Final database, written beside the final DEF
+$(FLOW_FINAL)/$(DESIGN).odb: $(FLOW_FINAL)/$(DESIGN).def ;
+
+# Timing model and SPEF, one session a corner
+# With both corners loaded, the fast model takes the slow corner's delays. The
+# slow corner's session also writes the abstract and the netlist.
+FLOW_VIEWS_IN := $(FLOW_FINAL)/$(DESIGN).odb flow/settings.tcl flow/views.tcl \
+  constraints/$(DESIGN)_func.sdc $(FLOW_RUN_LIBS) $(FLOW_RUN_LEFS)
+$(FLOW_STAMPS)/views.stamp: $(FLOW_VIEWS_IN) FORCE
+	$(call flow_stamp,$(FLOW_VIEWS_IN),$(PNR_VERSION) $(TOOL_THREADS))
+
+$(FLOW_VIEWS)/$(DESIGN)_%.lib: $(FLOW_STAMPS)/views.stamp
+	@$(call flow_stage,flow/views.tcl,$(FLOW_LOGS)/views_$*.log,FLOW_VIEW_CORNER=$*)
+
+$(FLOW_VIEWS)/$(DESIGN)_%.spef: $(FLOW_VIEWS)/$(DESIGN)_%.lib ;
+$(FLOW_VIEWS)/$(DESIGN).lef $(FLOW_VIEWS)/$(DESIGN).v: $(FLOW_VIEWS)/$(DESIGN)_$(FLOW_VIEW_SLOW).lib ;
+
+# Constraints of both modes
+$(FLOW_VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@

@@ -1,0 +1,101 @@
+# Hand-off views of Gunnera-SAS
+
+source [file join [file dirname [info script]] settings.tcl]
+set corner $::env(FLOW_VIEW_CORNER)
+set final_dir $build_dir/final
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# Pick the corner's cells and RC rules
+# The RC rules are those that sign-off takes at each corner, the maximum at the
+# slow corner and the minimum at the fast one.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_views [dict create \
+  ss_100C_1v60 [list slow $slow_lib $rules_dir/rules.openrcx.sky130A.max.calibre] \
+  ff_n40C_1v95 [list fast $fast_lib $rules_dir/rules.openrcx.sky130A.min.calibre]]
+if {![dict exists $corner_views $corner]} {
+  error "unknown corner $corner, not one of [dict keys $corner_views]"
+}
+lassign [dict get $corner_views $corner] role corner_lib corner_rules
+
+# Load the final layout with this corner alone
+# With both corners loaded, the fast timing model takes the slow corner's
+# delays.
+set_thread_count $thread_count
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_liberty $corner_lib
+foreach liberty $macro_libs {
+  read_liberty $liberty
+}
+read_db $final_dir/$design.odb
+set block [ord::get_db_block]
+puts "loaded $design at $corner"
+
+# Write the abstract and the netlist in the slow corner's session
+# Both are the same at every corner. The netlist leaves out the cells without
+# a signal pin, fill and taps, but keeps the antenna diodes, because the SPEF
+# holds their pins and the timer counts their load.
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  puts "wrote $design.lef"
+  set physical {}
+  foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+    set signal_pins 0
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {!$signal_pins} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $view_dir/$design.v
+  puts "wrote $design.v without [join $physical {, }]"
+}
+
+# Extract the routed wires with the corner's rules
+# The SPEF is read before the constraints, whose port budgets count from the
+# clock arrival at the registers.
+set spef $view_dir/${design}_$corner.spef
+extract_parasitics -ext_model_file $corner_rules
+write_spef $spef
+read_spef $spef
+puts "wrote [file tail $spef]"
+
+# Read the functional constraints without the port drivers
+# The timing model would count a driver's delay into every arc, and the top
+# level brings its own drivers. The SPEF is read once more afterwards, because
+# a load set after it is timed wrongly until then.
+set model_sdc $report_dir/views_${corner}_func.sdc
+set channel [open $func_sdc]
+set lines [split [read $channel] \n]
+close $channel
+set channel [open $model_sdc w]
+set dropped 0
+foreach line $lines {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr dropped
+    continue
+  }
+  puts $channel $line
+}
+close $channel
+if {!$dropped} {
+  error "no set_driving_cell line found in $func_sdc"
+}
+set ::clock_tree_built 1
+read_sdc $model_sdc
+read_spef $spef
+puts "read the functional constraints without $dropped driver lines"
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the timing model of the corner
+set model $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+puts "wrote [file tail $model]"
