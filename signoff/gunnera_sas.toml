@@ -198,6 +198,43 @@ sources.VGND = [
   ["met5", 0.800, 38.080], ["met5", 3355.680, 38.080],
 ]
 
+# Constant outputs and unread inputs
+[[allow]]
+what = "constant_output"
+names = [
+  "ftl_desc[123]", "ftl_desc[122]", "ftl_desc[121]", "ftl_desc[120]",
+  "ftl_desc[98]", "ftl_desc[97]", "ftl_desc[96]", "ftl_desc[31]",
+  "ftl_desc[30]", "ftl_desc[29]", "ftl_desc[28]", "ftl_desc[27]",
+  "ftl_desc[26]", "ftl_desc[25]", "ftl_desc[24]", "ftl_desc[23]",
+  "ftl_desc[22]", "ftl_desc[21]", "ftl_desc[20]", "ftl_desc[19]",
+  "ftl_desc[18]", "ftl_desc[17]", "ftl_desc[16]", "ftl_desc[15]",
+  "ftl_desc[14]", "ftl_desc[13]", "ftl_desc[12]", "ftl_desc[11]",
+  "ftl_desc[10]", "ftl_desc[9]", "ftl_desc[8]", "ftl_desc[7]", "ftl_desc[6]",
+  "ftl_desc[5]", "ftl_desc[4]", "ftl_desc[3]", "ftl_desc[2]", "ftl_desc[1]",
+  "ftl_desc[0]",
+]
+reason = "the descriptor format of the interface specification (FTL port, Descriptors) fixes bits 123:120, 98:96 and 31:0 at 0"
+
+[[allow]]
+what = "constant_output"
+names = ["phy0_tx_k[2]", "phy0_tx_k[1]", "phy0_tx_k[0]", "phy1_tx_k[2]", "phy1_tx_k[1]", "phy1_tx_k[0]"]
+reason = "the block sends primitives with their K28.5 in the first character only (interface specification, Dword format), so only k[3] is ever set"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ftl_cpl[23]", "ftl_cpl[22]", "ftl_cpl[21]", "ftl_cpl[20]", "ftl_cpl[19]",
+  "ftl_cpl[18]", "ftl_cpl[17]", "ftl_cpl[16]", "ftl_cpl[15]", "ftl_cpl[14]",
+  "ftl_cpl[13]", "ftl_cpl[12]", "ftl_cpl[11]", "ftl_cpl[10]", "ftl_cpl[9]",
+  "ftl_cpl[8]",
+]
+reason = "the completion format of the interface specification (FTL port, Completions) fixes bits 23:8 at 0, and the block does not check them"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[1]", "reg_addr[0]"]
+reason = "registers are 32 bits wide at byte addresses, and the interface specification (Register port) says that address bits 1:0 are ignored"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "rst_sync"
