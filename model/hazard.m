@@ -2,12 +2,14 @@
 
 -- Three tags are the fewest at which a head can be blocked by two earlier
 -- commands, or wait behind a full held slot while an earlier command runs.
--- The slot wait needs SLOTS below TAGS - 1, and LINK_RESET adds rst_link_n
--- with its FLUSH handshake; make model runs those cases as variants.
+-- The slot wait needs SLOTS below TAGS - 1, LINK_RESET adds rst_link_n
+-- with its FLUSH handshake, and PORT_RESET lets a port reset catch a tag
+-- that another cause aborted first; make model runs those cases as variants.
 const
   TAGS: 3;
   SLOTS: 4;
   LINK_RESET: false;
+  PORT_RESET: false;
 
 type
   tag_t: 0..TAGS-1;
@@ -17,7 +19,8 @@ type
   direction_t: enum { READ, WRITE };
   range_t: enum { LOW, HIGH, BOTH };
   cause_t: enum { HOST_RESET, CMD_RESET, DATA_ERROR };
-  state_t: enum { FREE, QUEUED, HELD, OFFERED, ISSUED };
+  reply_t: enum { R_NONE, R_CMD_RESET, R_DATA_ERROR };
+  state_t: enum { FREE, QUEUED, HELD, OFFERED, ISSUED, ANSWERED };
   descriptor_kind_t: enum { D_COMMAND, D_ABORT, D_FLUSH };
   completion_kind_t: enum { C_NORMAL, C_ABORT_DONE, C_FLUSH_DONE };
   ftl_state_t: enum { F_IDLE, F_WAIT_DATA, F_READ, F_EXECUTED, F_DONE };
@@ -32,6 +35,8 @@ type
     cause: cause_t;
     abort_sent: boolean;
     normal_seen: boolean;
+    stale: boolean;
+    owed: reply_t;
   end;
 
   stage_t: record
@@ -173,10 +178,10 @@ begin
   queue_length := 0;
 end;
 
--- The router sends GOOD for a command that was not aborted, nothing after a
--- host reset, and CHECK CONDITION otherwise, and then frees the tag.
+-- Free a tag
 procedure release(t: tag_t);
 begin
+  assert tags[t].owed = R_NONE "tag freed without the CHECK CONDITION it owes";
   undefine tags[t];
   tags[t].state := FREE;
   for a: tag_t do
@@ -190,14 +195,29 @@ begin
   end;
 end;
 
--- Mark a command aborted and keep the first cause, except that a host reset
--- replaces it, because nobody is left to take the response.
+-- Mark a command aborted and keep the first cause
 procedure abort_tag(t: tag_t; cause: cause_t);
 begin
-  if !tags[t].aborted | cause = HOST_RESET then
+  if !tags[t].aborted then
+    tags[t].aborted := true;
     tags[t].cause := cause;
   end;
-  tags[t].aborted := true;
+end;
+
+-- Hold a tag aborted by a command-domain reset or a data error until the
+-- router takes its CHECK CONDITION
+procedure answer(t: tag_t);
+begin
+  assert tags[t].aborted & tags[t].cause != HOST_RESET "RESPONSE for a tag that needs none";
+  tags[t].state := ANSWERED;
+  undefine tags[t].direction;
+  undefine tags[t].range;
+  undefine tags[t].abort_sent;
+  undefine tags[t].normal_seen;
+  for a: tag_t do
+    ahead[a][t] := false;
+    ahead[t][a] := false;
+  end;
 end;
 
 -- ahead[c][a] holds while a, which arrived before c and conflicts with it,
@@ -335,7 +355,11 @@ begin
         t := completion.tag;
         assert tags[t].state = ISSUED & tags[t].abort_sent "ABORT_DONE that no abort expects";
         freed[t] := true;
-        release(t);
+        if tags[t].cause = HOST_RESET then
+          release(t);
+        else
+          answer(t);
+        end;
       case C_FLUSH_DONE:
       end;
     end;
@@ -546,10 +570,12 @@ ruleset direction: direction_t; range: range_t do
     tags[t].aborted := false;
     tags[t].abort_sent := false;
     tags[t].normal_seen := false;
+    tags[t].stale := false;
+    tags[t].owed := R_NONE;
     for a: tag_t do
       ahead[t][a] := false;
-      if a != t & tags[a].state != FREE then
-        ahead[t][a] := conflict(a, t) & (outstanding(a) | may_run(a));
+      if a != t & (outstanding(a) | may_run(a)) then
+        ahead[t][a] := conflict(a, t);
       end;
     end;
     queue[queue_length] := t;
@@ -613,6 +639,7 @@ ruleset t: tag_t do
     !drain & ftl[t].state = F_WAIT_DATA & tags[t].state = ISSUED & !tags[t].aborted
   ==>
   begin
+    tags[t].owed := R_DATA_ERROR;
     abort_tag(t, DATA_ERROR);
   end;
 
@@ -678,15 +705,59 @@ begin
   beat.valid := false;
 end;
 
--- HARD_RESET or nexus loss marks every tag of its port or initiator at once.
--- Marking one tag at a time covers every such set and every order.
+-- HARD_RESET, loss, nexus loss and task management mark every tag of their
+-- port or initiator at once. Marking one tag at a time covers every such set
+-- and every order.
 ruleset t: tag_t do
   rule "host reset"
-    !drain & tags[t].state != FREE & !(tags[t].aborted & tags[t].cause = HOST_RESET)
+    !drain & tags[t].state != FREE & !tags[t].aborted
   ==>
   begin
     abort_tag(t, HOST_RESET);
     settle();
+  end;
+
+  -- A tag that another cause aborted first keeps that cause and its RESPONSE
+  rule "nexus loss catches an aborted tag"
+    !drain & tags[t].state != FREE & tags[t].aborted
+  ==>
+  begin
+    abort_tag(t, HOST_RESET);
+  end;
+
+  -- A port reset also moves the port's reset count past the count stamped in
+  -- the tag's context, so the router drops the RESPONSE that the tag owed.
+  rule "port reset catches an aborted tag"
+    PORT_RESET & !drain & tags[t].state != FREE & tags[t].aborted
+    & tags[t].cause != HOST_RESET & !tags[t].stale
+  ==>
+  begin
+    tags[t].stale := true;
+    tags[t].owed := R_NONE;
+    abort_tag(t, HOST_RESET);
+  end;
+end;
+
+-- Router takes a RESPONSE and frees the tag
+ruleset t: tag_t do
+  rule "router sends CHECK CONDITION"
+    tags[t].state = ANSWERED & !tags[t].stale
+  ==>
+  begin
+    assert ftl[t].state = F_IDLE & !ftl[t].abort "RESPONSE while the FTL holds the tag";
+    assert (tags[t].cause = CMD_RESET & tags[t].owed = R_CMD_RESET)
+         | (tags[t].cause = DATA_ERROR & tags[t].owed = R_DATA_ERROR)
+      "CHECK CONDITION that does not match the first abort cause";
+    tags[t].owed := R_NONE;
+    release(t);
+  end;
+
+  rule "router drops RESPONSE of a reset port"
+    tags[t].state = ANSWERED & tags[t].stale
+  ==>
+  begin
+    assert ftl[t].state = F_IDLE & !ftl[t].abort "RESPONSE while the FTL holds the tag";
+    release(t);
   end;
 end;
 
@@ -702,9 +773,19 @@ begin
   end;
   clear_descriptor();
   for i: tag_t do
+    if tags[i].state != FREE & !tags[i].aborted then
+      tags[i].owed := R_CMD_RESET;
+    end;
+
+    -- Settle a tag that was never issued by its first cause
     switch tags[i].state
     case QUEUED, HELD, OFFERED:
-      release(i);
+      abort_tag(i, CMD_RESET);
+      if tags[i].cause = HOST_RESET then
+        release(i);
+      else
+        answer(i);
+      end;
     case ISSUED:
       abort_tag(i, CMD_RESET);
     else
@@ -811,3 +892,28 @@ cover "stale FLUSH_DONE"
 cover "FTL holds a tag from before rst_link_n"
   !LINK_RESET | (flush_wait & exists i: tag_t do ftl[i].state != F_IDLE end);
 
+cover "CHECK CONDITION of a command-domain abort"
+  exists i: tag_t do tags[i].state = ANSWERED & tags[i].cause = CMD_RESET end;
+
+cover "CHECK CONDITION of a data-error abort"
+  exists i: tag_t do tags[i].state = ANSWERED & tags[i].cause = DATA_ERROR end;
+
+cover "command-domain abort caught by a port reset before ABORT_DONE"
+  !PORT_RESET | exists i: tag_t do
+    tags[i].state = ISSUED & tags[i].aborted & tags[i].cause = CMD_RESET & tags[i].stale
+  end;
+
+cover "data-error abort caught by a port reset before ABORT_DONE"
+  !PORT_RESET | exists i: tag_t do
+    tags[i].state = ISSUED & tags[i].aborted & tags[i].cause = DATA_ERROR & tags[i].stale
+  end;
+
+cover "RESPONSE of a command-domain abort after a port reset"
+  !PORT_RESET | exists i: tag_t do
+    tags[i].state = ANSWERED & tags[i].cause = CMD_RESET & tags[i].stale
+  end;
+
+cover "RESPONSE of a data-error abort after a port reset"
+  !PORT_RESET | exists i: tag_t do
+    tags[i].state = ANSWERED & tags[i].cause = DATA_ERROR & tags[i].stale
+  end;

@@ -8,7 +8,8 @@ MODEL_CC ?= cc
 RUMUR ?= rumur
 
 # hazard_slot has one held slot, so that a head can wait for a free one.
-# hazard_flush adds rst_link_n and its FLUSH handshake with two tags.
+# hazard_flush adds rst_link_n and its FLUSH handshake, and port resets of
+# aborted tags, with two tags.
 MODEL_RUNS := link hazard hazard_slot hazard_flush
 
 .PHONY: model model-clean
@@ -27,9 +28,11 @@ $(MODEL_BUILD)/hazard_slot.m: $(MODEL_DIR)hazard.m | $(MODEL_BUILD)
 	grep -q '^  SLOTS: 1;$$' $@
 
 $(MODEL_BUILD)/hazard_flush.m: $(MODEL_DIR)hazard.m | $(MODEL_BUILD)
-	sed -e 's/^  TAGS: 3;$$/  TAGS: 2;/' -e 's/^  LINK_RESET: false;$$/  LINK_RESET: true;/' $< > $@
+	sed -e 's/^  TAGS: 3;$$/  TAGS: 2;/' -e 's/^  LINK_RESET: false;$$/  LINK_RESET: true;/' \
+	  -e 's/^  PORT_RESET: false;$$/  PORT_RESET: true;/' $< > $@
 	grep -q '^  TAGS: 2;$$' $@
 	grep -q '^  LINK_RESET: true;$$' $@
+	grep -q '^  PORT_RESET: true;$$' $@
 
 # Generate each verifier and compile it
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)%.m | $(MODEL_BUILD)
