@@ -29,3 +29,4 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 016,014_scan_shift,52658,scan shift on the final netlist and bad copies,0.30,-,-,-,-,-,-,-,-,-
 017,015_reset_x,-,reset from X on the RTL and a bad copy,-,-,-,-,-,-,-,-,-,-
 018,016_read_input_register,52144,detailed placement,0.30,-,-,-0.211,-,-,-,-,-,-
+019,017_current_rtl_route,53142,GDS,0.30,854939,50.9,0.599,0.0,0.044,0,yes,-,equivalent
