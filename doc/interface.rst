@@ -581,8 +581,10 @@ an aborted tag sends no RESPONSE.
      - not possible
      - RESPONSE CHECK CONDITION at ABORT_DONE, freed
 
-A tag aborted twice keeps its first cause. ``bm_rd`` beats of an aborted tag are
-accepted and dropped.
+A tag aborted twice keeps its first cause. A RESPONSE that a tag still owes is
+dropped once the tag's own port has been reset by HARD_RESET or loss since the
+command arrived, because that port's connection and initiator state are gone.
+``bm_rd`` beats of an aborted tag are accepted and dropped.
 
 Rejection queues
 ~~~~~~~~~~~~~~~~

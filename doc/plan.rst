@@ -972,9 +972,10 @@ The FTL in the model holds a write until its data arrive and answers each abort 
 The model checks that no command is issued, or executed by the FTL, while an earlier overlapping command involving a write may still run.
 It also checks that no tag is reused while the FTL, a completion, a descriptor or read data still hold it, and that everything drains once arrivals and resets stop.
 A variant with one held slot reaches a head that waits for a free slot.
-A variant with two tags adds ``rst_link_n``, because three tags with it take 36 million states.
+A variant with two tags adds ``rst_link_n`` and resets of a port that catch an already aborted tag, because three tags with ``rst_link_n`` take 36 million states.
+A tag aborted by ``rst_cmd_n`` or a CRC error waits for the router's CHECK CONDITION, and the model checks every RESPONSE against the one that the tag is owed.
 
-The models leave out scrambling, CRC arithmetic, ALIGN and timers (a timeout appears as a free choice), frame contents and transfer matching, the LBA arithmetic (keys are three ranges over two blocks), port and nexus selection (a host reset marks any set of tags, one at a time), the router's delay before freeing a tag, the time the purge walk takes, and the FTL's time to drop its tags after a FLUSH.
+The models leave out scrambling, CRC arithmetic, ALIGN and timers (a timeout appears as a free choice), frame contents and transfer matching, the LBA arithmetic (keys are three ranges over two blocks), port and nexus selection (a host reset marks any set of tags, one at a time), the wrap of the 2-bit port epoch, which nexus entry a RESPONSE reaches after a nexus loss, the time the purge walk takes, and the FTL's time to drop its tags after a FLUSH.
 ``bm_rd_room`` is not modelled, and the per-port rejection queue appears only as a stall of the dispatcher.
 
 Rules fixed by the models
@@ -997,7 +998,7 @@ These rules came out of writing the models and are part of this specification.
    * - H4
      - An issued aborted command gets exactly one ABORT and is freed only at ABORT_DONE, even if its normal completion comes first. A command whose normal completion was taken before it was aborted gets no ABORT.
    * - H5
-     - The model lets a host reset replace an earlier abort cause. The interface specification and the RTL keep the first cause, so a tag aborted by a command-domain reset or a CRC error and then caught by a host reset still gets its CHECK CONDITION. This difference is open.
+     - A tag aborted twice keeps its first cause. A tag aborted by a command-domain reset or a CRC error and then caught by a nexus loss or task management still gets its CHECK CONDITION. When its own port is reset by HARD_RESET or loss before the RESPONSE leaves, the port epoch stamped in its context no longer matches, and the router drops the RESPONSE.
    * - H6
      - At most two tags leave the scan set at one clk_cmd edge, and the address stage, key stage, compare, scan vector and every held slot are masked with them at that edge. A held slot issues in the cycle after its count reaches zero.
    * - H7
@@ -1010,6 +1011,16 @@ These rules came out of writing the models and are part of this specification.
      - A DATA frame cut short by BREAK or HARD_RESET ends its write as a CRC error does (for HARD_RESET the host-reset cause wins). A cut-off COMMAND frame is removed from the buffer.
    * - L4
      - In an OPEN collision the block drops its own OPEN and answers the partner's. A BREAK received while closed is answered with BREAK.
+
+Open points
+-----------
+
+These were found by reading the RTL against the models after H5 was aligned.
+No testbench case covers them yet, and none was seen to fail in a run.
+
+- The port epoch in the tag context is two bits wide. A tag whose own port is reset four times before its ABORT_DONE would have its CHECK CONDITION sent.
+- After a nexus loss, a tag that a CRC error or ``rst_cmd_n`` aborted earlier still sends its CHECK CONDITION at ABORT_DONE, while the purge frees the nexus entry at the end of its walk. The RESPONSE could then reach an initiator that has taken over the entry.
+- A tag whose normal completion was taken while its GOOD RESPONSE has not left yet still counts as issued, so an abort then sends an ABORT descriptor, which rule H4 says it does not get. The FTL answers every ABORT with ABORT_DONE, so the tag is still freed.
 
 Counterexamples
 ---------------
