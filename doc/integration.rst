@@ -168,17 +168,18 @@ Hand-off views
    * - LEF
      - the abstract, with signal pins on all four edges and the ``VPWR`` and ``VGND`` feed points at the west and east ends of the met5 straps
    * - Liberty
-     - the timing model at ss_100C_1v60 and ff_n40C_1v95
+     - the timing model at ss_100C_1v60 and ff_n40C_1v95, each written in a session of its own, in func mode, with the SDC's 5% OCV derates and without its input drivers
    * - netlist
-     - the final gate-level netlist, with scan
+     - the final gate-level netlist, with scan, without fill and tap cells
    * - SPEF
-     - the extracted parasitics of the final layout
+     - the extracted parasitics of the final layout, with the kit's maximum rules at ss_100C_1v60 and its minimum rules at ff_n40C_1v95
    * - SDC
      - the constraints for func and shift
    * - timing report
      - the worst setup and hold slack for each domain pair in each mode
 
-The Makefile builds all of these from a clean checkout.
+``make views`` builds all of these from a clean checkout into ``build/flow/views``, except the GDS, which stays in ``build/flow/final``.
+Shift mode has no timing model, so time scan shift at your level with the netlist and SPEF.
 
 The block uses met1 to met4 for signals and met4 and met5 for its grid, which leaves no layer for your routing over it.
 
