@@ -1015,12 +1015,15 @@ These rules came out of writing the models and are part of this specification.
 Open points
 -----------
 
-These were found by reading the RTL against the models after H5 was aligned.
+These were found by reading the RTL against the models and against the rejection-queue case of ``test=purge``.
 No testbench case covers them yet, and none was seen to fail in a run.
 
 - The port epoch in the tag context is two bits wide. A tag whose own port is reset four times before its ABORT_DONE would have its CHECK CONDITION sent.
 - After a nexus loss, a tag that a CRC error or ``rst_cmd_n`` aborted earlier still sends its CHECK CONDITION at ABORT_DONE, while the purge frees the nexus entry at the end of its walk. The RESPONSE could then reach an initiator that has taken over the entry.
 - A tag whose normal completion was taken while its GOOD RESPONSE has not left yet still counts as issued, so an abort then sends an ABORT descriptor, which rule H4 says it does not get. The FTL answers every ABORT with ABORT_DONE, so the tag is still freed.
+- A nexus loss does not reach the rejection that the intake holds in its own register while a port's queue is full, so that entry is still answered after the loss. A port reset does reach it.
+- A rejection entry written in the same cycle as a nexus loss for its nexus stays live, because the write takes priority over the drop.
+- A COMMAND frame that the dispatcher hands to the intake in the clk_cmd cycle of a port reset, or that the intake is still decoding then, can be rejected after the reset, and its RESPONSE is then queued and sent.
 
 Counterexamples
 ---------------
