@@ -24,7 +24,7 @@ bench:
 
 # Testbench, coverage and mutants
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/mutants
 
 # Constraints and taps on the placed design
 early: $(FLOW_DB)/5_detail.odb
@@ -36,9 +36,10 @@ ci: mutants flow-ci early
 # Full sign-off from a clean checkout
 # Every check runs even when an earlier one fails, and the target fails if any
 # did. The clock and domain reports read the final layout and its SPEF.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 signoff: flow flow-final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	echo "running clock_report.tcl"; \
 	$(FLOW_ENV) tclsh scripts/clock_report.tcl || status=1; \
 	echo "running domain_timing.tcl"; \

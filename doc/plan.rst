@@ -611,6 +611,15 @@ Starting utilization is the area of the synthesized netlist's standard cells and
 At 45% the core needs 2.30 / 0.45 = 5.1 mm², and a 2:1 outline of that area is about 3.2 by 1.6 mm.
 The rest of this section uses those dimensions, with x and y measured from the core's lower-left corner.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4af21c3.
+Its synthesized netlist has 53,310 standard cells of 577,091 um² and eight macros of 1,901,004 um², 2,478,095 um² in all.
+That fixed the core at 3335.92 by 1656.48 um (609 rows), with a die of 3356.48 by 1678.24 um, and the starting utilization is 44.8%.
+``core_height`` in ``flow/settings.tcl`` holds the height, and a goal of the sign-off configuration holds the core area at 5,525,885 um² at most.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check.
+
 Rows
 ----
 

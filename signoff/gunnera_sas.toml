@@ -250,3 +250,10 @@ reason = "the state register has five used codes and no transition writes the ot
 module = "rx_dispatch"
 text = ["if (index != '1) begin"]
 reason = "the receive buffer stores at most 263 dwords of a frame, so the dword index never reaches its saturation value of 511"
+
+# Outline fixed at RTL freeze
+# The core is 3335.92 by 1656.48 um, sized from the synthesized netlist at 45%
+# starting utilization. flow/settings.tcl holds the same height.
+[[goal]]
+figure = "core_area_um2"
+max = 5525885
