@@ -14,7 +14,7 @@ value, including scrambling and CRC, and every mismatch prints BENCH FAIL and
 stops the run.
 
 You select a run with ``+test=NAME`` and can add ``+seed=N``. ``make bench``
-runs all twelve under sign-off, and together they simulate in about 15 s.
+runs all twelve under sign-off, and together they simulate in about 18 s.
 
 .. list-table::
    :header-rows: 1
@@ -24,61 +24,125 @@ runs all twelve under sign-off, and together they simulate in about 15 s.
      - what it does
    * - workload
      - both ports in both directions at once with maximum-size frames and
-       sequential WRITEs at queue depth 32; prints ``FIGURE stall_cycles``,
+       sequential WRITEs at queue depth 32, after a prologue of one long
+       WRITE and one short READ per port; prints ``FIGURE stall_cycles``,
        ``sof_latency_cycles``, ``pt_latency_cycles`` and ``cycles``; then both
        ports hold credit while write data keep arriving
    * - reset_link, reset_cmd, reset_reg
      - each domain's reset alone in mid-traffic, with an access in the first
-       cycle after it ends; stale and same-edge FLUSH_DONE after link resets
+       cycle after it ends; stale and same-edge FLUSH_DONE after link resets;
+       ``rst_cmd_n`` falling 1 to 6 clk_link cycles before the clk_cmd edge of
+       a descriptor handshake
    * - purge
      - HARD_RESET, loss and nexus loss in mid-write and mid-read, BREAK inside
-       a frame, the ACK timeout
+       a frame, the ACK timeout, HARD_RESET inside either side's OPEN and
+       while the block waits for OPEN_ACCEPT, and a link loss while rejection
+       entries wait in the queue and in the command domain
    * - overlap
      - overlapping commands on both ports, held slots, CDB forms and checks,
        6-byte CDBs with length 0, and the hazard steps of the protocol model
    * - crc_error
-     - CRC errors in write data and in COMMAND frames, an over-long frame
+     - CRC errors in write data and in COMMAND frames, an over-long frame,
+       COMMAND and TASK frames of 15, 16 and 34 dwords, and a NAK of the
+       first or second of three frames outstanding
    * - tags
      - tag exhaustion, a burst of 64 commands, lowest free tag, task
-       management, a seventeenth initiator
+       management, WRITEs on tags 87 to 91 with port 0's four burst slots
+       full, a seventeenth initiator
    * - read_stall, credit_hold
-     - ``bm_rd`` stalls in mid-frame with no gap inside a frame, and one port
-       without credit while both read
+     - ``bm_rd`` stalls in mid-frame with no gap inside a frame, one port
+       without credit while both read, R_RDY inside maximum-size write
+       frames, write data with ``bm_wr_ready`` held low, and 263-dword
+       COMMAND frames that get early credit while the dispatcher waits behind
+       a full rejection queue, and six credits at connection open with no
+       more
    * - crossing
      - one-cycle events on every clk_link phase of clk_cmd and clk_reg,
-       unanswered and crossed OPENs, bad address frames, the DONE rule
+       unanswered and crossed OPENs, bad address frames, the DONE rule, and
+       no nexus loss within 4 units of failed OPENs at a loss time of 128
    * - registers
      - every register, counters, interrupts, the nexus table, and an access
        during a command-domain reset
 
-Results on commit 62a234b
---------------------------
+Link checks
+-----------
 
-All twelve runs pass under ``signoff run signoff/gunnera_sas.toml --only
-lock,design,bench,coverage,mutants``. Coverage is 99.05% of lines and 98.37%
-of branches, with three exclusions whose reasons stand in the sign-off
-configuration. Mutants: 27 of 30 over all modules and 15 of 20 in control
-logic are caught.
+Besides the rules that the reference model checks for each frame, the link
+partners check these rules of the interface specification on every run.
 
-These mutants survive and still need better tests:
+- Each frame of the block is answered by one ACK or NAK within 16 cycles of
+  its EOF, and each R_RDY of the block follows a received frame, at most one
+  for each frame plus one at connection open.
+- An R_RDY inside a DATA frame of the partner comes no earlier than its
+  dword 14, because 14 dwords of that frame must have left the receive buffer
+  before credit for the next maximum-size frame can be given. With
+  ``bm_wr_ready`` held low the port takes no more than two maximum-size
+  frames.
+- After a NAK, every frame that followed the NAKed one, and whose ACK the
+  block could not have seen when the frame went out again, is sent again
+  right after it, in order. A frame that was already acknowledged may come
+  again and is ignored.
+- A missing DONE is reported only after 1024 cycles in which the block held
+  credit and no frame started.
+- With six R_RDYs at connection open and no more, each of three read frames
+  starts within 6 cycles of its first ``bm_rd`` beat.
 
-- ``u_link1.loss_units_left`` bit 7 stuck at 0: only a nexus loss time of 128
-  units or more (about 131,000 cycles) reaches it.
+Workload figure
+---------------
+
+``FIGURE stall_cycles`` reads 116 against a goal of 0. You can see each run
+of stall cycles with ``+stall_trace``. All 116 are receive cycles of the
+prologue in which the partner holds the data of the first WRITE and waits for
+its XFER_RDY, with nothing else queued. Port 0 counts 52 of them and port 1
+counts 64. The figure's definition counts them, so they stay in.
+
+The cycles are the block's latency from the COMMAND frame to its XFER_RDY.
+On port 0 the COMMAND frame ends in cycle 136. The dispatcher checks the
+frame and the intake captures it 10 cycles later, the tag is taken in 2
+more, and the command is in the arrival list 2 cycles after that. The hazard
+check and the FTL port then take 14 cycles (7 clk_cmd cycles) up to the
+descriptor handshake in cycle 164. The router is asked for the XFER_RDY 9
+cycles later, and the 12-dword frame ends on the line in cycle 190, which is
+54 cycles after the COMMAND frame. The trace counts 52 of those 54 cycles,
+because cycles 179 and 190 are not waits by the definition. Port 1's COMMAND frame ends in the same cycle, and
+the intake takes it one command later, so its wait is 12 cycles longer.
+
+When the prologue's WRITE is queued together with the queue-depth-32
+traffic instead, the partner sends later COMMAND frames during the wait and
+the figure reads 0. That is a change of workload, and the workload is left as
+the implementation plan describes it.
+
+Results
+-------
+
+All twelve runs pass on the frozen RTL, and the sign-off's bench, coverage
+and mutants checks pass. Coverage is 99.06% of
+lines and 98.37% of branches, with three exclusions whose reasons stand in the
+sign-off configuration. Mutants: 29 of 30 over all modules and 17 of 20 in
+control logic are caught.
+
+The link loss with rejection entries waiting (purge) failed on the RTL before
+commit 00635d9. The intake's fifth rejection entered the emptied queue four
+cycles after the loss, and a RESPONSE (initiator tag 0608) for a COMMAND frame
+received before the loss went out about 1,400 cycles later.
+
+These mutants survive:
+
 - ``u_rx_dispatch1.cmd_tmf_function[3]`` stuck at 1 and ``cdb_length_bad``
-  stuck at 0 on the LUN load: later dwords of the frame overwrite both.
-- ``u_rx_buffer1.open_remaining`` condition inverted: the testbench counts
-  R_RDYs but does not time them against the frame.
+  stuck at 0 on the LUN load at dword 6: both registers are loaded again at
+  dword 8. A frame that ends before dword 8 is a bad frame, whose answer does
+  not depend on them for a COMMAND frame and is not specified for a TASK
+  frame.
 - ``u_cmd_intake.cmd0_ready`` and ``u_link1.rx_frame_count`` without reset:
   both are loaded before they are used.
-- ``u_resp_router.u_wait_queue.tag_hit[87]`` stuck at 1: needs a WRITE waiting
-  for XFER_RDY on tag 87.
-- ``u_link0.tx_credit[2]`` stuck at 0: only lowers throughput, which no port
-  rule bounds.
 
-What the testbench does not check yet: early R_RDY timing within a frame, a
-NAK with several frames outstanding, HARD_RESET during an OPEN, rejection
-entries dropped on nexus loss, a port's link lost while its rejections wait,
-a command-domain reset in the exact cycle of a descriptor handshake, a COMMAND
-frame longer than 14 dwords (NAK), scan and ``test_mode``. Gate-level runs of
-the same testbench fail in 20 of 24 cases on both netlists and are not
-diagnosed yet.
+Known misses
+------------
+
+``FIGURE stall_cycles`` is 116 against a goal of 0 (see Workload figure).
+
+What the testbench does not check yet: R_RDY timing against the dwords that
+have actually left the receive buffer (only the partner's dword index is
+checked), rejection entries dropped on nexus loss, scan and ``test_mode``.
+Gate-level runs of the same testbench fail in 20 of 24 cases on both
+netlists and are not diagnosed yet.
