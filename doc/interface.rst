@@ -297,9 +297,9 @@ CREDIT_BLOCKED is accepted and changes nothing.
 
 Each received frame is answered by exactly one ACK (CRC good) or NAK (CRC bad,
 the frame ran past 263 dwords, or a COMMAND or TASK frame ran past 14 dwords
-with its CRC), sent within 16 cycles of its EOF. Because a COMMAND or TASK
-frame can bring at most 14 dwords, credit for the next frame can be sent as
-soon as its first header dword has arrived. A NAKed
+with its CRC), sent within 16 cycles of its EOF. A COMMAND or TASK frame is
+stored up to its 14th dword and the rest is dropped, so credit for the next
+frame can be sent as soon as its first header dword has arrived. A NAKed
 frame is dropped. When the block receives NAK for a frame that it sent, it
 sends that frame and every later unacknowledged frame again, in order, in this
 connection. A frame stays in the transmit buffer until it is acknowledged.

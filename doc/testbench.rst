@@ -143,6 +143,14 @@ Known misses
 
 What the testbench does not check yet: R_RDY timing against the dwords that
 have actually left the receive buffer (only the partner's dword index is
-checked), rejection entries dropped on nexus loss, scan and ``test_mode``.
-Gate-level runs of the same testbench fail in 20 of 24 cases on both
-netlists and are not diagnosed yet.
+checked), rejection entries dropped on nexus loss (coverage shows that drop
+branch of ``reject_queue`` never taken), the races listed in the
+implementation plan's Open points, scan and ``test_mode``.
+
+Gate-level runs pass since the command's additional CDB length has a fixed
+value. Before that, the gate-level check filled the field from random and
+all-ones starts, and 20 of 24 runs sent COMMAND frames that the block rightly
+rejected. From an all-ones start the RTL's assertion
+``cmd_intake.one_port_at_a_time`` fires at 7 ns, before reset has acted,
+because its ready registers start at 1. The bench starts the RTL from zeros
+and the netlists carry no assertions, so no sign-off run sees it.
