@@ -30,3 +30,6 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 017,015_reset_x,-,reset from X on the RTL and a bad copy,-,-,-,-,-,-,-,-,-,-
 018,016_read_input_register,52144,detailed placement,0.30,-,-,-0.211,-,-,-,-,-,-
 019,017_current_rtl_route,53142,GDS,0.30,854939,50.9,0.599,0.0,0.044,0,yes,-,equivalent
+020,019_signoff_freeze,53310,full sign-off,0.30,847281,50.8,1.171,0.0,0.014,0,yes,0,equivalent
+021,018_clock_tree_structure,53310,clock tree trials at placement and routing,0.30,-,-,-,-,-,-,-,-,-
+022,020_long_wires,53310,routing with a wire length limit and sign-off slack and electrical,0.30,852400,49.8,0.522,-,-0.028,0,yes,-,not run
