@@ -21,7 +21,9 @@ If you sample ``ftl_phase`` with a clk_link register, a change seen at one clk_l
 That holds only if the path meets one clk_link period in your timing with the block's Liberty view, because the 12.0 ns FTL budget alone allows a later change.
 A change of ``reg_phase`` seen in the same way means that the third clk_link edge after it is a clk_reg edge.
 
-Insertion delay from the pin to any register is at most 3.5 ns at every corner, and the port arcs of the Liberty view include it.
+The specification limits insertion delay from the pin to any register to 3.5 ns at every corner.
+The current layout meets it at tt_025C_1v80 (2.5 ns) and ff_n40C_1v95 (1.8 ns) but gives 4.42 to 4.45 ns at ss_100C_1v60, which is open.
+The port arcs of the Liberty view include the layout's own insertion delay.
 The port budgets below count from the mean clock arrival at the block's registers, and your tree should be balanced to that latency.
 
 Resets

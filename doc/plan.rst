@@ -934,7 +934,8 @@ The clk_link registers that exchange data with clk_cmd or clk_reg registers are 
 
 Skew is at most 0.6 ns within each domain, and also between each clk_link register and each divided-clock register that it exchanges data with, in both modes.
 Insertion delay and both kinds of skew are measured by ``scripts/clock_report.tcl`` in both modes at every corner, because sign-off checks the clock spread only at the registers on port paths.
-The tree builder is run with a skew bound to keep it from trading skew for timing.
+The tree builder is run with a skew bound to keep it from trading skew for timing, and its nets above the registers are routed with double spacing, which takes about 0.12 to 0.17 ns off the insertion delay at ss.
+With this floorplan the insertion delay at ss is about 4.4 ns, over the 3.5 ns limit, and no tree that was tried came under about 3.8 ns, because the divided domains' registers spread over 2.5 mm of the die's width.
 
 Scan
 ====
