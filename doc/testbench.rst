@@ -119,7 +119,9 @@ All twelve runs pass on the frozen RTL, and the sign-off's bench, coverage
 and mutants checks pass. Coverage is 99.06% of
 lines and 98.37% of branches, with three exclusions whose reasons stand in the
 sign-off configuration. Mutants: 29 of 30 over all modules and 17 of 20 in
-control logic are caught.
+control logic were caught in the testbench's own sign-off run, and 29 of 30
+and 16 of 20 in the CI run of commit 8bdfcdb, whose draw of control mutants
+held mutant 98.
 
 The link loss with rejection entries waiting (purge) failed on the RTL before
 commit 00635d9. The intake's fifth rejection entered the emptied queue four
@@ -135,6 +137,11 @@ These mutants survive:
   frame.
 - ``u_cmd_intake.cmd0_ready`` and ``u_link1.rx_frame_count`` without reset:
   both are loaded before they are used.
+- ``u_nexus_purge`` with ``taking[0] || taking[1]`` stuck at 1 as the
+  condition that loads ``event_port`` (mutant 98): no run yet shows a
+  difference when ``event_port`` is also loaded in cycles in which neither
+  port takes an event. This survivor was seen first in the CI run, and no
+  test was written for it.
 
 Known misses
 ------------
