@@ -138,10 +138,21 @@ These mutants survive:
 - ``u_cmd_intake.cmd0_ready`` and ``u_link1.rx_frame_count`` without reset:
   both are loaded before they are used.
 - ``u_nexus_purge`` with ``taking[0] || taking[1]`` stuck at 1 as the
-  condition that loads ``event_port`` (mutant 98): no run yet shows a
-  difference when ``event_port`` is also loaded in cycles in which neither
-  port takes an event. This survivor was seen first in the CI run, and no
-  test was written for it.
+  condition that loads ``event_port`` (mutant 98) is equivalent to the RTL,
+  so no test can catch it. With the condition stuck, ``event_port`` is also
+  loaded when the purge sequencer takes a tag abort, and it then holds 0.
+  The register is read only by the walk's match for a port purge
+  (``event_kind`` is ``KIND_PORT``). That kind is set only when a port purge
+  is taken, and the same step loads ``event_port``. The walk follows that
+  step with only the drain in between, and an abort sets ``KIND_TAG``, which
+  leads to the single abort step and no walk. The value loaded on an abort is
+  therefore always overwritten before it is read. A sequential equivalence
+  proof of ``nexus_purge`` against a copy that loads any value into
+  ``event_port`` on an abort passed from reset with every input free; it was
+  run once by hand and is not among the project's scripts. The same proof
+  failed for a copy with the whole condition stuck at 1. The CI run of commit
+  8bdfcdb counted mutant 98 as a survivor, and a later run of the mutants
+  check proved it equivalent.
 
 Known misses
 ------------
