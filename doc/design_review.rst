@@ -3,86 +3,125 @@ Design review
 =============
 
 Two reviews by readers who had no part in the plan worked concrete cases through it, and each fault that they could show is listed below with its fix and the test or run that covers it.
-The first thirteen rows come from the first review and the last five from the second.
+Rows R1 to R13 come from the first review and R14 to R18 from the second.
+The result column gives what the named test or run showed, mostly in the whole sign-off of run 023 (``runs/021_second_signoff.rst``).
 Each fix is part of the Gunnera-SAS implementation plan, in the section named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 34 24
+   :widths: 5 26 7 25 18 19
 
-   * - case
+   * - id
+     - case
      - severity
      - fix
      - covered by
-   * - A divider built from a two-bit counter raises clk_reg on a falling edge of clk_cmd. Clocks declared with ``-divide_by 2`` and ``-divide_by 4`` then give clk_cmd to clk_reg paths 26.7 ns, while the silicon gives them 13.3 ns.
+     - result
+   * - R1
+     - A divider built from a two-bit counter raises clk_reg on a falling edge of clk_cmd. Clocks declared with ``-divide_by 2`` and ``-divide_by 4`` then give clk_cmd to clk_reg paths 26.7 ns, while the silicon gives them 13.3 ns.
      - high
      - Divide by clock gating, with ``sdlclkp`` gates on clk_link enabled from one counter, every clk_reg pulse on a clk_cmd pulse, and generated clocks with ``-edges {1 2 5}`` and ``{1 2 9}`` (Clocking).
      - the ``clk_gen`` assertion in every testbench run, and the per-domain-pair timing report showing a 26.667 ns clk_cmd to clk_reg requirement
-   * - The counter flop, a clock buffer, a bypass multiplexer and a functional gate take 2.2 to 2.6 ns at ss before any distribution. The divided trees reach the north-west logic at about 4 ns, over the 3.5 ns insertion limit.
+     - Met. The assertion held in every testbench run of the whole ``make signoff`` of run 023 (``runs/021_second_signoff.rst``). The flow's timing at the clock tree stage of run 019 launches ``u_rst_cmd.u_sync.data_out`` on clk_cmd at 26.666 ns and captures ``u_reg_block.reg_ack`` on clk_reg at 53.332 ns, 26.667 ns as the edges give.
+   * - R2
+     - The counter flop, a clock buffer, a bypass multiplexer and a functional gate take 2.2 to 2.6 ns at ss before any distribution. The divided trees reach the north-west logic at about 4 ns, over the 3.5 ns insertion limit.
      - high
      - The gate dividers remove about 1.4 ns. The divided-domain logic and the FTL and register pins sit within about 1 mm of the die centre, against an insertion budget per stage (Timing budgets, Floorplan).
      - ``scripts/clock_report.tcl``, every clock at every corner
-   * - In shift the bypass multiplexer skipped the counter, and divided-domain registers were clocked about 1 ns earlier at ss than in func. Skew across crossings exceeded 0.6 ns, and short crossings failed hold at ff in shift.
+     - Open. Insertion at ss_100C_1v60 is 4.42 to 4.45 ns in run 023, against 3.5 ns. No tree tried reached it with this floorplan (``runs/018_clock_tree_structure.rst``). tt and ff pass.
+   * - R3
+     - In shift the bypass multiplexer skipped the counter, and divided-domain registers were clocked about 1 ns earlier at ss than in func. Skew across crossings exceeded 0.6 ns, and short crossings failed hold at ff in shift.
      - high
      - ``test_mode`` drives the divider gates' test enable, so both modes share one clock path and no clock multiplexer exists (Clocking).
      - ``scripts/clock_report.tcl`` in both modes, and sign-off hold in shift at ff
-   * - A clock taken from a counter register changes after the other updates of its edge. In simulation a clk_cmd register caught a one-cycle clk_link strobe that the silicon misses.
+     - Met. Skew within domains and across crossings is the same in func and shift (at most 0.35 and 0.31 ns at ss), and hold in shift at ff_n40C_1v95 is +0.060 ns in run 023.
+   * - R4
+     - A clock taken from a counter register changes after the other updates of its edge. In simulation a clk_cmd register caught a one-cycle clk_link strobe that the silicon misses.
      - medium
      - Gate dividers, whose outputs change in the same simulation step as clk_link (Clocking).
-     - ``test=crossing`` on the RTL; the same run on the netlists fails in gate-level simulation, which is not diagnosed yet (``signoff/pending``)
-   * - With store-and-forward receive, R_RDY for the next frame waited for the current frame's CRC check and a 14-dword drain, and write data arrived at about 0.90 dword a cycle.
+     - ``test=crossing`` on the RTL and in gate-level simulation of both netlists
+     - Met. ``test=crossing`` passed on the RTL and on both netlists in run 023, once the testbench fix of commit 3df21c1 removed the gate-level failures.
+   * - R5
+     - With store-and-forward receive, R_RDY for the next frame waited for the current frame's CRC check and a 14-dword drain, and write data arrived at about 0.90 dword a cycle.
      - high
      - Cut-through DATA payload once the header matches an open XFER_RDY, and R_RDY about 20 dwords into the current frame. A CRC error gives NAK and an abort with the data-error cause (Data paths).
      - ``test=workload`` (``stall_cycles`` 0) and ``test=crc_error``
-   * - Cut-through transmit ran dry when ``bm_rd`` fed the other port back to back or a transmit buffer was full, leaving about 250 cycles without a dword inside an open frame.
+     - Partly met. ``test=crc_error`` passed in run 023. ``stall_cycles`` is 116, all of it the first WRITE's wait for its XFER_RDY on each port (``signoff/pending``).
+   * - R6
+     - Cut-through transmit ran dry when ``bm_rd`` fed the other port back to back or a transmit buffer was full, leaving about 250 cycles without a dword inside an open frame.
      - high
      - A DATA frame ends early with CRC and EOF when its next dword is late, and the next frame continues at the next offset. ``bm_rd`` carries one beat per port every second cycle, interleaved, and the router stages a few beats per port (Data paths).
      - ``test=read_stall``, with the assertion that no frame has a gap
-   * - A key of the LBA shifted right by 8 put sequential 4 KB WRITEs into one granule, and a blocked head stopped every later command. Port 0 ran at about 78%, and READs on port 1 waited.
+     - Met. ``test=read_stall`` passed in run 023 with the no-gap assertion.
+   * - R7
+     - A key of the LBA shifted right by 8 put sequential 4 KB WRITEs into one granule, and a blocked head stopped every later command. Port 0 ran at about 78%, and READs on port 1 waited.
      - high
      - Exact key (first LBA of 40 bits, length of 24 bits), four held slots with blocker bits so that later commands are checked at once, and a READ head scans only earlier WRITEs (Units).
      - ``test=workload`` with sequential WRITEs at queue depth 32, ``test=overlap`` and ``model/hazard.m``
-   * - Commands from both ports arrive about every 5.5 clk_cmd cycles, while a check takes up to the outstanding tags plus 8 cycles. A 16-entry queue overflowed at the 28th command and rejected commands with 190 tags free.
+     - Partly met. ``test=overlap`` passed in run 023 and ``model/hazard.m`` passed. The sequential WRITEs keep the 116 stall cycles of the first WRITE's XFER_RDY, and none from the hazard check.
+   * - R8
+     - Commands from both ports arrive about every 5.5 clk_cmd cycles, while a check takes up to the outstanding tags plus 8 cycles. A 16-entry queue overflowed at the 28th command and rejected commands with 190 tags free.
      - medium
      - The arrival-order list holds ``NUM_TAGS`` commands, and TASK SET FULL is returned only when no tag is free (Units).
      - ``test=tags``, a burst of 64 commands on both ports with no TASK SET FULL
-   * - A command rejected without a tag (TASK SET FULL) had no context for its RESPONSE, and was either not answered or answered with another tag's fields.
+     - Met. ``test=tags`` passed in run 023 with no TASK SET FULL in the burst.
+   * - R9
+     - A command rejected without a tag (TASK SET FULL) had no context for its RESPONSE, and was either not answered or answered with another tag's fields.
      - medium
      - A rejection queue from the intake to the router carries port, nexus, initiator tag and status, and the router builds the RESPONSE from it (Units).
      - ``test=tags``, tag exhaustion with each RESPONSE's port and initiator tag checked
-   * - After a hard reset in mid-write, the purged tag waited for an FTL completion that never came, because the FTL waits for data that will not be sent. The held command behind it stopped both ports.
+     - Met. ``test=tags`` passed in run 023.
+   * - R10
+     - After a hard reset in mid-write, the purged tag waited for an FTL completion that never came, because the FTL waits for data that will not be sent. The held command behind it stopped both ports.
      - high
      - An abort descriptor goes to the FTL, which answers exactly one ABORT_DONE after any normal completion, and the tag is freed only then. A tag never issued is answered and freed at once. The router and dispatcher drop beats and frames of aborted tags (Units).
      - ``test=purge`` with hard reset and nexus loss in mid-write and mid-read, and ``model/hazard.m`` with an FTL that holds a write until its data arrive
-   * - A lone ``rst_cmd_n`` freed tags that the FTL, the buffer manager and the router still held. A new command got one of those tags, and the old command's remaining read data were framed with the new context and sent to the wrong initiator.
+     - Met. ``test=purge`` passed in run 023, and ``model/hazard.m`` passed with every cover reached.
+   * - R11
+     - A lone ``rst_cmd_n`` freed tags that the FTL, the buffer manager and the router still held. A new command got one of those tags, and the old command's remaining read data were framed with the new context and sent to the wrong initiator.
      - high
      - Tag ownership and configuration are cleared by ``rst_link_n`` only, and a lone ``rst_cmd_n`` aborts every allocated tag. Register accesses that need the command domain wait for it, and a lone ``rst_reg_n`` resets only the management port and interrupt logic (Resets).
      - ``test=reset_cmd``, ``test=reset_reg`` and ``test=reset_link``, each in mid-traffic with an access in the first cycle after the reset, and ``test=registers``
-   * - The stall figure counted an R_RDY or ACK sent inside an outgoing frame as a transmit stall, so its goal of 0 could not be met, while it excused credit waits that the block caused.
+     - Met. The three reset runs and ``test=registers`` passed in run 023.
+   * - R12
+     - The stall figure counted an R_RDY or ACK sent inside an outgoing frame as a transmit stall, so its goal of 0 could not be met, while it excused credit waits that the block caused.
      - medium
      - ``stall_cycles`` counts credit and XFER_RDY waits directly and leaves out the primitives that SAS requires, which the testbench bounds by assertion (Timing budgets).
      - the figures of ``test=workload``
-   * - On both macro sizes the read port's address pins sit at the east corners, and the 256x32 uses both long edges. 28 nets of each frame buffer and 36 to 40 of each 256x32 had to wrap round the macro in 60 um channels.
+     - Met as a measure. The workload prints the figure in run 023, with the bounds on primitives asserted. The figure itself is open (R5).
+   * - R13
+     - On both macro sizes the read port's address pins sit at the east corners, and the 256x32 uses both long edges. 28 nets of each frame buffer and 36 to 40 of each 256x32 had to wrap round the macro in 60 um channels.
      - medium
      - A pin-side table per orientation, address and control registers at the corner of their pins, channels of at least 80 um on the east side of every macro, and orientations held in CI (Floorplan).
      - ``scripts/check_floorplan.tcl`` in CI, and the congestion map of the first global placement in ``runs/``
-   * - With both ports reading, a port whose partner withholds R_RDY fills its transmit buffer. ``bm_rd_ready`` falls, and read data for the other port stop as well.
+     - Met. The floorplan check passed in run 023, global routing had no overflow, and sign-off's routing and DRC checks passed.
+   * - R14
+     - With both ports reading, a port whose partner withholds R_RDY fills its transmit buffer. ``bm_rd_ready`` falls, and read data for the other port stop as well.
      - high
      - ``bm_rd_room[1:0]`` tells the buffer manager which ports can take a beat, and a beat is offered only for a port with room. Room is low while the port's staging plus free transmit-buffer space is below 8 beats (Data paths).
      - ``test=credit_hold``, with R_RDY withheld on port 1 while both ports read
-   * - Rejections for a port whose link is down cannot be sent. They fill the shared rejection queue, and the dispatchers stop taking COMMAND frames on the other port too.
+     - Met. ``test=credit_hold`` passed in run 023.
+   * - R15
+     - Rejections for a port whose link is down cannot be sent. They fill the shared rejection queue, and the dispatchers stop taking COMMAND frames on the other port too.
      - high
      - One rejection queue of four entries per port, cleared on that port's HARD_RESET or link loss, with an initiator's entries dropped on its nexus loss. A dispatcher stops only while its own queue is full (Units).
-     - the transport unit testbench (a full queue on one port while the other answers); a top-level case with port 1's link lost while its rejections wait is not written yet
-   * - Every aborted tag got the same outcome whatever the cause. A command aborted by a host reset could still get a RESPONSE, and one aborted by a CRC error or a command-domain reset could end without CHECK CONDITION.
+     - the transport unit testbench (a full queue on one port while the other answers), and ``test=purge`` with port 1's link lost while its rejections wait
+     - Met after an RTL fix. The top-level case failed with a RESPONSE sent after the loss and passed once commit 00635d9 dropped the waiting rejection. Three related races are open (implementation plan, section Open points).
+   * - R16
+     - Every aborted tag got the same outcome whatever the cause. A command aborted by a host reset could still get a RESPONSE, and one aborted by a CRC error or a command-domain reset could end without CHECK CONDITION.
      - medium
      - A 2-bit abort cause per tag (host reset, command-domain reset, data error), each with its own outcome at the port, and no RESPONSE for a normal completion of an aborted tag (Units, and the Gunnera-SAS interface specification, section Aborts).
      - ``test=purge``, ``test=reset_cmd`` and ``test=crc_error``
-   * - ``rst_cmd_n`` asserted asynchronously in the cycle in which the FTL accepts a descriptor clears the FTL port before the handshake is recorded. The tag is then treated as never issued and freed while the FTL holds it.
+     - Met. ``test=purge``, ``test=reset_cmd`` and ``test=crc_error`` passed in run 023.
+   * - R17
+     - ``rst_cmd_n`` asserted asynchronously in the cycle in which the FTL accepts a descriptor clears the FTL port before the handshake is recorded. The tag is then treated as never issued and freed while the FTL holds it.
      - high
      - ``rst_cmd_n`` and ``rst_reg_n`` are synchronized on both edges to their own clock, and only ``rst_link_n`` asserts them asynchronously. In shift each raw pin bypasses its synchronizer (Resets).
-     - ``test=reset_cmd``, with ``rst_cmd_n`` asserted while descriptors are in flight; a case that places the assertion in the exact cycle of a descriptor handshake is not written yet
-   * - After ``rst_link_n`` the FTL and the buffer manager may still hold read data and completions of old commands. A new command that gets the same tag can be answered with the old data.
+     - ``test=reset_cmd``, with ``rst_cmd_n`` asserted while descriptors are in flight and one to six cycles before a descriptor handshake
+     - Met. ``test=reset_cmd`` passed in run 023, with the descriptor taken and aborted for leads of one to four cycles and not taken for five and six.
+   * - R18
+     - After ``rst_link_n`` the FTL and the buffer manager may still hold read data and completions of old commands. A new command that gets the same tag can be answered with the old data.
      - high
      - After a link reset the FTL port sends one FLUSH first. Until FLUSH_DONE every other completion is discarded, every ``bm_rd`` beat is taken and dropped, and no tag is allocated (Resets).
      - ``test=reset_link``, with old read beats and completions offered after the reset
+     - Met. ``test=reset_link`` passed in run 023.
