@@ -959,7 +959,8 @@ Protocol models
 ===============
 
 The SSP link exchange and the hazard checker are model-checked in Murphi before their RTL is written.
-``make model`` builds each model with rumur, compiles the verifier with ``cc -O2 -mcx16`` and runs it outside CI in about four minutes.
+``make model`` builds each model with rumur, compiles the verifier with ``cc -O2 -mcx16`` and runs it outside CI.
+At two threads the four runs took 109, 215, 136 and 5 s, each under the five-minute limit.
 A run fails on an assertion, a deadlock, a cover that is never reached, or a run longer than five minutes.
 
 ``model/link.m`` models one port against a link partner.

@@ -69,7 +69,7 @@ layout-picture: doc/layout.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/lib $(FLOW_BUILD)/lef $(FLOW_DB) $(FLOW_REPORTS) \
-	  $(FLOW_LOGS) $(FLOW_STAMPS) $(FLOW_BUILD)/eq $(FLOW_FINAL)
+	  $(FLOW_LOGS) $(FLOW_STAMPS) $(FLOW_BUILD)/eq $(FLOW_FINAL) $(FLOW_BUILD)/views
 
 # SRAM views for the layout, without the 0.04 ns input slew limit
 $(FLOW_BUILD)/lib/%.lib: $(FLOW_KIT)/sky130_sram_macros/lib/%.lib
