@@ -115,7 +115,7 @@ Candidates
 The own tree without gate copies was the first idea: clusters of registers behind leaf buffers, joined level by level to the die centre, with each gate hung where its subtree's depth matched.
 Gated groups are spread by placement (each ``u_nexus_table`` entry's 89 registers over 800 by 800 um), so a single gate had to drive a whole subtree, and ``sdlclkp`` cells are weak (about 3.9 ns/pF at ss).
 With a gate copy beside each group of its registers the own tree came to 3.82 to 3.88 ns when routed, the best figure of the round, with skew of 0.44 ns within domains and 0.45 ns across crossings.
-It was not taken into the flow, because three equivalence runs of its netlist ended without an answer (exit 2 after 900 to 1,800 s, "2041 registers have no partner (clock gates)"), and eight registers behind one copy reached 153 ps of slew at tt against 150 ps.
+It was not taken into the flow, because three equivalence runs of its netlist ended without an answer after 900 to 1,800 s, unable to pair about 2,000 registers behind the gate copies with the RTL's, and eight registers behind one copy reached 153 ps of slew at tt against 150 ps.
 
 Routed
 ------
