@@ -1,23 +1,14 @@
 Equivalence check against a moving RTL
 ======================================
 
-The first equivalence check of the full design ended after 15 minutes with no answer (exit 2):
-
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or behaviour (25): _27233_[0]:data, ...
-   diagnosis: registers without partner (none found): golden _25713_[0], ...
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+The first equivalence check of the full design ended after 15 minutes with no answer.
+It found 25 points that differ, with registers paired by name or behaviour, and registers without a partner on the reference side, and could not relate the registers of the two sides (the checker's lines are in ``tools/log_excerpts.rst``).
 
 The differing points were ``u_tag_state.listed`` and the unpartnered registers ``u_rx_dispatch0.burst_done_offset`` and ``u_rx_dispatch1.burst_done_offset``.
 ``rtl/hazard_check.sv`` had been edited two minutes after synthesis read it and before the reference was written, so the check compared the netlist with a newer RTL.
 
 Fix: the synthesis step copies the RTL into ``build/flow/synth/rtl`` before it reads it, and the equivalence reference is written from that copy, so both sides see the same text whatever changes during a run.
-The next run proved the placed netlist, with scan chains stitched, scan outputs removed and ``scan_en`` held at 0, equal to its RTL in about one minute:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+The next run proved the placed netlist, with scan chains stitched, scan outputs removed and ``scan_en`` held at 0, equal to its RTL in about one minute, with the registers left free rather than paired one to one.
    (not paired one to one), assuming inputs held at constants: scan_en=0; ... control_rule: off ...;
    boxes, compared at their pins alone: 8
 

@@ -2,12 +2,7 @@ Clock tree structure
 ====================
 
 The first clock tree was built by the tree builder from the clk_link pin, with one root buffer inserted at the die centre and every other choice left to the tool.
-On the placement of the 52,756-cell netlist (run 008 of the table) it gave a tree of 18 levels and 3,169 buffers:
-
-.. code-block:: text
-
-   CTS-0901  Latency 4908.7 - 5254.2 ps, skew 345.5 ps
-   CTS-0927  clk_link reaches a clock gate or divider 3981.5 ps before its last register.
+On the placement of the 52,756-cell netlist (run 008 of the table) it gave a tree of 18 levels and 3,169 buffers, with latencies of 4.91 to 5.25 ns, 346 ps of skew, and clk_link reaching a clock gate or divider 3.98 ns before its last register (the tree builder's lines are in ``tools/log_excerpts.rst``).
 
 The clock path to a clk_cmd register showed the cause.
 The tree builder treated the two divider gates of ``clk_gen`` as ordinary sinks and put them eight buffer levels below the root, although they stand beside it.
@@ -70,13 +65,8 @@ Below the divider gates the tree builder still joins cells in twos to fours over
 
 A fixed leaf level was tried last: the sinks of the three clock nets were split by position into 258 groups of at most 24, each behind a ``clkbuf_16`` at its centre, and the tree builder was given only the three clock nets and the 114 gated nets of more than 16 sinks (``-clk_nets``).
 Without that list it rebuilt the tree through the fixed leaves (4.27 to 4.58 ns).
-With it, the trees of the listed nets were no longer balanced against each other, and the fixed leaves were overloaded:
-
-.. code-block:: text
-
-   CTS-0901  Latency 2369.6 - 3122.7 ps, skew 753.1 ps, largest slew at a register 764.1 ps   (clk_link trunk)
-   CTS-0901  Latency 2798.0 - 3951.6 ps, skew 1153.6 ps, largest slew at a register 951.3 ps  (clk_cmd)
-   CTS-0928  By the timer the registers of clk_cmd lie 4006.5 ps apart
+With it, the trees of the listed nets were no longer balanced against each other, and the fixed leaves were overloaded.
+The clk_link trunk's registers had latencies of 2.37 to 3.12 ns (753 ps of skew, 764 ps of slew at a register) and clk_cmd's 2.80 to 3.95 ns (1,154 ps of skew, 951 ps of slew), and the timer put clk_cmd's registers 4.0 ns apart.
 
 That structure was dropped.
 A tree with fixed upper levels and balanced gated branches would need the flow to size and balance every level itself, which is not done yet.
