@@ -10,7 +10,8 @@ include flow/flow.mk
 
 .PHONY: all unit bench mutants early ci signoff signoff-slack clock-report domain-timing scan-shift \
   reset-x clean views
-# views writes the hand-off views for chip integration (rules in flow/flow.mk)
+# views, views-check and handoff write and check the hand-off views for chip
+# integration (rules in flow/flow.mk)
 
 all: flow
 

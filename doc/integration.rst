@@ -2,34 +2,228 @@
 Gunnera-SAS integration notes
 ==============================
 
-Gunnera-SAS is delivered as one hard block, ``gunnera_sas``, with a core of about 3.2 by 1.6 mm.
+Gunnera-SAS is delivered as one hard block, ``gunnera_sas``, of 3356.48 by 1678.24 um.
 You connect the two SAS PHYs on its south edge, the buffer manager on its east edge, and the FTL processor, the management bus and the test controller on its north edge.
-A 144-bit buffer-manager bus enters on the west edge and leaves on the east edge at the same heights, delayed by two clk_link cycles.
+A 144-bit buffer-manager bus enters on the west edge and leaves on the east edge at the same heights, two clk_link cycles later.
+The block takes one clock, ``clk_link``, and makes its two slower clocks itself.
 The port and register formats are given in the Gunnera-SAS interface specification, and the structure behind them in the Gunnera-SAS implementation plan.
+
+The layout is still being reworked, for its clock trees and floorplan.
+The figures in these notes come from the interim layout or from run 023, and each names its run.
+A figure that only the final layout can give is shown as **[TBD: ...]** until that layout exists.
+Pin sides and layers, port budgets, clocks and resets follow the implementation plan and do not depend on the layout.
+
+Pins
+====
+
+Signal pins on the north and south edges are on met2, and those on the west and east edges on met3.
+The supply pins are on met5 (see Power).
+Positions along the north and south edges are given in um from the die centre, east positive, and along the west and east edges in um above the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 10 8 22
+
+   * - interface
+     - pins
+     - edge
+     - layer
+     - position on the interim layout (um)
+   * - PHY port 0
+     - ``phy0_rx_data[31:0]``, ``phy0_rx_k[3:0]``, ``phy0_ready`` in, ``phy0_tx_data[31:0]``, ``phy0_tx_k[3:0]`` out
+     - south
+     - met2
+     - -1492 to -314
+   * - PHY port 1
+     - ``phy1_*``, as port 0
+     - south
+     - met2
+     - +285 to +1201
+   * - clock and resets
+     - ``clk_link``, ``rst_link_n``, ``rst_cmd_n``, ``rst_reg_n``
+     - south
+     - met2
+     - +28 to +40
+   * - buffer manager
+     - ``bm_wr_ready``, ``bm_rd_valid``, ``bm_rd_data[63:0]``, ``bm_rd_tag[7:0]`` in, ``bm_wr_valid``, ``bm_wr_data[63:0]``, ``bm_wr_tag[7:0]``, ``bm_rd_ready``, ``bm_rd_room[1:0]`` out
+     - east
+     - met3
+     - 642 to 869
+   * - pass-through in
+     - ``pt_in[143:0]``
+     - west
+     - met3
+     - 890 to 1084
+   * - pass-through out
+     - ``pt_out[143:0]``
+     - east
+     - met3
+     - 890 to 1084
+   * - FTL
+     - ``ftl_desc_ready``, ``ftl_cpl_valid``, ``ftl_cpl[31:0]`` in, ``ftl_desc_valid``, ``ftl_desc[127:0]``, ``ftl_cpl_ready``, ``ftl_phase`` out
+     - north
+     - met2
+     - -700 to -20
+   * - register
+     - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_rdata[31:0]``, ``reg_irq``, ``reg_phase`` out
+     - north
+     - met2
+     - +20 to +498
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
+     - north
+     - met2
+     - -1000 to -720
+
+The final positions are **[TBD: pin spans of the final layout]**.
+Each met2 pin is 0.14 um wide and about 0.49 um deep, and each met3 pin 0.3 um wide and 0.8 um deep, at the die edge.
+``pt_in`` and ``pt_out`` use every second met3 track (1.36 um), bit for bit at the same heights, so that each bit can run straight across a neighbour.
+
+Some pins carry nothing.
+``ftl_cpl[23:8]`` and ``reg_addr[1:0]`` are not read, and ``ftl_desc[31:0]``, ``ftl_desc[98:96]``, ``ftl_desc[123:120]`` and ``phyN_tx_k[2:0]`` are driven low.
+These pins have no arc in the Liberty views.
+No path runs from an input straight to an output.
+
+The block uses met1 to met4 for signals and met4 and met5 for its grid, which leaves no layer for your routing over it.
 
 Clock
 =====
 
-The block has one clock pin, ``clk_link``, at the centre of the south edge.
-Drive it at 75.00 MHz (13.333 ns) from the chip clock generator in func and at 25 MHz in scan shift.
-The block makes clk_cmd (37.50 MHz) and clk_reg (18.75 MHz) itself by clock gating, and both rise on a clk_link rising edge.
-PHY receive data must arrive already retimed to clk_link.
+The block has one clock pin, ``clk_link``, on the south edge near the centre.
+Drive it at 75.00 MHz (13.333 ns) in func and at 25 MHz (40 ns) in scan shift.
+The block makes clk_cmd (37.50 MHz) and clk_reg (18.75 MHz) from it by clock gating, and every clk_cmd and clk_reg rising edge is a clk_link rising edge.
+Neither divided clock leaves the block, and PHY receive data must arrive already retimed to clk_link.
 
-The FTL port runs on clk_cmd and the register port on clk_reg, and the block gives you their phase at the boundary.
-``ftl_phase`` and ``reg_phase`` are registers in clk_cmd and clk_reg that toggle on every rising edge of their own clock.
+The block's insertion delay from the pin to its registers is as follows.
+The specification allows 3.5 ns at every corner, and the slow corner is open on the interim layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - to the registers, late (run 023)
+     - the Liberty view's clock-tree arc, early and late
+   * - ss_100C_1v60
+     - 4.42 to 4.45 ns (over the limit)
+     - 3.97 and 4.36 ns
+   * - tt_025C_1v80
+     - 2.48 to 2.56 ns
+     - no view
+   * - ff_n40C_1v95
+     - 1.69 to 1.78 ns
+     - 1.44 and 1.60 ns
+
+The clock-tree arcs are those of the hand-off views run (``runs/024_handoff_views.rst``), at zero clock slew.
+On the final layout the insertion is **[TBD: insertion at ss, tt and ff and the Liberty arcs of the final layout]**.
+The port budgets count from the mean of the early and late arrival at the block's registers, so balance your tree to the middle of the two arcs.
+The timer adds the arcs when your clock is propagated, and leaves them out when it is ideal.
+
+FTL and register ports
+----------------------
+
+The FTL port runs on clk_cmd and the register port on clk_reg, but the Liberty view times every port against ``clk_link``.
+Its setup and hold times on FTL and register inputs count from the clk_link edge on which clk_cmd or clk_reg rises, and its output delays from the edge that launches them.
+The view cannot tell which clk_link edges those are, so you must tell your timer.
+``ftl_phase`` and ``reg_phase`` show the phase at the boundary.
+Each is a register in its own domain that toggles on every rising edge of its clock, and only ``rst_link_n`` clears it.
+
 If you sample ``ftl_phase`` with a clk_link register, a change seen at one clk_link edge means that the next clk_link edge is a clk_cmd edge.
-That holds only if the path meets one clk_link period in your timing with the block's Liberty view, because the 12.0 ns FTL budget alone allows a later change.
 A change of ``reg_phase`` seen in the same way means that the third clk_link edge after it is a clk_reg edge.
+That holds only if the phase path meets one clk_link period in your timing with the Liberty view, because the 12.0 ns FTL budget and the 24.0 ns register budget alone allow a later change.
 
-The specification limits insertion delay from the pin to any register to 3.5 ns at every corner.
-The current layout meets it at tt_025C_1v80 (2.5 ns) and ff_n40C_1v95 (1.8 ns) but gives 4.42 to 4.45 ns at ss_100C_1v60, which is open.
-The port arcs of the Liberty view include the layout's own insertion delay.
-The port budgets below count from the mean clock arrival at the block's registers, and your tree should be balanced to that latency.
+The logic that drives and takes the FTL and register ports must launch and capture only on the edges that the phases mark.
+Then the FTL paths get two clk_link periods and the register paths four, and you time them with multicycle paths at the block's pins:
+
+.. code-block:: tcl
+
+   set ftl_inputs [get_pins -filter "direction == input" u_sas/ftl_*]
+   set ftl_outputs [get_pins -filter "direction == output && name != ftl_phase" u_sas/ftl_*]
+   set register_inputs [get_pins -filter "direction == input" u_sas/reg_*]
+   set register_outputs [get_pins -filter "direction == output && name != reg_phase" u_sas/reg_*]
+   set_multicycle_path -setup 2 -to $ftl_inputs
+   set_multicycle_path -hold 1 -to $ftl_inputs
+   set_multicycle_path -setup 2 -through $ftl_outputs
+   set_multicycle_path -hold 1 -through $ftl_outputs
+   set_multicycle_path -setup 4 -to $register_inputs
+   set_multicycle_path -hold 3 -to $register_inputs
+   set_multicycle_path -setup 4 -through $register_outputs
+   set_multicycle_path -hold 3 -through $register_outputs
+
+``u_sas`` stands for your instance of the block.
+With the Liberty view alone these lines add one clk_link period to the FTL setup checks and three to the register ones, and leave the hold checks on the launch edge (hand-off views run).
+``ftl_phase`` and ``reg_phase`` keep the single-cycle check.
+Leave ``reg_irq`` out of the register outputs as well if your interrupt logic samples it on every clk_link edge.
+
+Port budgets
+============
+
+The block was closed to these budgets.
+Each counts from the mean clock arrival at the block's registers, so a budget is what your logic outside may take when your tree is balanced to the block's insertion.
+
+.. list-table:: Func mode
+   :header-rows: 1
+   :widths: 22 16 12 16 16
+
+   * - interface
+     - pins
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - PHY, and any pin not listed
+     - ``phy0_*``, ``phy1_*``
+     - clk_link
+     - 4.7
+     - 5.3
+   * - buffer manager
+     - ``bm_*``
+     - clk_link
+     - 6.7
+     - 6.7
+   * - pass-through
+     - ``pt_in``, ``pt_out``
+     - clk_link
+     - 7.3
+     - 5.3
+   * - FTL
+     - ``ftl_*``
+     - clk_cmd
+     - 12.0
+     - 12.0
+   * - register
+     - ``reg_*``
+     - clk_reg
+     - 24.0
+     - 24.0
+
+.. list-table:: Scan shift mode
+   :header-rows: 1
+   :widths: 22 16 12 16 16
+
+   * - interface
+     - pins
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - every pin
+     - all but ``clk_link`` and the resets
+     - clk_link, 40 ns
+     - 20.0
+     - 20.0
+
+The minimum input and output delay is 0 ns everywhere.
+The budgets assume inputs driven by ``sky130_fd_sc_hd__buf_4``, the clock by ``sky130_fd_sc_hd__clkbuf_8``, and 20 fF on every output.
+The setup uncertainty is 0.4 ns on clk_link, 0.8 ns on clk_cmd and 1.6 ns on clk_reg in func, and 1.2 ns in shift. The hold uncertainty is 0.05 ns.
+
+The reset pins are not timed to a clock edge.
+Their paths inside the block are bounded by a maximum delay from the pin of 18.033 ns in func (the 4.7 ns input budget and one clk_link period) and 40.0 ns in shift, and they have no hold check.
+The Liberty view turns that bound into a setup time to ``clk_link`` and gives no hold time, so your timer checks the reset pins as clk_link inputs without a hold check.
 
 Resets
 ======
 
 The three reset pins are active low.
+``rst_link_n`` alone resets the whole block, so you can tie ``rst_cmd_n`` and ``rst_reg_n`` high if you never reset a domain by itself.
 
 .. list-table::
    :header-rows: 1
@@ -40,154 +234,144 @@ The three reset pins are active low.
      - notes
    * - ``rst_link_n``
      - the whole block, including tag ownership and configuration
-     - Asserted asynchronously and released on clk_link. Both divided clocks stop while it is low. See below for the flush that follows it.
+     - Asserted asynchronously and released through two clk_link flops. Both divided clocks stop while it is low, and both divided domains are held in reset.
    * - ``rst_cmd_n``
      - the command domain (intake, hazard checker, purge, FTL port)
-     - Synchronized to clk_cmd on both edges. Hold it low for at least two clk_cmd periods (53.3 ns) to be sure it is seen. The links stay up. After it, every allocated tag is aborted. A tag never issued gets CHECK CONDITION at once, and an issued tag gets an abort descriptor and CHECK CONDITION when its ABORT_DONE arrives.
+     - Taken through two clk_cmd flops on both edges. Hold it low for at least two clk_cmd periods (53.3 ns) to be sure that it is seen. The links stay up and keep receiving. After it, every allocated tag is aborted. A tag never issued gets CHECK CONDITION at once, and an issued tag gets an abort descriptor and CHECK CONDITION when its ABORT_DONE arrives. No tag is allocated until the purge walk ends, about 130 clk_cmd cycles later.
    * - ``rst_reg_n``
-     - the management port and interrupt logic
-     - Synchronized to clk_reg on both edges. Hold it low for at least two clk_reg periods (106.7 ns). Configuration is kept.
+     - the register port and the interrupt status and enable
+     - Taken through two clk_reg flops on both edges. Hold it low for at least two clk_reg periods (106.7 ns). Configuration registers and counters are kept.
 
-While a domain is in reset, no port served by it accepts a transfer, and a register access that needs the command domain is not acknowledged until that domain is out of reset.
-The outcome of each reset at every port is given in the Gunnera-SAS interface specification, section Resets.
-
-When the block leaves a link reset, the FTL port sends one FLUSH descriptor before any other.
+When you release ``rst_link_n``, the clk_link domain leaves reset first, the divided clocks then start, and each divided domain leaves reset two of its own clock edges later if its own pin is high.
+The block then sends one FLUSH descriptor on the FTL port before any other.
 Until FLUSH_DONE comes back, the block discards every other completion, accepts and drops every ``bm_rd`` beat (``bm_rd_room`` low, ``bm_rd_ready`` high), and allocates no tag.
 COMMAND frames wait in the receive buffers meanwhile.
 
-Port budgets
-============
+While a domain is in reset, no port served by it accepts a transfer, and a register access that needs the command domain is not acknowledged until that domain is out of reset.
+``ftl_phase`` and ``reg_phase`` keep toggling through a reset of their own domain.
+The outcome of each reset at every port is given in the Gunnera-SAS interface specification, section Resets.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 42 10 10 8 8
+Pass-through bus
+================
 
-   * - interface
-     - pins
-     - edge
-     - clock
-     - input delay (ns)
-     - output delay (ns)
-   * - PHY
-     - ``phy0_*``, ``phy1_*``
-     - south
-     - clk_link
-     - 4.7
-     - 5.3
-   * - buffer manager
-     - ``bm_wr_*``, ``bm_rd_*``, ``bm_rd_room[1:0]``
-     - east
-     - clk_link
-     - 6.7
-     - 6.7
-   * - pass-through
-     - ``pt_in[143:0]`` (west), ``pt_out[143:0]`` (east)
-     - west, east
-     - clk_link
-     - 7.3
-     - 5.3
-   * - FTL
-     - ``ftl_desc_*``, ``ftl_cpl_*``, ``ftl_phase``
-     - north, west of centre
-     - clk_cmd
-     - 12.0
-     - 12.0
-   * - register
-     - ``reg_*``
-     - north, east of centre
-     - clk_reg
-     - 24.0
-     - 24.0
-   * - test
-     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - north
-     - clk_link in shift
-     - 20.0
-     - 20.0
-   * - clock and reset
-     - ``clk_link``, ``rst_link_n``, ``rst_cmd_n``, ``rst_reg_n``
-     - south, centre
-     -
-     - asynchronous
-     -
-
-Every port is held to 20.0 ns in shift.
-The budgets assume inputs driven by ``sky130_fd_sc_hd__buf_4``, the clock by ``sky130_fd_sc_hd__clkbuf_8``, and 20 fF on every output.
-
-Buffer manager
-==============
-
-Write data leave on ``bm_wr`` as 64-bit valid/ready beats, each carrying two dwords of one command and its 8-bit tag.
-The block forwards write data cut-through, and the beats of one tag come in data-offset order.
-When you hold ``bm_wr_ready`` low, the receive buffers fill and the block stops giving the initiators credit.
-A beat that has been sent is not taken back.
-If a DATA frame fails its CRC check after some of its beats have gone out, the command is aborted, and the FTL learns of it through an abort descriptor.
-
-Read data come in on ``bm_rd`` as 64-bit valid/ready beats with their tag, and the rules are these:
-
-* Offer a beat for port P only in a cycle in which ``bm_rd_room[P]`` is high. You learn each tag's port from its descriptor.
-* Send at most one beat per port every second cycle, interleaving the ports.
-* Send the read data of each tag in order.
-
-When you keep to these rules, ``bm_rd_ready`` stays high for every beat that you offer, and a port without credit never holds up the other port.
-Beats of an aborted tag are accepted and dropped, and during the flush after a link reset every beat is accepted and dropped whatever ``bm_rd_room`` shows.
-
-FTL processor
-=============
-
-The block sends 128-bit descriptors on ``ftl_desc`` and takes 32-bit completions on ``ftl_cpl``, both valid/ready on clk_cmd.
-Their bit formats are given in the Gunnera-SAS interface specification, section FTL port.
-
-The FTL must keep to these rules:
-
-* Answer each READ or WRITE descriptor with one completion, sent only after the command's last ``bm_rd`` or ``bm_wr`` beat has moved. A write may wait in the FTL until its data have arrived.
-* Answer each abort descriptor with exactly one ABORT_DONE, sent after any normal completion of that tag. The block frees the tag only at ABORT_DONE.
-* Answer the FLUSH descriptor that follows a link reset with FLUSH_DONE, and send it only once neither the FTL nor the buffer manager holds any tag from before the reset.
-
-A normal completion of an aborted tag is accepted but sends no RESPONSE to the initiator.
+``pt_out`` equals ``pt_in`` two clk_link cycles earlier.
+The bus is registered once next to each pin row, so one clk_link period covers your path to ``pt_in``, one covers the 3.2 mm run across the block, and one covers your path from ``pt_out``.
+The testbench measures the latency as 2 cycles (run 023).
+The two stages have no reset, and ``pt_out`` carries bus data from the second clk_link edge after the clock starts.
+The bus keeps running in every reset.
 
 Scan
 ====
 
 The test pins are ``test_mode``, ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]`` on the north edge.
 Tie ``test_mode`` and ``scan_en`` low in func.
-With ``test_mode`` high, every clk_link pulse reaches all three domains and each reset pin bypasses its synchronizer.
+With ``test_mode`` high, every clk_link pulse reaches all three domains, and each reset pin bypasses its synchronizer.
 The tester then drives one clock at 25 MHz and controls the resets directly.
-``scan_en`` high shifts the eight chains.
-Chains 0 to 4 are on clk_link, chains 5 and 6 on clk_cmd and chain 7 on clk_reg, and the chains of one domain are balanced in length.
+``scan_en`` high shifts the chains, and capture runs with ``scan_en`` low on the same clock.
+
+The final layout will have four chains on clk_link, three on clk_cmd and one on clk_reg, each balanced within its domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - domain
+     - registers per chain
+   * - **[TBD: chain numbers]**
+     - clk_link
+     - **[TBD: final lengths]**, about 1,589
+   * - **[TBD: chain numbers]**
+     - clk_cmd
+     - **[TBD: final lengths]**, about 2,379
+   * - **[TBD: chain numbers]**
+     - clk_reg
+     - **[TBD: final length]**, about 244
+
+The estimates divide the interim layout's registers (6,354 on clk_link, 7,136 on clk_cmd and 244 on clk_reg) among the final chains.
+The interim layout itself has five chains on clk_link (0 to 4), two on clk_cmd (5 and 6) and one on clk_reg (7).
+At 25 MHz, a load of the longest estimated chain takes about 95 us.
+
+In shift, every pin has a 20.0 ns budget against the 40 ns clock, as given under Port budgets.
+Shift mode has no timing model, so time scan shift at your level with the netlist, the SPEF and the shift SDC.
+
+Power
+=====
+
+The supply nets are ``VPWR`` and ``VGND`` at 1.60 V (ss) to 1.95 V (ff).
+Their pins are 1.6 by 1.6 um squares on met5 at the west and east ends of every met5 strap of the block's grid, which are 1.6 um wide and 27.2 um apart for each net.
+Connect every one of them on met5 at both edges, because the block is fed only there and its IR-drop figure assumes it.
+
+The specification allows a static drop of 3% of 1.60 V (48 mV) from the supply to any cell.
+The block's own grid drops 5.5 mV (0.31%) from its feed points at tt in run 023, which leaves 42.5 mV (2.66%) for your grid from the supply to the feed points.
+The workload draws 94.5 mW at tt, 45.3 mW of it in the SRAMs (run 023).
+On the final layout the drop is **[TBD: IR drop of the final layout]** and the power **[TBD: workload power of the final layout]**.
+
+Figures that are estimates
+==========================
+
+The SRAMs have only a typical timing and power view, which the block uses at every corner with a 10% derate on their delays and checks.
+These figures rest on that view and are therefore estimates:
+
+- every path into or out of an SRAM at ss_100C_1v60 and ff_n40C_1v95, which the timing table per domain pair includes,
+- the SRAMs' 45.3 mW of the workload power,
+- the IR drop, whose analysis takes each 512x32 macro at 3 mW and each 256x32 macro at 2 mW.
+
+No path from an input or to an output passes through an SRAM (hand-off views run), so the Liberty views' port arcs do not rest on that view.
 
 Hand-off views
 ==============
 
+``make handoff`` writes every view into ``build/flow/views`` from the layout in ``build/flow/final``, checks them, and writes the timing table.
+``make views`` writes the views alone.
+The GDS stays in ``build/flow/final``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
-   * - view
+   * - file
      - contents
-   * - GDS
+   * - ``gunnera_sas.gds``
      - the merged layout of the block
-   * - LEF
-     - the abstract, with signal pins on all four edges and the ``VPWR`` and ``VGND`` feed points at the west and east ends of the met5 straps
-   * - Liberty
-     - the timing model at ss_100C_1v60 and ff_n40C_1v95, each written in a session of its own, in func mode, with the SDC's 5% OCV derates and without its input drivers
-   * - netlist
-     - the final gate-level netlist, with scan, without fill and tap cells
-   * - SPEF
-     - the extracted parasitics of the final layout, with the kit's maximum rules at ss_100C_1v60 and its minimum rules at ff_n40C_1v95
-   * - SDC
-     - the constraints for func and shift
-   * - timing report
-     - the worst setup and hold slack for each domain pair in each mode
+   * - ``gunnera_sas.lef``
+     - the abstract, with every signal pin on met2 or met3, the ``VPWR`` and ``VGND`` pins on met5, and met1 to met5 blocked over the whole block
+   * - ``gunnera_sas_ss_100C_1v60.lib``, ``gunnera_sas_ff_n40C_1v95.lib``
+     - the timing model of each corner in func mode, written in a session of its own
+   * - ``gunnera_sas.v``
+     - the final gate-level netlist, with scan and antenna diodes, without fill and tap cells
+   * - ``gunnera_sas_ss_100C_1v60.spef``, ``gunnera_sas_ff_n40C_1v95.spef``
+     - the parasitics of the final layout, extracted with the kit's maximum rules at ss_100C_1v60 and its minimum rules at ff_n40C_1v95
+   * - ``gunnera_sas_func.sdc``, ``gunnera_sas_shift.sdc``
+     - the block's constraints as read on the final layout at both corners, with every object named as in the netlist
+   * - ``gunnera_sas_domain_timing.txt``
+     - the worst setup and hold slack for each pair of clk_link, clk_cmd, clk_reg, the inputs and the outputs, in func and shift at both corners
 
-``make views`` builds all of these from a clean checkout into ``build/flow/views``, except the GDS, which stays in ``build/flow/final``.
-Shift mode has no timing model, so time scan shift at your level with the netlist and SPEF.
+Use the Liberty views as they are.
+They hold the block's insertion, its 5% on-chip variation in the setup and hold times, and no clock uncertainty, so add your own uncertainty.
+Their output delays leave out the variation, which your own 5% cell-delay derates put back when they cover the block too.
+They were written without the constraints' input drivers, so each arc counts from the pin.
 
-The block uses met1 to met4 for signals and met4 and met5 for its grid, which leaves no layer for your routing over it.
+The SDC files name each port budget's reference as the register nearest the mean clock arrival, and they need no other file.
+Read them with the netlist and SPEF when you time the block flat inside your design, and replace the port budgets, drivers and loads with your own paths.
 
-IR drop
-=======
+Every view is checked before it is handed over, with these results on the interim layout in the hand-off views run:
 
-The specification's static IR-drop limit of 3% per rail (48 mV at 1.60 V) is the block's own share, measured from its met5 feed points.
-The block's estimate is about 4 mV, with 3 mW for each 512x32 macro, 2 mW for each 256x32 macro and 25 mW of standard cells.
-Drops add across levels, so a parent must budget its own drop from the supply to these feed points on top of the block's 3%.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - LEF pins against the DEF
+     - 858 pins and 1,098 shapes equal, signal pins on met2 (418) and met3 (438), both supply pins on met5
+   * - Liberty arcs against the layout's timing of the same ports, with 20 fF on each output
+     - 787 ports, largest difference 11.8 ps at ss (an output arrival) and 5.9 ps at ff, against a limit of 20 ps
+   * - LEF and Liberty read back
+     - both Liberty views agree with the LEF on all 856 signal pins
+   * - SDC read back with the netlist
+     - no warning, and the same worst slack as the layout, 0.935 ns setup and 0.081 ns hold in func and 4.363 and 0.073 ns in shift
+   * - timing per domain pair
+     - every pair passes, with the least setup slack +0.936 ns within clk_link at ss in func and the least hold slack +0.073 ns from the inputs to clk_cmd at ff in shift
+
+On the final layout the results are **[TBD: check results and least slacks of the final layout]**.

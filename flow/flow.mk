@@ -276,25 +276,33 @@ $(FLOW_STAMPS)/equivalence.pass: $(FLOW_STAMPS)/equivalence.stamp
 	@touch $@
 
 # Hand-off views for chip integration
-# The GDS stays where the flow writes it. The SDC files are copied as the flow
-# reads them.
+# The views are written from the layout that the final folder holds, whichever
+# run made it, so they never start the flow. Run flow-final first, or copy a
+# routed layout there. The GDS stays where the flow writes it.
 FLOW_VIEWS := $(FLOW_BUILD)/views
 FLOW_VIEW_SLOW := ss_100C_1v60
 FLOW_VIEW_FAST := ff_n40C_1v95
+FLOW_VIEW_CORNERS := $(FLOW_VIEW_SLOW) $(FLOW_VIEW_FAST)
+FLOW_VIEW_MODES := func shift
 FLOW_VIEW_FILES := $(FLOW_VIEWS)/$(DESIGN).lef $(FLOW_VIEWS)/$(DESIGN).v \
-  $(foreach corner,$(FLOW_VIEW_SLOW) $(FLOW_VIEW_FAST),$(FLOW_VIEWS)/$(DESIGN)_$(corner).lib \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(DESIGN)_$(corner).lib \
   $(FLOW_VIEWS)/$(DESIGN)_$(corner).spef) \
-  $(addprefix $(FLOW_VIEWS)/,$(notdir $(FLOW_SDC)))
+  $(foreach mode,$(FLOW_VIEW_MODES),$(FLOW_VIEWS)/$(DESIGN)_$(mode).sdc)
+FLOW_LAYOUT_FILES := $(addprefix $(FLOW_FINAL)/$(DESIGN),.odb .def .gds .v .spef)
 
-views: $(FLOW_FINAL)/$(DESIGN).gds $(FLOW_VIEW_FILES)
+.PHONY: views views-check handoff
+views: $(FLOW_VIEW_FILES)
 
-# Final database, written beside the final DEF
-$(FLOW_FINAL)/$(DESIGN).odb: $(FLOW_FINAL)/$(DESIGN).def ;
+# Final layout, hashed as it stands
+$(FLOW_STAMPS)/layout.stamp: FORCE
+	@for file in $(FLOW_LAYOUT_FILES); do \
+	  test -f $$file || { echo "no final layout: $$file is missing (make flow-final)"; exit 1; }; done
+	$(call flow_stamp,$(FLOW_LAYOUT_FILES),)
 
 # Timing model and SPEF, one session a corner
 # With both corners loaded, the fast model takes the slow corner's delays. The
 # slow corner's session also writes the abstract and the netlist.
-FLOW_VIEWS_IN := $(FLOW_FINAL)/$(DESIGN).odb flow/settings.tcl flow/views.tcl \
+FLOW_VIEWS_IN := $(FLOW_STAMPS)/layout.stamp flow/settings.tcl flow/views.tcl \
   constraints/$(DESIGN)_func.sdc $(FLOW_RUN_LIBS) $(FLOW_RUN_LEFS)
 $(FLOW_STAMPS)/views.stamp: $(FLOW_VIEWS_IN) FORCE
 	$(call flow_stamp,$(FLOW_VIEWS_IN),$(PNR_VERSION) $(TOOL_THREADS))
@@ -305,7 +313,48 @@ $(FLOW_VIEWS)/$(DESIGN)_%.lib: $(FLOW_STAMPS)/views.stamp
 $(FLOW_VIEWS)/$(DESIGN)_%.spef: $(FLOW_VIEWS)/$(DESIGN)_%.lib ;
 $(FLOW_VIEWS)/$(DESIGN).lef $(FLOW_VIEWS)/$(DESIGN).v: $(FLOW_VIEWS)/$(DESIGN)_$(FLOW_VIEW_SLOW).lib ;
 
-# Constraints of both modes
-$(FLOW_VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Constraints of both modes, as read on the final layout at both corners
+FLOW_VIEWS_SDC_IN := $(FLOW_STAMPS)/views.stamp $(FLOW_SDC)
+$(FLOW_STAMPS)/views_sdc.stamp: $(FLOW_VIEWS_SDC_IN) FORCE
+	$(call flow_stamp,$(FLOW_VIEWS_SDC_IN),$(PNR_VERSION) $(TOOL_THREADS))
+
+$(FLOW_VIEWS)/$(DESIGN)_%.sdc: $(FLOW_STAMPS)/views_sdc.stamp \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(DESIGN)_$(corner).spef)
+	@$(call flow_stage,flow/views.tcl,$(FLOW_LOGS)/views_$*.log,FLOW_VIEW_MODE=$*)
+
+# Checks of the views
+# The pin check is first shown to fail on a LEF with one pin moved. Each
+# Liberty file is compared with the layout's own timing of the same ports, and
+# every view is read back in a session of its own.
+VIEWS_CHECK := $(FLOW_REPORTS)/views
+VIEWS_READ_STEPS := lef $(addprefix lib_,$(FLOW_VIEW_CORNERS)) $(addprefix sdc_,$(FLOW_VIEW_MODES))
+views-check: views
+	@mkdir -p $(VIEWS_CHECK) $(FLOW_LOGS)
+	@echo "checking the pin check on tests/cases/lef_pins"
+	@python3 scripts/lef_pins.py --macro lef_pins_case tests/cases/lef_pins/case.def \
+	  tests/cases/lef_pins/case.lef > $(VIEWS_CHECK)/lef_pins_case.txt \
+	  || { cat $(VIEWS_CHECK)/lef_pins_case.txt; exit 1; }
+	@if python3 scripts/lef_pins.py --macro lef_pins_case tests/cases/lef_pins/case.def \
+	  tests/cases/lef_pins/case_moved.lef > $(VIEWS_CHECK)/lef_pins_case_moved.txt; then \
+	  echo "lef pins: FAIL the check passed a LEF with a moved pin"; exit 1; fi
+	@echo "the moved pin fails, as it must: $$(tail -1 $(VIEWS_CHECK)/lef_pins_case_moved.txt)"
+	@echo "comparing the LEF pins with the final DEF"
+	@python3 scripts/lef_pins.py $(FLOW_FINAL)/$(DESIGN).def $(FLOW_VIEWS)/$(DESIGN).lef > $(VIEWS_CHECK)/lef_pins.txt \
+	  || { cat $(VIEWS_CHECK)/lef_pins.txt; exit 1; }
+	@tail -1 $(VIEWS_CHECK)/lef_pins.txt
+	@for corner in $(FLOW_VIEW_CORNERS); do for step in layout model; do \
+	  $(call flow_stage,scripts/liberty_ports.tcl,$(FLOW_LOGS)/liberty_ports_$${corner}_$$step.log,VIEWS_CHECK_DIR=$(VIEWS_CHECK) LIBERTY_PORTS_CORNER=$$corner LIBERTY_PORTS_STEP=$$step) \
+	  || exit 1; done; tail -1 $(VIEWS_CHECK)/liberty_ports_$$corner.txt; done
+	@rm -f $(VIEWS_CHECK)/views_read.txt
+	@for step in $(VIEWS_READ_STEPS); do \
+	  $(call flow_stage,scripts/views_read.tcl,$(FLOW_LOGS)/views_read_$$step.log,VIEWS_CHECK_DIR=$(VIEWS_CHECK) VIEWS_READ_STEP=$$step) \
+	  || exit 1; done
+	@cat $(VIEWS_CHECK)/views_read.txt
+
+# Views, their checks and the timing per domain pair, from the final layout
+# The table is timed with the views' own SPEF of each corner and written
+# beside the views.
+handoff: views-check
+	@echo "running domain_timing.tcl with the views' SPEF"
+	@$(FLOW_ENV) LAYOUT_SPEF_DIR=$(FLOW_VIEWS) DOMAIN_TIMING_TABLE=$(FLOW_VIEWS)/$(DESIGN)_domain_timing.txt \
+	  tclsh scripts/domain_timing.tcl

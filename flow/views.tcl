@@ -1,10 +1,12 @@
 # Hand-off views of Gunnera-SAS
 
 source [file join [file dirname [info script]] settings.tcl]
-set corner $::env(FLOW_VIEW_CORNER)
 set final_dir $build_dir/final
 set view_dir $build_dir/views
 file mkdir $view_dir
+if {![file exists $final_dir/$design.odb]} {
+  error "no final layout in $final_dir"
+}
 
 # Pick the corner's cells and RC rules
 # The RC rules are those that sign-off takes at each corner, the maximum at the
@@ -13,6 +15,68 @@ set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_views [dict create \
   ss_100C_1v60 [list slow $slow_lib $rules_dir/rules.openrcx.sky130A.max.calibre] \
   ff_n40C_1v95 [list fast $fast_lib $rules_dir/rules.openrcx.sky130A.min.calibre]]
+
+# Write the constraints of one mode as read on the final layout
+# Both corners are loaded with their extracted wires, so that the reference
+# register of each port budget is the one nearest the mean clock arrival at
+# both. The written file names the layout's own objects and needs neither the
+# project's files nor the sign-off command's procedures, which the committed
+# SDC sources.
+if {[info exists ::env(FLOW_VIEW_MODE)]} {
+  set mode $::env(FLOW_VIEW_MODE)
+  set mode_sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
+  set_thread_count $thread_count
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  define_corners slow fast
+  dict for {corner view} $corner_views {
+    lassign $view role corner_lib
+    read_liberty -corner $role $corner_lib
+    foreach liberty $macro_libs {
+      read_liberty -corner $role $liberty
+    }
+  }
+  read_db $final_dir/$design.odb
+  proc read_view_spefs {} {
+    global corner_views view_dir design
+    dict for {corner view} $corner_views {
+      read_spef -corner [lindex $view 0] $view_dir/${design}_$corner.spef
+    }
+  }
+  read_view_spefs
+  set ::clock_tree_built 1
+  read_sdc $mode_sdc
+  read_view_spefs
+  with_output_to_variable text { check_setup -verbose }
+  set checks [open $report_dir/views_${mode}_check_setup.txt w]
+  puts -nonewline $checks $text
+  close $checks
+  set slack [open $report_dir/views_${mode}_slack.txt w]
+  puts $slack [format "setup %.4f hold %.4f" [worst_slack -max] [worst_slack -min]]
+  close $slack
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # Name the SRAM cells by any library
+  # The timer writes each cell with the name of the file it came from, which a
+  # top level that reads the kit's views under other names would not find.
+  set written $report_dir/views_${mode}_written.sdc
+  write_sdc -no_timestamp $written
+  set channel [open $written]
+  set text [read $channel]
+  close $channel
+  regsub -all {get_lib_cells \{[^/\}]+/} $text "get_lib_cells \{*/" text
+  set channel [open $view_dir/${design}_$mode.sdc w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "wrote ${design}_$mode.sdc"
+  exit
+}
+
+set corner $::env(FLOW_VIEW_CORNER)
 if {![dict exists $corner_views $corner]} {
   error "unknown corner $corner, not one of [dict keys $corner_views]"
 }

@@ -4,6 +4,8 @@
 # corner, two at a time, each with one corner's Liberty loaded, and writes the
 # table for chip integration. Run by OpenROAD with DOMAIN_TIMING_MODE and
 # DOMAIN_TIMING_CORNER set, it times one mode at one corner.
+# The wires are the SPEF beside the DEF, or with LAYOUT_SPEF_DIR set, each
+# corner's own SPEF in that folder. DOMAIN_TIMING_TABLE names the table.
 set script [file normalize [info script]]
 set project_root [file dirname [file dirname $script]]
 set build_dir [file normalize [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]]
@@ -17,6 +19,13 @@ if {![info exists ::env(DOMAIN_TIMING_MODE)]} {
   file mkdir $report_dir
   set def_file [expr {[info exists ::env(DOMAIN_TIMING_DEF)] ? $::env(DOMAIN_TIMING_DEF) : "$build_dir/final/gunnera_sas.def"}]
   set table_file [file rootname $def_file]_domain_timing.txt
+  if {[info exists ::env(DOMAIN_TIMING_TABLE)]} {
+    set table_file [file normalize $::env(DOMAIN_TIMING_TABLE)]
+  }
+  set wires "the SPEF beside the DEF"
+  if {[info exists ::env(LAYOUT_SPEF_DIR)]} {
+    set wires "each corner's SPEF in [file normalize $::env(LAYOUT_SPEF_DIR)]"
+  }
   file delete $table_file
   if {![file exists $def_file]} {
     puts "domain timing: FAIL no layout at $def_file"
@@ -74,19 +83,25 @@ if {![info exists ::env(DOMAIN_TIMING_MODE)]} {
       if {[llength $bad]} {
         incr failures
       }
-      lappend lines [format "%-6s %-13s %-8s %-8s %9s %9s  %s" $mode $corner $launch $capture $setup $hold \
-        [expr {[llength $bad] ? "FAIL [join $bad {, }]" : "pass"}]]
+      set verdict [expr {[llength $bad] ? "FAIL [join $bad {, }]" : "pass"}]
+      if {$setup eq "-" && $hold eq "-"} {
+        set verdict "no path"
+      }
+      lappend lines [format "%-6s %-13s %-8s %-8s %9s %9s  %s" $mode $corner $launch $capture $setup $hold $verdict]
     }
     close $input
   }
   set table [open $table_file w]
-  puts $table "# Worst slack in ns per launch and capture domain, with extracted wires and 5% OCV"
+  puts $table "# Worst slack in ns per launch and capture domain, with 5% OCV"
+  puts $table "# Layout [file normalize $def_file], wires from $wires"
   foreach line $lines {
     puts $line
     puts $table $line
   }
   close $table
-  file copy -force $table_file $report_dir/domain_timing.txt
+  if {$table_file ne "$report_dir/domain_timing.txt"} {
+    file copy -force $table_file $report_dir/domain_timing.txt
+  }
   puts "wrote $table_file"
   if {$failures} {
     puts "domain timing: $failures failed"
@@ -102,7 +117,7 @@ set corner $::env(DOMAIN_TIMING_CORNER)
 source $project_root/scripts/layout_session.tcl
 read_layout $::env(DOMAIN_TIMING_DEF) $mode $corner
 
-# Group the registers by domain, with the ports as one more group
+# Group the registers by domain, with the inputs and outputs as two more
 # In shift every register is clocked by clk_link, so the groups follow the
 # clock network and not the SDC's clocks.
 set domain_of [register_domains]
@@ -110,8 +125,9 @@ set groups {}
 dict for {inst domain} $domain_of {
   dict lappend groups $domain [sta::find_instance $inst]
 }
-set group_names [lsort [dict keys $groups]]
-lappend group_names ports
+set domains [lsort [dict keys $groups]]
+dict set groups inputs [all_inputs -no_clocks]
+dict set groups outputs [all_outputs]
 
 # Find the worst slack from one group to another
 proc worst_slack {from to delay} {
@@ -127,26 +143,31 @@ proc worst_slack {from to delay} {
   }
   format %.3f $worst
 }
-proc group_ends {groups name side} {
-  if {$name eq "ports"} {
-    return [list -$side [expr {$side eq "from" ? [all_inputs -no_clocks] : [all_outputs]}]]
-  }
-  list -$side [dict get $groups $name]
-}
 
-# Write one row for each pair that has paths
-set output [open $report_dir/${mode}_$corner.tsv w]
-foreach launch $group_names {
-  foreach capture $group_names {
-    if {$launch eq "ports" && $capture eq "ports"} continue
-    set from [group_ends $groups $launch from]
-    set to [group_ends $groups $capture to]
-    set setup [worst_slack $from $to max]
-    set hold [worst_slack $from $to min]
-    if {$setup eq "-" && $hold eq "-"} continue
-    puts "$launch to $capture: setup $setup, hold $hold"
-    puts $output [join [list $launch $capture $setup $hold] \t]
+# Write one row for each pair, those without a path too
+# The pairs are the domains among themselves, inputs to each domain, each
+# domain to outputs, and inputs to outputs.
+set pairs {}
+foreach launch $domains {
+  foreach capture $domains {
+    lappend pairs $launch $capture
   }
+}
+foreach domain $domains {
+  lappend pairs inputs $domain
+}
+foreach domain $domains {
+  lappend pairs $domain outputs
+}
+lappend pairs inputs outputs
+set output [open $report_dir/${mode}_$corner.tsv w]
+foreach {launch capture} $pairs {
+  set from [list -from [dict get $groups $launch]]
+  set to [list -to [dict get $groups $capture]]
+  set setup [worst_slack $from $to max]
+  set hold [worst_slack $from $to min]
+  puts "$launch to $capture: setup $setup, hold $hold"
+  puts $output [join [list $launch $capture $setup $hold] \t]
 }
 close $output
 puts "wrote $report_dir/${mode}_$corner.tsv"
