@@ -1027,14 +1027,42 @@ Open points
 -----------
 
 These were found by reading the RTL against the models and against the rejection-queue case of ``test=purge``.
-No testbench case covers them yet, and none was seen to fail in a run.
+Each one now has a directed testbench case at the end of one run, and each case was checked in a trace of its run to reach the race it names.
+All six cases fail on the RTL of commit cff2252.
+The last column names the RTL change that makes the case pass, and with all of them every run passes.
 
-- The port epoch in the tag context is two bits wide. A tag whose own port is reset four times before its ABORT_DONE would have its CHECK CONDITION sent.
-- After a nexus loss, a tag that a CRC error or ``rst_cmd_n`` aborted earlier still sends its CHECK CONDITION at ABORT_DONE, while the purge frees the nexus entry at the end of its walk. The RESPONSE could then reach an initiator that has taken over the entry.
-- A tag whose normal completion was taken while its GOOD RESPONSE has not left yet still counts as issued, so an abort then sends an ABORT descriptor, which rule H4 says it does not get. The FTL answers every ABORT with ABORT_DONE, so the tag is still freed.
-- A nexus loss does not reach the rejection that the intake holds in its own register while a port's queue is full, so that entry is still answered after the loss. A port reset does reach it.
-- A rejection entry written in the same cycle as a nexus loss for its nexus stays live, because the write takes priority over the drop.
-- A COMMAND frame that the dispatcher hands to the intake in the clk_cmd cycle of a port reset, or that the intake is still decoding then, can be rejected after the reset, and its RESPONSE is then queued and sent.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 26 26
+
+   * - point
+     - testbench case
+     - result on cff2252
+     - change that makes it pass
+   * - The port epoch in the tag context is two bits wide, so a tag whose own port is reset four times before its ABORT_DONE has its CHECK CONDITION sent. Each HARD_RESET of the testbench's partner is three primitives, of which the port counts two, so two such resets are enough.
+     - ``epoch_wrap`` in ``test=crc_error``: a WRITE aborted by a CRC error waits for its ABORT_DONE while port 0 is reset one to four times, and its RESPONSE must never come.
+     - Fails after two resets, with the CRC-error RESPONSE sent.
+     - A port-reset or nexus-loss walk that meets an already aborted tag of its port or nexus gives it the host-reset cause (``abort_silence`` of ``nexus_purge``, ``silenced`` in ``tag_state``). The tag then answers nothing, whatever its epoch.
+   * - After a nexus loss, a tag that a CRC error or ``rst_cmd_n`` aborted earlier still sends its CHECK CONDITION at ABORT_DONE, while the purge frees the nexus entry at the end of its walk.
+     - ``cmd_reset_then_nexus_loss`` in ``test=reset_cmd``: a READ aborted by ``rst_cmd_n`` waits for its ABORT_DONE while its initiator's nexus is lost, and a new initiator takes the freed entry.
+     - Fails, with the CHECK CONDITION sent to the new initiator.
+     - The change of the first point. It also alters rule H5, because such a tag no longer gets its CHECK CONDITION after a nexus loss. The initiator cannot be reached then, and the interface specification does not say which initiator the RESPONSE would go to.
+   * - A tag whose normal completion was taken while its GOOD RESPONSE has not left yet still counts as issued, so an abort sends an ABORT descriptor, which rule H4 says it does not get.
+     - ``abort_after_completion`` in ``test=tags``: eight READs of port 0 complete while a port-1 reset walks over 118 tags, and port 0's ABORT TASK SET arrives before their RESPONSEs have left.
+     - Fails, with an ABORT for a READ whose completion was taken 19 cycles before the ABORT TASK SET arrived.
+     - In ``tag_state`` a tag whose completion was taken no longer counts as on its way to the FTL. An abort then settles it at once: host reset frees it without a RESPONSE, a command-domain reset answers CHECK CONDITION, and a CRC error its own RESPONSE.
+   * - A nexus loss does not reach the rejection that the intake holds in its own register while a port's queue is full, so that entry is still answered after the loss.
+     - ``rejection_held_at_nexus_loss`` in ``test=purge``: nine rejected commands of an initiator without credit, which then refuses every OPEN until its nexus is lost, and a port-0 initiator takes the freed entry.
+     - Fails, with port 1 opening a connection to the port-0 initiator. The ninth entry enters the queue 18 cycles after the loss. The head entry that the frame builder holds at the loss is also written into the transmit buffer after the buffer's own drop.
+     - The queue discards the waiting entry once its nexus is lost, as it does at a port reset. The frame builder marks a rejection frame whose entry was dropped while it was written (``tx_drop``), and the transmit buffer drops it.
+   * - A rejection entry written in the same cycle as a nexus loss for its nexus stays live, because the write takes priority over the drop.
+     - ``rejection_at_nexus_loss_cycle`` in ``test=crossing``: ``rst_cmd_n`` holds a rejection in the command domain and is released so that the entry is written in the cycle of the loss, with each phase of clk_cmd.
+     - Fails in the first step, whose entry is written in the cycle of the loss, with port 1 opening a connection to the initiator that took the entry.
+     - The queue discards an entry offered in the cycle of its nexus loss.
+   * - A COMMAND frame that the dispatcher hands to the intake in the clk_cmd cycle of a port reset, or that the intake is still decoding then, can be rejected after the reset, and its RESPONSE is then queued and sent.
+     - ``command_at_port_reset`` in ``test=credit_hold``: a HARD_RESET of port 1 follows an INQUIRY 0 to 14 cycles after its EOF.
+     - Fails for a frame handed to the intake in the cycle of the reset, with its CHECK CONDITION sent after the reset.
+     - The intake drops the rejection of a command that it holds while a reset of its port waits on the link side for the purge (``port_reset0_pending``, ``port_reset1_pending``).
 
 Counterexamples
 ---------------

@@ -14,7 +14,7 @@ value, including scrambling and CRC, and every mismatch prints BENCH FAIL and
 stops the run.
 
 You select a run with ``+test=NAME`` and can add ``+seed=N``. ``make bench``
-runs all twelve under sign-off, and together they simulate in about 18 s.
+runs all twelve under sign-off, and together they simulate in about 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -32,34 +32,41 @@ runs all twelve under sign-off, and together they simulate in about 18 s.
      - each domain's reset alone in mid-traffic, with an access in the first
        cycle after it ends; stale and same-edge FLUSH_DONE after link resets;
        ``rst_cmd_n`` falling 1 to 6 clk_link cycles before the clk_cmd edge of
-       a descriptor handshake
+       a descriptor handshake; ``reset_cmd`` ends with the nexus loss of an
+       initiator whose tag waits for ABORT_DONE after ``rst_cmd_n``, with a new
+       initiator in the freed entry
    * - purge
      - HARD_RESET, loss and nexus loss in mid-write and mid-read, BREAK inside
        a frame, the ACK timeout, HARD_RESET inside either side's OPEN and
-       while the block waits for OPEN_ACCEPT, and a link loss while rejection
-       entries wait in the queue and in the command domain
+       while the block waits for OPEN_ACCEPT, a link loss while rejection
+       entries wait in the queue and in the command domain, and a nexus loss
+       while they wait, with a port-0 initiator in the freed entry
    * - overlap
      - overlapping commands on both ports, held slots, CDB forms and checks,
        6-byte CDBs with length 0, and the hazard steps of the protocol model
    * - crc_error
      - CRC errors in write data and in COMMAND frames, an over-long frame,
-       COMMAND and TASK frames of 15, 16 and 34 dwords, and a NAK of the
-       first or second of three frames outstanding
+       COMMAND and TASK frames of 15, 16 and 34 dwords, a NAK of the
+       first or second of three frames outstanding, and one to four resets of
+       port 0 while a tag aborted by a CRC error waits for ABORT_DONE
    * - tags
      - tag exhaustion, a burst of 64 commands, lowest free tag, task
        management, WRITEs on tags 87 to 91 with port 0's four burst slots
-       full, a seventeenth initiator
+       full, ABORT TASK SET for READs whose completions were taken during
+       another port's purge, a seventeenth initiator
    * - read_stall, credit_hold
      - ``bm_rd`` stalls in mid-frame with no gap inside a frame, one port
        without credit while both read, R_RDY inside maximum-size write
        frames, write data with ``bm_wr_ready`` held low, and 263-dword
        COMMAND frames that get early credit while the dispatcher waits behind
-       a full rejection queue, and six credits at connection open with no
-       more
+       a full rejection queue, six credits at connection open with no
+       more, and a HARD_RESET 0 to 14 cycles after the EOF of a rejected
+       COMMAND frame
    * - crossing
      - one-cycle events on every clk_link phase of clk_cmd and clk_reg,
-       unanswered and crossed OPENs, bad address frames, the DONE rule, and
-       no nexus loss within 4 units of failed OPENs at a loss time of 128
+       unanswered and crossed OPENs, bad address frames, the DONE rule,
+       no nexus loss within 4 units of failed OPENs at a loss time of 128,
+       and rejection entries written in the cycle of their nexus loss
    * - registers
      - every register, counters, interrupts, the nexus table, and an access
        during a command-domain reset
@@ -115,8 +122,8 @@ the implementation plan describes it.
 Results
 -------
 
-All twelve runs pass on the frozen RTL, and the sign-off's bench, coverage
-and mutants checks pass. Coverage is 99.06% of
+All twelve runs passed on the frozen RTL before the race cases below were
+added, and the sign-off's bench, coverage and mutants checks passed. Coverage is 99.06% of
 lines and 98.37% of branches, with three exclusions whose reasons stand in the
 sign-off configuration. Mutants: 29 of 30 over all modules and 17 of 20 in
 control logic were caught in the testbench's own sign-off run, and 29 of 30
@@ -127,6 +134,43 @@ The link loss with rejection entries waiting (purge) failed on the RTL before
 commit 00635d9. The intake's fifth rejection entered the emptied queue four
 cycles after the loss, and a RESPONSE (initiator tag 0608) for a COMMAND frame
 received before the loss went out about 1,400 cycles later.
+
+The race cases of the implementation plan's Open points stand at the end of
+six runs, one case in each run, because the first mismatch stops a run. Each
+was checked in a trace of its run to reach its race. All six fail on the RTL
+of commit cff2252, and all twelve runs pass with the RTL changes that the
+plan lists for them (sign-off bench, 15 of 15 items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - run
+     - case
+     - first mismatch on cff2252
+   * - crc_error
+     - ``epoch_wrap``
+     - ``RESPONSE CRC_ERROR for cmd 26 WRITE port 0 init 0 itag 010b ... after 2 resets of port 0``
+   * - reset_cmd
+     - ``cmd_reset_then_nexus_loss``
+     - ``RESPONSE COMMAND_DOMAIN_RESET for initiator tag 0300, no such command of initiator 3``
+   * - tags
+     - ``abort_after_completion``
+     - ``ABORT for cmd 412 READ port 0 init 0 itag 019f ... tag 115, whose completion was taken 19 cycles before the ABORT TASK SET arrived``
+   * - purge
+     - ``rejection_held_at_nexus_loss``
+     - ``[port 1 link] OPEN to unknown SAS address 5001438000000800``
+   * - crossing
+     - ``rejection_at_nexus_loss_cycle``
+     - ``[port 1 link] OPEN to unknown SAS address 5001438000000700``
+   * - credit_hold
+     - ``command_at_port_reset``
+     - ``RESPONSE INVALID_OPCODE for cmd 27 op 12 port 1 init 3 itag 0406 ..., expected NO_RESPONSE``
+
+The reference model still owes a CHECK CONDITION to a tag aborted by
+``rst_cmd_n`` or a CRC error after its port is reset or its nexus is lost.
+The cases take such a command out of the model's wait and check themselves
+that no RESPONSE comes.
 
 These mutants survive:
 
@@ -161,9 +205,12 @@ Known misses
 
 What the testbench does not check yet: R_RDY timing against the dwords that
 have actually left the receive buffer (only the partner's dword index is
-checked), rejection entries dropped on nexus loss (coverage shows that drop
-branch of ``reject_queue`` never taken), the races listed in the
-implementation plan's Open points, scan and ``test_mode``.
+checked), scan and ``test_mode``.
+
+With the race cases and the RTL changes of the implementation plan's Open
+points, the sign-off's coverage run gives 99.14% of lines and 98.59% of
+branches, and the drop of rejection entries on a nexus loss in
+``reject_queue`` is now taken. The mutants check has not been run with them.
 
 Gate-level runs pass since the command's additional CDB length has a fixed
 value. Before that, the gate-level check filled the field from random and
