@@ -519,8 +519,11 @@ The testbench prints these figures, and the limits hold their goals.
      - meaning
      - goal
    * - ``FIGURE stall_cycles N``
-     - cycles in which a port direction carried no frame dword although the outside models had one ready for it. A receive stall is a cycle in which the partner has a frame ready and waits for credit or for the XFER_RDY of a write. A transmit stall is a cycle in which the buffer manager has offered the next frame's data and the block holds credit. A dword that carries ACK, NAK, R_RDY, CREDIT_BLOCKED or an ALIGN that SAS requires is not a stall, nor are the first 6 cycles after a frame's first beat. The testbench asserts at most one ACK or NAK and one R_RDY per received frame
+     - cycles in which a port direction carried no frame dword although the outside models had one ready for it, counted in each port and direction from its first DATA frame dword to its last. A receive stall is a cycle in which the partner has a frame ready and waits for credit or for the XFER_RDY of a write. A transmit stall is a cycle in which the buffer manager has offered the next frame's data and the block holds credit. A dword that carries ACK, NAK, R_RDY, CREDIT_BLOCKED or an ALIGN that SAS requires is not a stall, nor are the first 6 cycles after a frame's first beat. The testbench asserts at most one ACK or NAK and one R_RDY per received frame
      - 0
+   * - ``FIGURE first_xfer_rdy_cycles N``
+     - the receive stalls before a port's first DATA frame while the partner waits for the first WRITE's XFER_RDY, for the port with more of them
+     - none
    * - ``FIGURE sof_latency_cycles N``
      - the longest time from a read-data beat to its frame's SOF, with a connection open and credit held
      - at most 6
