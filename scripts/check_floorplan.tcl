@@ -36,7 +36,7 @@ verdict settings_utilization [expr {$core_utilization == 0.45}] "starting utiliz
 verdict settings_channels [expr {$channel_width >= 60.0 && $address_channel_width >= 80.0}] \
   "channels $channel_width um, beside read address corners $address_channel_width um"
 verdict settings_layers [expr {$signal_layers eq "met1-met4"}] "signal layers $signal_layers"
-verdict settings_chains [expr {$chain_counts eq {clk_link 5 clk_cmd 2 clk_reg 1}}] "chains $chain_counts"
+verdict settings_chains [expr {$chain_counts eq {clk_link 4 clk_cmd 3 clk_reg 1}}] "chains $chain_counts"
 
 # Check the outline and the utilization
 puts "checking the outline"
