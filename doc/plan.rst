@@ -654,21 +654,6 @@ The core is cut into five horizontal bands, from south to north.
 The middle band holds the clk_link transport logic and the crossing registers between clk_link and the divided domains, which puts both ends of every crossing in one neighbourhood.
 The clk_cmd and clk_reg logic and the FTL and register pins sit within about 1 mm of the die centre.
 
-Divided-domain region
----------------------
-
-The clk_cmd and clk_reg registers, their functional clock gates and the logic that feeds only them are held in a region around the die centre during global placement.
-A walk backward from the data inputs of every register, macro and output port marks each combinational cell with the domains it feeds, and a cell that feeds only clk_cmd or clk_reg registers or the key macros joins the region.
-Logic that also feeds clk_link stays outside, so the crossing paths settle at the region's border, next to the clk_link registers that they reach.
-The region spans the middle band, between the macro rows, and is as wide as its cells need at a density of 0.45, about 1.4 mm of the band's 3.3 mm, centred on the die.
-The key macros stand at its north edge and the FTL and register pins above them.
-The other cells may use what room the region leaves.
-
-Registers behind one functional clock gate are kept together with their gate.
-After the first placement each gate with more than four registers gets a square box at a density of 0.6 around the centre of its registers, and the boxes are laid out on a 10 um grid so that no two overlap, the largest first.
-Without that, the 16 gates of the nexus table, whose registers the placer mixes, shared one heap of 220 by 245 um.
-The boxes and the region guide the timing-driven global placement only.
-Legalization and the cells that later stages add belong to no group, and with the groups kept, legalization pushed clock buffers up to 300 um out of the region.
 
 Macros
 ------
@@ -947,100 +932,17 @@ The standard-cell figure is replaced by the figure from the workload's activity 
 Clock trees
 ===========
 
-The clock trees are designed from the data flow, and the tree builder of the layout tool is not used.
-Its trees joined cells in twos to fours over eleven to fourteen levels and came to 4.4 ns at ss, because the divided domains were spread over the die and every gated branch was padded to the slowest one.
-The structure below is built by ``flow/cts.tcl`` from cells and places found by query.
+The clk_link tree is rooted at the die centre, fed from the pin at the south centre, and drives the whole die, including both pass-through stages at the far edges.
+The divided trees start at the divider gates in ``clk_gen``, also at the die centre.
+The clk_link registers that exchange data with clk_cmd or clk_reg registers are balanced to the divided trees' latency.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 22 56
-
-   * - level
-     - cell
-     - place and load
-   * - pin buffer
-     - ``clkbuf_16``
-     - at the clk_link pin on the south edge; drives the 0.84 mm wire to the die centre
-   * - divider gates, trunk
-     - ``sdlclkp_4``, ``clkinv_16``
-     - in a 60 um by 10-row box kept free at the die centre
-   * - clk_link spines
-     - ``clkinv_16``
-     - one in each row of clk_link sinks: the south strip, the middle band and the north strip
-   * - clk_link branches
-     - ``clkinv_16``
-     - a quarter of the core width east and west of each spine
-   * - clk_link taps
-     - ``clkinv_16``
-     - four per branch, at one and three sixteenths of the core width either side, 24 in all
-   * - clk_cmd root
-     - ``clkinv_16``
-     - in the centre box, behind the clk_cmd divider gate
-   * - clk_cmd branches
-     - ``clkinv_16``
-     - four across the divided region, at one and three eighths of its width either side of its centre
-   * - clk_cmd taps
-     - ``clkbuf_16``
-     - eight per branch, in two rows at a quarter of the region's height, 32 in all
-   * - clk_reg root
-     - ``clkbuf_16``
-     - in the centre box, behind the clk_reg divider gate
-   * - leaf buffers
-     - ``clkbuf_16``
-     - at the centre of each cluster of at most 32 registers within 150 um (half perimeter), under a tap, a root or a clock gate
-   * - clock gates
-     - ``sdlclkp_4``
-     - every functional gate takes the largest size, hangs on its tap and drives its registers itself, or through leaf buffers if it has more than 32
-
-A net that would drive more than 24 cells gets one more level of buffers, and leaf buffers take that level before clock gates do.
-The clk_link path has four inverting levels and the clk_cmd path two inverters and a buffer, so every register sees its clock in its own sense.
-The nets above the leaf buffers are routed on met3 and met4 at double width and spacing.
-
-Each leaf buffer and each clock gate is a balance point.
-After the tree is built, a point whose latest register is clocked more than 0.25 ns before the latest register of the block gets ``clkbuf_2`` delay cells at its input, about 0.2 ns each, in two rounds.
-This balances gated against ungated registers and the clk_link registers against the divided ones, so both ends of every crossing are clocked within the skew bound.
-
-The budget at ss is built from the cell delays measured on the layout of the clock stage, with the 5% late derate on top.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20
-
-   * - stage
-     - clk_link (ns)
-     - clk_cmd (ns)
-   * - pin and pin buffer to the die centre
-     - 0.39
-     - 0.39
-   * - trunk inverter or divider gate
-     - 0.38
-     - 0.51
-   * - spine, or clk_cmd root
-     - 0.44
-     - 0.38
-   * - branch
-     - 0.49
-     - 0.33
-   * - tap
-     - 0.46
-     - 0.43
-   * - clock gate or leaf buffer
-     - 0.60
-     - 0.67
-   * - leaf buffer behind a gate
-     - 0.45
-     - 0.45
-   * - sum
-     - 3.21
-     - 3.16
-   * - with the 5% derate
-     - 3.37
-     - 3.32
-
-That leaves about 0.15 ns of the 3.5 ns limit for routing, which the routed figures in ``runs/`` check.
-clk_reg has 240 registers around the register block and stays about 1 ns below the others.
 Skew is at most 0.6 ns within each domain, and also between each clk_link register and each divided-clock register that it exchanges data with, in both modes.
 Insertion delay and both kinds of skew are measured by ``scripts/clock_report.tcl`` in both modes at every corner, because sign-off checks the clock spread only at the registers on port paths.
+The tree builder is run with a skew bound to keep it from trading skew for timing, and its nets above the registers are routed with double spacing, which takes about 0.12 to 0.17 ns off the insertion delay at ss.
+
+With this floorplan the insertion delay at ss is about 4.4 ns, over the 3.5 ns limit, because the divided domains' registers spread over 2.5 mm of the die's width and the tree builder pads every gated branch to the slowest one.
+A redesign with a region for the divided domains at the die centre, a box for the registers of each clock gate, and designed trunks with 24 clk_link and 32 clk_cmd taps came to 3.6 to 3.8 ns at the clock stage, but the region took the middle band from the clk_link transport logic, which then overflowed the north strip in global routing (``runs/022_clock_redesign.rst``).
+That redesign is not in the flow.
 
 Scan
 ====

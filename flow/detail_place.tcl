@@ -3,10 +3,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 load_stage 4_place
 
-# Release the groups
-source $flow_dir/gate_groups.tcl
-release_groups
-
 # Legalize
 # A tie cell abutting some cells breaks the kit's npc.2 rule, so it keeps one
 # free site on each side.

@@ -4,23 +4,11 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage 3_pdn
 set_dont_use $dont_use_cells
 
-# Keep the clock root's box free
-# The blockage is soft, because taps stand in it. The clock stage puts the
-# root cells between them.
-create_blockage -soft -region [clock_root_box]
-
-# Hold the divided domains around the die centre
-source $flow_dir/fence.tcl
-source $flow_dir/gate_groups.tcl
-
 # Place once to find where the registers lie
 global_placement -density $place_density -random_seed $place_seed
 
 # Stitch the scan chains by location
 source $flow_dir/scan_stitch.tcl
-
-# Gather each gate's registers around their centre
-group_gated_registers
 
 # Buffer the ports
 # buffer_ports leaves out inputs under case analysis, so test_mode and scan_en
@@ -38,6 +26,6 @@ global_placement -timing_driven -virtual_cts -density $place_density -random_see
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 
 save_stage 4_place

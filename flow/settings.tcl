@@ -102,81 +102,31 @@ set place_seed 1
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set chain_counts {clk_link 4 clk_cmd 3 clk_reg 1}
 
-# Placement: divided-domain region
-# The clk_cmd and clk_reg registers, their functional clock gates and the
-# logic that feeds only them are held in a region around the clock root at
-# the die centre, so that the divided clock trees stay short.
-set divided_clocks {clk_cmd clk_reg}
-set divided_macros {u_key_lo.u_macro u_key_hi.u_macro}
-set functional_gate_cell sky130_fd_sc_hd__sdlclkp_*
-set clock_pin_names {CLK clk0 clk1}
-set region_density 0.45
-set gate_group_min 4
-set gate_group_density 0.6
-set gate_group_bin 10.0
-
 # Clock trees
-# The clock pin's buffer feeds the root buffer in a box kept free at the die
-# centre, beside the two divider gates. clk_link then runs through a trunk of
-# large inverters to twelve taps in three rows, and clk_cmd through its own
-# trunk to eight taps across the divided region. Each tap drives leaf
-# buffers at the centres of clusters of at most clock_leaf_size sinks, and
-# leaves that come out early are padded to within the balance window of the
-# latest register.
+# The clk_link root buffer stands at the die centre, and the divider gates of
+# clk_gen beside it. The skew bound leaves room for routing inside the
+# specification's 0.6 ns. Large inverters in the tree took about 0.4 ns off
+# the insertion delay of a tree of buffers alone.
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
-set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
-set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
-set clock_delay_step 0.2
-set clock_leaf_size 32
-set clock_leaf_span 150.0
-set clock_gate_leaf_size 16
-set clock_gate_leaf_span 300.0
-set clock_fanout 24
-set clock_balance_window 0.25
 set clock_buffers {
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
-set clock_divider_gates {u_clk_gen.u_gate_cmd.u_cell u_clk_gen.u_gate_reg.u_cell}
-set clock_root_size {60.0 10}
+set clock_divider_cells {u_clk_gen.*}
+set clock_divider_gates {u_clk_gen.u_gate_*/CLK}
 set clock_max_skew 0.3
 
-# Find the box at the die centre kept free for the clock root cells
-# It is clock_root_size wide (um) and tall (rows), on the row grid.
-proc clock_root_box {} {
-  global clock_root_size
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set site [[lindex [$block getRows] 0] getSite]
-  set site_width [expr {[$site getWidth] / double($dbu)}]
-  set row_height [expr {[$site getHeight] / double($dbu)}]
-  set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-  set core_ly [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-  lassign $clock_root_size width rows
-  set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-  set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-  set lx [expr {$core_lx + round(($centre_x - $width / 2.0 - $core_lx) / $site_width) * $site_width}]
-  set ly [expr {$core_ly + round(($centre_y - $rows * $row_height / 2.0 - $core_ly) / $row_height) * $row_height}]
-  list $lx $ly [expr {$lx + $width}] [expr {$ly + $rows * $row_height}]
-}
-
 # Timing repair
-# The slew and load margins cover the gap between the flow's extraction and
-# the sign-off rules, whose slow corner reads about a quarter slower on some
-# long select nets.
+# The layout's timer reads slew lower than sign-off's on the same wires: by
+# a third at a repair buffer's own output (0.756 ns against the 0.75 ns
+# limit where the layout kept under 0.56 ns), and by a factor of four at the
+# far end of a 1,159 um net (0.755 against 0.19 ns). Every repair therefore
+# keeps half the slew limit in hand, and cuts every net at 700 um, where a
+# met1 wire's own delay is at most 0.5 x 0.89 ohm/um x 0.2 fF/um x 700² um²
+# = 44 ps and adds under 0.1 ns of slew by either reading.
 set setup_margin 0.0
 set hold_margin 0.1
-set slew_margin 25
+set slew_margin 50
 set cap_margin 10
-
-# Timing repair: wire length
-# The layout's timer carries slew along a wire more gently than sign-off's,
-# which read 0.755 ns where the layout read 0.19 ns at the end of a 1,159 um
-# net. Every net is cut at 700 um, where a met1 wire's own delay is at most
-# 0.5 x 0.89 ohm/um x 0.2 fF/um x 700² um² = 44 ps, so the wire adds under
-# 0.1 ns of slew by either timer's reading.
 set max_wire_length 700
 
 # Routing layers
