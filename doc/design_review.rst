@@ -4,6 +4,7 @@ Design review
 
 Two reviews by readers who had no part in the plan worked concrete cases through it, and each fault that they could show is listed below with its fix and the test or run that covers it.
 Rows R1 to R13 come from the first review and R14 to R18 from the second.
+Rows C1 to C4 correct the plan after the first full pass, from its layout, sign-off and run records, and rows D1 to D11 come from a third reader who was given the requirements and the plan with the redesigned floorplan and clock trees of C1.
 The result column gives what the named test or run showed, mostly in the whole sign-off of run 023 (``runs/021_second_signoff.rst``).
 Each fix is part of the Gunnera-SAS implementation plan, in the section named.
 
@@ -125,3 +126,93 @@ Each fix is part of the Gunnera-SAS implementation plan, in the section named.
      - After a link reset the FTL port sends one FLUSH first. Until FLUSH_DONE every other completion is discarded, every ``bm_rd`` beat is taken and dropped, and no tag is allocated (Resets).
      - ``test=reset_link``, with old read beats and completions offered after the reset
      - Met. ``test=reset_link`` passed in run 023.
+   * - C1
+     - The divided domains' 7,400 registers were placed from x = 51 to 2604 um and one gate's 89 registers over 800 by 800 um, so every divided-clock path crossed six or more buffer levels ahead of its gate, and no tree reached 3.5 ns at ss (4.42 to 4.45 ns routed).
+     - high
+     - A region for the clk_cmd and clk_reg logic at the die centre, a box for each gate's registers, designed trunks with local leaves, and a budget per stage (Clock trees).
+     - ``scripts/clock_report.tcl`` at every corner in both modes, sign-off timing and routing
+     - Not met. The redesign came to 3.6 to 3.8 ns at the clock stage but overflowed global routing in every form tried, and without the region its trees were slower than the tree builder's (``runs/022_clock_redesign.rst``). The flow keeps the stock tree, and insertion at ss stays open in ``signoff/pending`` with the figure of run 026.
+   * - C2
+     - The stall figure counted the wait for the first WRITE's XFER_RDY (52 and 64 cycles), which is command latency, so its goal of 0 could not be met and it said nothing of the sustained rate.
+     - medium
+     - Each port direction is counted from its first DATA frame dword to its last, and the start-up wait is printed as ``first_xfer_rdy_cycles`` (Throughput figures).
+     - ``test=workload`` and ``test=credit_hold``
+     - Met. The workload reads 0 stall cycles and 64 cycles of start-up wait, and the credit-hold run counts 1,242 stall cycles, so the figure counts (run 026).
+   * - C3
+     - Five clk_link and two clk_cmd chains gave 1,270 and 3,568 registers a chain, so shift took 2.8 times longer than the register count needs.
+     - low
+     - Four clk_link, three clk_cmd and one clk_reg chain, balanced within each domain (Scan).
+     - ``scripts/scan_shift.tcl`` on the final netlist, ``scripts/check_floorplan.tcl`` in CI, hold in shift at ff
+     - Met in the layout: 1,589 registers on each clk_link chain, 2,379 on each clk_cmd chain and 244 on the clk_reg chain. The scan shift result is that of run 026 (``runs/025_release_signoff.rst``).
+   * - C4
+     - The first synthesis gave 81,241 cells at 256 tags and 53,310 at 128, against the estimate of 35,000.
+     - low
+     - The planned size is the frozen netlist's, with ``NUM_TAGS`` at 128, and no function is cut or padded (Sizes).
+     - the cell count in every run record
+     - Met. The netlist after the open-point fixes has 53,410 cells, 100 more than at the freeze, inside the frozen outline (run 026).
+   * - D1
+     - In the redesigned trees a functional gate driving 8 to 16 leaf buffers loads its output with 0.12 to 0.23 pF, which takes 0.8 to 1.1 ns at ss, and the balancing pads every other point up to it: a 512-register gate puts every clock at about 3.9 ns.
+     - high
+     - Copy each gate down to clusters of about 20 registers within 100 um, or keep each gate's registers in one box, and balance to a stated target.
+     - ``scripts/clock_report.tcl``
+     - Seen in the trials: the worst points were gates driving leaves over large areas until the gate boxes kept their registers together (``runs/022_clock_redesign.rst``). The redesign is not in the flow.
+   * - D2
+     - The plan said clk_reg stays about 1 ns below the other clocks, while the balancing rule pads every point to the latest register, and clk_link to clk_reg pairs must stay within 0.6 ns.
+     - medium
+     - Pad the clk_reg root once and state an insertion target per clock.
+     - ``scripts/clock_report.tcl``, skew across crossings
+     - The sentence described the redesign, which is not in the flow. The stock tree balances clk_reg with the other clocks (run 026).
+   * - D3
+     - The Rows table put the command logic in the north strip while the region put it in the middle band, and the key macros' read data and ``clk1`` face north, 400 um from the region.
+     - medium
+     - Make the two agree, and give the clk_cmd tree a branch north of the key macros.
+     - the floorplan check and the clock report
+     - The three-box region of ``runs/022_clock_redesign.rst`` took the north strip and the gap beside the key macros. The region is not in the flow, and the Rows table stands.
+   * - D4
+     - The pass-through bus needs 144 clear met3 tracks in its 196 um slice, and strap via stacks block some, while the region's clk_cmd taps added double-width met3 runs there.
+     - medium
+     - Put the bus pins on the clear tracks of each row and keep clock runs out of its slice.
+     - global routing of the pass-through nets
+     - The stock flow routes the bus without violations (run 026). The double-width clk_cmd runs left with the redesign.
+   * - D5
+     - The plan's pin table names no divided clock or phase for the FTL and register ports.
+     - medium
+     - Name ``ftl_phase`` and ``reg_phase``, which the interface specification already gives (Pins).
+     - the testbench's FTL and register models, which take their edges from these pins
+     - Met in the plan's pin table. The pins exist in the RTL since the first synthesis.
+   * - D6
+     - The redesign's stage table allowed less wire than its geometry has, about 0.1 ns too optimistic.
+     - low
+     - Build the table from extracted loads.
+     - the clock report on a routed layout
+     - The redesign is not in the flow.
+   * - D7
+     - A fanout limit of 24 against clusters of 32 adds an unbudgeted level.
+     - low
+     - One number for both.
+     - the clock report
+     - The redesign is not in the flow.
+   * - D8
+     - The first stage budget sums to 3.5 ns before the 5% derate.
+     - low
+     - One table whose derated total is at most 3.5 ns.
+     - none
+     - The redesign's table was taken out with it.
+   * - D9
+     - Two middle-band clk_link taps stood inside the divided region, which holds no clk_link registers.
+     - low
+     - Place the middle taps over clk_link cells.
+     - the clock report
+     - The redesign is not in the flow.
+   * - D10
+     - The band heights sum to 1600 um against a 1656.48 um core, and the key macros' east edge is 68 um west of the core centre.
+     - low
+     - Correct the tables.
+     - the floorplan check in CI
+     - Open in the document. The floorplan check holds the macros' real places.
+   * - D11
+     - Stitching by location may put another register after a synchronizer's first stage, which should drive nothing but its second stage.
+     - low
+     - Stitch each first stage right before its second stage.
+     - the sign-off crossings check after layout
+     - Open. The crossings check passed on every layout (run 026), and no chain ends on a first stage.

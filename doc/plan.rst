@@ -622,6 +622,7 @@ Its synthesized netlist has 53,310 standard cells of 577,091 um² and eight macr
 That fixed the core at 3335.92 by 1656.48 um (609 rows), with a die of 3356.48 by 1678.24 um, and the starting utilization is 44.8%.
 ``core_height`` in ``flow/settings.tcl`` holds the height, and a goal of the sign-off configuration holds the core area at 5,525,885 um² at most.
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and CI runs the coverage check.
+The six directed cases of the Open points section failed on the frozen RTL, and their fixes (commit fed8147) added 100 cells, 53,410 in all, inside the same outline.
 
 Rows
 ----
@@ -860,10 +861,10 @@ Pins
    * - test
      - north
      - west of the FTL pins
-   * - FTL port
+   * - FTL port, with ``ftl_phase``
      - north
      - west of centre
-   * - register port
+   * - register port, with ``reg_phase``
      - north
      - east of centre
 

@@ -92,7 +92,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup, then hold at both corners
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -44,7 +44,7 @@ global_route -start_incremental
 # Free test_mode while slew and load are repaired. Case analysis hides the
 # slew of its select nets, which sign-off still holds to the limit.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -26,6 +26,6 @@ global_placement -timing_driven -virtual_cts -density $place_density -random_see
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+repair_design
 
 save_stage 4_place

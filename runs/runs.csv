@@ -34,3 +34,5 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 021,018_clock_tree_structure,53310,clock tree trials at placement and routing,0.30,-,-,-,-,-,-,-,-,-
 022,020_long_wires,53310,routing with a wire length limit and sign-off slack and electrical,0.30,852400,49.8,0.522,-,-0.028,0,yes,-,not run
 023,021_second_signoff,53310,full sign-off,0.30,846848,50.8,1.111,0.0,0.060,0,yes,0,equivalent
+024,022_clock_redesign,53410,clock tree and global routing trials of a divided-domain region and designed trees,0.30,-,-,-,-,-,overflow,no,-,not run
+025,023_routed_repair,53410,full sign-off stopped after 22 groups; slack and electrical of an ECO trial,0.30,-,52.0,-,-,-0.032,0,yes,-,equivalent
