@@ -581,10 +581,27 @@ an aborted tag sends no RESPONSE.
      - not possible
      - RESPONSE CHECK CONDITION at ABORT_DONE, freed
 
-A tag aborted twice keeps its first cause. A RESPONSE that a tag still owes is
+A tag aborted twice keeps its first cause, but for one case. A HARD_RESET,
+loss or nexus loss that reaches a tag already aborted by a command-domain reset
+or a CRC error turns its cause into host reset, so it sends no RESPONSE after
+all, because the initiator that would receive it is gone and its nexus entry
+may already serve another initiator. Such a tag is freed at its ABORT_DONE, or
+at once if its RESPONSE was already due. A RESPONSE that a tag still owes is
 dropped once the tag's own port has been reset by HARD_RESET or loss since the
-command arrived, because that port's connection and initiator state are gone.
-``bm_rd`` beats of an aborted tag are accepted and dropped.
+command arrived, for the same reason. ``bm_rd`` beats of an aborted tag are
+accepted and dropped.
+
+A tag whose FTL completion has been taken is no longer with the FTL, even while
+its GOOD RESPONSE or read data are still to be sent. An abort then gets no ABORT
+descriptor. Host reset frees the tag without a RESPONSE, a command-domain reset
+answers CHECK CONDITION at once, and a CRC error in write data answers with its
+own RESPONSE.
+
+A command whose COMMAND frame arrived before a HARD_RESET or loss of its port,
+or before the loss of its nexus, is never answered after that event, whether it
+was allocated a tag or would have been rejected. This holds also for a frame
+that reaches the command intake in the same clk_cmd cycle as the reset, and for
+a rejection written into its queue in the cycle of its nexus loss.
 
 Rejection queues
 ~~~~~~~~~~~~~~~~
@@ -593,7 +610,9 @@ Responses that need no tag (TASK SET FULL, the CDB checks, transfer length 0,
 and task management responses) go through a queue of four entries for each
 port. A port stops taking COMMAND and TASK frames while its own queue is full,
 so it never holds up the other port. A port's queue is emptied by that port's
-hard reset or loss, and an initiator's entries are dropped on its nexus loss.
+hard reset or loss, and an initiator's entries are dropped on its nexus loss,
+including an entry that the command domain still holds while the queue is full
+and a frame that is being written into the transmit buffer at that moment.
 
 Buffer manager
 --------------
