@@ -8,9 +8,7 @@ A 144-bit buffer-manager bus enters on the west edge and leaves on the east edge
 The block takes one clock, ``clk_link``, and makes its two slower clocks itself.
 The port and register formats are given in the Gunnera-SAS interface specification, and the structure behind them in the Gunnera-SAS implementation plan.
 
-The layout is still being reworked, for its clock trees and floorplan.
-The figures in these notes come from the interim layout or from run 023, and each names its run.
-A figure that only the final layout can give is shown as **[TBD: ...]** until that layout exists.
+The figures in these notes come from the whole sign-off of run 026 (``runs/025_release_signoff.rst``) and from the hand-off views of its layout (``runs/024_handoff_views.rst``).
 Pin sides and layers, port budgets, clocks and resets follow the implementation plan and do not depend on the layout.
 
 Pins
@@ -28,7 +26,7 @@ Positions along the north and south edges are given in um from the die centre, e
      - pins
      - edge
      - layer
-     - position on the interim layout (um)
+     - position on the final layout of run 026 (um)
    * - PHY port 0
      - ``phy0_rx_data[31:0]``, ``phy0_rx_k[3:0]``, ``phy0_ready`` in, ``phy0_tx_data[31:0]``, ``phy0_tx_k[3:0]`` out
      - south
@@ -43,12 +41,12 @@ Positions along the north and south edges are given in um from the die centre, e
      - ``clk_link``, ``rst_link_n``, ``rst_cmd_n``, ``rst_reg_n``
      - south
      - met2
-     - +28 to +40
+     - -4 to +40
    * - buffer manager
      - ``bm_wr_ready``, ``bm_rd_valid``, ``bm_rd_data[63:0]``, ``bm_rd_tag[7:0]`` in, ``bm_wr_valid``, ``bm_wr_data[63:0]``, ``bm_wr_tag[7:0]``, ``bm_rd_ready``, ``bm_rd_room[1:0]`` out
      - east
      - met3
-     - 642 to 869
+     - 655 to 869
    * - pass-through in
      - ``pt_in[143:0]``
      - west
@@ -75,7 +73,6 @@ Positions along the north and south edges are given in um from the die centre, e
      - met2
      - -1000 to -720
 
-The final positions are **[TBD: pin spans of the final layout]**.
 Each met2 pin is 0.14 um wide and about 0.49 um deep, and each met3 pin 0.3 um wide and 0.8 um deep, at the die edge.
 ``pt_in`` and ``pt_out`` use every second met3 track (1.36 um), bit for bit at the same heights, so that each bit can run straight across a neighbour.
 
@@ -95,27 +92,26 @@ The block makes clk_cmd (37.50 MHz) and clk_reg (18.75 MHz) from it by clock gat
 Neither divided clock leaves the block, and PHY receive data must arrive already retimed to clk_link.
 
 The block's insertion delay from the pin to its registers is as follows.
-The specification allows 3.5 ns at every corner, and the slow corner is open on the interim layout.
+The specification allows 3.5 ns at every corner, and the slow corner misses it (the block is not signed off for that reason).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - corner
-     - to the registers, late (run 023)
+     - to the registers, late (run 026)
      - the Liberty view's clock-tree arc, early and late
    * - ss_100C_1v60
-     - 4.42 to 4.45 ns (over the limit)
-     - 3.97 and 4.36 ns
+     - 4.48 to 4.52 ns (over the limit)
+     - 3.94 and 4.38 ns
    * - tt_025C_1v80
-     - 2.48 to 2.56 ns
+     - 2.49 to 2.57 ns
      - no view
    * - ff_n40C_1v95
-     - 1.69 to 1.78 ns
-     - 1.44 and 1.60 ns
+     - 1.69 to 1.79 ns
+     - 1.42 and 1.60 ns
 
-The clock-tree arcs are those of the hand-off views run (``runs/024_handoff_views.rst``), at zero clock slew.
-On the final layout the insertion is **[TBD: insertion at ss, tt and ff and the Liberty arcs of the final layout]**.
+The clock-tree arcs are those of the views of run 026's layout, at zero clock slew.
 The port budgets count from the mean of the early and late arrival at the block's registers, so balance your tree to the middle of the two arcs.
 The timer adds the arcs when your clock is propagated, and leaves them out when it is ideal.
 
@@ -256,7 +252,7 @@ Pass-through bus
 
 ``pt_out`` equals ``pt_in`` two clk_link cycles earlier.
 The bus is registered once next to each pin row, so one clk_link period covers your path to ``pt_in``, one covers the 3.2 mm run across the block, and one covers your path from ``pt_out``.
-The testbench measures the latency as 2 cycles (run 023).
+The testbench measures the latency as 2 cycles (run 026).
 The two stages have no reset, and ``pt_out`` carries bus data from the second clk_link edge after the clock starts.
 The bus keeps running in every reset.
 
@@ -269,7 +265,7 @@ With ``test_mode`` high, every clk_link pulse reaches all three domains, and eac
 The tester then drives one clock at 25 MHz and controls the resets directly.
 ``scan_en`` high shifts the chains, and capture runs with ``scan_en`` low on the same clock.
 
-The final layout will have four chains on clk_link, three on clk_cmd and one on clk_reg, each balanced within its domain.
+There are four chains on clk_link, three on clk_cmd and one on clk_reg, each balanced within its domain (run 026).
 
 .. list-table::
    :header-rows: 1
@@ -278,19 +274,17 @@ The final layout will have four chains on clk_link, three on clk_cmd and one on 
    * - chains
      - domain
      - registers per chain
-   * - **[TBD: chain numbers]**
+   * - 0 to 3
      - clk_link
-     - **[TBD: final lengths]**, about 1,589
-   * - **[TBD: chain numbers]**
+     - 1,589
+   * - 4 to 6
      - clk_cmd
-     - **[TBD: final lengths]**, about 2,379
-   * - **[TBD: chain numbers]**
+     - 2,379
+   * - 7
      - clk_reg
-     - **[TBD: final length]**, about 244
+     - 244
 
-The estimates divide the interim layout's registers (6,354 on clk_link, 7,136 on clk_cmd and 244 on clk_reg) among the final chains.
-The interim layout itself has five chains on clk_link (0 to 4), two on clk_cmd (5 and 6) and one on clk_reg (7).
-At 25 MHz, a load of the longest estimated chain takes about 95 us.
+At 25 MHz, a load of the longest chain takes about 95 us.
 
 In shift, every pin has a 20.0 ns budget against the 40 ns clock, as given under Port budgets.
 Shift mode has no timing model, so time scan shift at your level with the netlist, the SPEF and the shift SDC.
@@ -303,9 +297,9 @@ Their pins are 1.6 by 1.6 um squares on met5 at the west and east ends of every 
 Connect every one of them on met5 at both edges, because the block is fed only there and its IR-drop figure assumes it.
 
 The specification allows a static drop of 3% of 1.60 V (48 mV) from the supply to any cell.
-The block's own grid drops 5.5 mV (0.31%) from its feed points at tt in run 023, which leaves 42.5 mV (2.66%) for your grid from the supply to the feed points.
-The workload draws 94.5 mW at tt, 45.3 mW of it in the SRAMs (run 023).
-On the final layout the drop is **[TBD: IR drop of the final layout]** and the power **[TBD: workload power of the final layout]**.
+The block's own grid drops 5.49 mV (0.30%) from its feed points in run 026, which leaves 42.5 mV (2.70%) for your grid from the supply to the feed points.
+The workload draws 93.5 mW at tt in run 026.
+Both figures rest on the SRAMs' typical-only views and their stated power, so they are estimates.
 
 Figures that are estimates
 ==========================
@@ -355,7 +349,7 @@ They were written without the constraints' input drivers, so each arc counts fro
 The SDC files name each port budget's reference as the register nearest the mean clock arrival, and they need no other file.
 Read them with the netlist and SPEF when you time the block flat inside your design, and replace the port budgets, drivers and loads with your own paths.
 
-Every view is checked before it is handed over, with these results on the interim layout in the hand-off views run:
+Every view is checked before it is handed over, with these results on run 026's layout:
 
 .. list-table::
    :header-rows: 1
@@ -366,12 +360,12 @@ Every view is checked before it is handed over, with these results on the interi
    * - LEF pins against the DEF
      - 858 pins and 1,098 shapes equal, signal pins on met2 (418) and met3 (438), both supply pins on met5
    * - Liberty arcs against the layout's timing of the same ports, with 20 fF on each output
-     - 787 ports, largest difference 11.8 ps at ss (an output arrival) and 5.9 ps at ff, against a limit of 20 ps
+     - 787 ports, largest difference 11.4 ps at ss and 4.4 ps at ff, against a limit of 20 ps
    * - LEF and Liberty read back
      - both Liberty views agree with the LEF on all 856 signal pins
    * - SDC read back with the netlist
-     - no warning, and the same worst slack as the layout, 0.935 ns setup and 0.081 ns hold in func and 4.363 and 0.073 ns in shift
+     - no warning, and the same worst slack as the layout, 0.844 ns setup and 0.049 ns hold in func and 4.238 and 0.049 ns in shift
    * - timing per domain pair
-     - every pair passes, with the least setup slack +0.936 ns within clk_link at ss in func and the least hold slack +0.073 ns from the inputs to clk_cmd at ff in shift
+     - every pair passes, with the least setup slack +0.843 ns within clk_link at ss in func and the least hold slack +0.049 ns within clk_cmd at ff in both modes
 
-On the final layout the results are **[TBD: check results and least slacks of the final layout]**.
+These slacks are timed on the views' own SPEF with the layout tool's timer. The sign-off command's figures of the same layout are +0.922 ns setup and +0.061 ns hold.

@@ -125,14 +125,15 @@ reads 1242, and the run fails if it reads 0.
 Results
 -------
 
-All twelve runs passed on the frozen RTL before the race cases below were
-added, and the sign-off's bench, coverage and mutants checks passed. Coverage is 99.06% of
-lines and 98.37% of branches, with three exclusions whose reasons stand in the
-sign-off configuration. Mutants: 29 of 30 over all modules and 17 of 20 in
-control logic were caught in the testbench's own sign-off run. When the proof
-of mutant 98 does not finish in time, it counts as a survivor and the control
-count is 16 of 20, as in the CI run of commit 8bdfcdb and in one of the two
-mutants runs on the current testbench.
+All twelve runs pass on the RTL with the open-point fixes (commit fed8147) in
+the whole sign-off of run 026 (``runs/025_release_signoff.rst``), whose bench,
+coverage and mutants checks passed. Coverage is 99.14% of lines and 98.59% of
+branches, with three exclusions whose reasons stand in the sign-off
+configuration. Mutants: 29 of 30 over all modules and 17 of 20 in control
+logic were caught, with mutant 98 proved equivalent. When the proof of mutant
+98 does not finish in time, it counts as a survivor and the control count is
+16 of 20, as in one of the two mutants runs on this testbench before the
+fixes.
 
 The link loss with rejection entries waiting (purge) failed on the RTL before
 commit 00635d9. The intake's fifth rejection entered the emptied queue four

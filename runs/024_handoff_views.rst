@@ -1,5 +1,5 @@
-Hand-off views of the interim layout
-====================================
+Hand-off views
+==============
 
 ``make handoff TOOL_THREADS=2`` wrote and checked the hand-off views from the routed layout that the build folder held, which is an interim layout (DEF sha256 a1b0ac9afa7b11d4...) while the clock trees and floorplan are being reworked.
 Its clock report and scan chain report, which came with it, equal those of run 023.
@@ -122,3 +122,23 @@ The GDS was taken as the final folder held it.
 The SDC files were read back against the netlist in the layout tool only, not in another timer.
 The Liberty arcs were compared at zero input and clock slew and at 20 fF only, not over their whole tables.
 The clock and scan figures of the integration notes come from run 023, not from this run.
+
+Views of run 026's layout
+-------------------------
+
+``make handoff TOOL_THREADS=4`` ran again in the clone of run 026 (commit a7b0861), on its final layout, while that run's sign-off went on.
+Every check passed:
+
+.. code-block:: text
+
+   the moved pin fails, as it must: lef pins: FAIL 1 faults in 4 pins
+   lef pins: pass, 858 pins and 1098 shapes match the DEF
+   liberty ports ss_100C_1v60: pass, 787 ports compared, largest difference 0.0114 ns (at most 0.020)
+   liberty ports ff_n40C_1v95: pass, 787 ports compared, largest difference 0.0044 ns (at most 0.020)
+   sdc_func       pass: 0 warnings while read, check_setup 19 lines, worst setup 0.844 and hold 0.049 ns (layout 0.844 and 0.049)
+   sdc_shift      pass: 0 warnings while read, check_setup 19 lines, worst setup 4.238 and hold 0.049 ns (layout 4.238 and 0.049)
+   domain timing: pass
+
+The Liberty views give the clock-tree arcs at zero clock slew as 3.94 (early) and 4.38 ns (late) at ss_100C_1v60 and 1.42 and 1.60 ns at ff_n40C_1v95.
+The table per domain pair, on the views' own SPEF, is in the README and in the integration notes.
+Its least setup slack is +0.843 ns within clk_link at ss in func, and its least hold slack +0.049 ns within clk_cmd at ff, where sign-off read +0.922 and +0.061 ns on its own extraction of the same layout.

@@ -36,3 +36,5 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 023,021_second_signoff,53310,full sign-off,0.30,846848,50.8,1.111,0.0,0.060,0,yes,0,equivalent
 024,022_clock_redesign,53410,clock tree and global routing trials of a divided-domain region and designed trees,0.30,-,-,-,-,-,overflow,no,-,not run
 025,023_routed_repair,53410,full sign-off stopped after 22 groups; slack and electrical of an ECO trial,0.30,-,52.0,-,-,-0.032,0,yes,-,equivalent
+026,025_release_signoff,53410,full sign-off,0.30,876528,51.3,0.922,0.0,0.061,0,yes,0,equivalent
+027,024_handoff_views,53410,hand-off views and their checks on the layout of run 026,-,-,-,0.843,-,0.049,-,-,-,not run

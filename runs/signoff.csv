@@ -1,18 +1,21 @@
 name,figure,value
+gunnera_sas,bench_credit_hold_stall_cycles,1242
 gunnera_sas,bench_cycles,37580
+gunnera_sas,bench_first_xfer_rdy_cycles,64
 gunnera_sas,bench_pt_latency_cycles,2
 gunnera_sas,bench_sof_latency_cycles,6
-gunnera_sas,bench_stall_cycles,116
-gunnera_sas,cell_area_um2,846848
+gunnera_sas,bench_stall_cycles,0
+gunnera_sas,cell_area_um2,876528
 gunnera_sas,core_area_um2,5.52588e+06
 gunnera_sas,die_area_um2,5.63298e+06
-gunnera_sas,excepted_endpoints,17670
+gunnera_sas,die_aspect,2
+gunnera_sas,excepted_endpoints,17676
 gunnera_sas,exceptions,6
-gunnera_sas,hold_slack_ns,0.059675
+gunnera_sas,hold_slack_ns,0.061328
 gunnera_sas,max_delays_ns,58.033
 gunnera_sas,period_ns,13.333
-gunnera_sas,power_mw,94.5241
-gunnera_sas,setup_slack_ns,1.11084
-gunnera_sas,synth_cells,53310
-gunnera_sas,timed_endpoints,75055
-gunnera_sas,wire_length_um,6.47525e+06
+gunnera_sas,power_mw,93.4929
+gunnera_sas,setup_slack_ns,0.921903
+gunnera_sas,synth_cells,53410
+gunnera_sas,timed_endpoints,75073
+gunnera_sas,wire_length_um,6.81051e+06
