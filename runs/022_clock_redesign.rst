@@ -48,14 +48,7 @@ Trials
 
 The best structure at the clock stage came within about 0.1 ns of the limit for clk_cmd and 0.3 ns for clk_link, before routing.
 None of the layouts with the region routed.
-Global routing overflowed on every layer:
-
-.. code-block:: text
-
-   region in the band (0.45):      Overflow: 384304 tracks on 116773 gcell edges, 50711 edges short of tracks.
-   region around the key macros:   Overflow: 292041 tracks on 87550 gcell edges, 34796 edges short of tracks.
-   [WARNING GRT-1285] 4914 nets must cross the edge of the area from (1345.5, 565.8) to (1669.8, 1117.8) um,
-   but at these settings the router counts 2376 tracks across it
+After 50 rounds global routing was still short of 384,304 tracks with the region in the band and 292,041 with the region around the key macros, against none for the stock flow, and the router reported that 4,914 nets had to cross a 324 um wide stretch of the band west of the die centre where it counted 2,376 tracks (the log lines are in ``tools/log_excerpts.rst``).
 
 With the region in the band the clk_link transport logic moved into the north strip, which then carried 58 routes where 13 tracks were free.
 With three boxes the band part still cut the band in two, and 4,914 nets between the dispatchers, the router and the command logic had to cross 2,376 tracks.
