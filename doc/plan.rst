@@ -942,7 +942,7 @@ Insertion delay and both kinds of skew are measured by ``scripts/clock_report.tc
 The tree builder is run with a skew bound to keep it from trading skew for timing, and its nets above the registers are routed with double spacing, which takes about 0.12 to 0.17 ns off the insertion delay at ss.
 
 With this floorplan the insertion delay at ss is about 4.4 ns, over the 3.5 ns limit, because the divided domains' registers spread over 2.5 mm of the die's width and the tree builder pads every gated branch to the slowest one.
-A redesign with a region for the divided domains at the die centre, a box for the registers of each clock gate, and designed trunks with 24 clk_link and 32 clk_cmd taps came to 3.6 to 3.8 ns at the clock stage, but the region took the middle band from the clk_link transport logic, which then overflowed the north strip in global routing (``runs/022_clock_redesign.rst``).
+A redesign with a region for the divided domains at the die centre, a box for the registers of each clock gate, and designed trunks with 24 clk_link and 32 clk_cmd taps came to 3.5 to 3.8 ns at the clock stage, but the region took the middle band from the clk_link transport logic, which then overflowed the north strip in global routing (``runs/022_clock_redesign.rst``).
 That redesign is not in the flow.
 
 Scan
