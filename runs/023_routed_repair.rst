@@ -59,7 +59,22 @@ Outcome
      - none
      - +0.061
 
-None of the three guards worked: the cut (here and in ``runs/020_long_wires.rst``), a wider margin and a repair on routed wires.
+Two more trials came after the whole sign-off of the release candidate (run 026, ``runs/025_release_signoff.rst``).
+On run 025's final layout, giving the driver of every net routed longer than 600 um the largest size of its cell family (743 drivers), then legalizing and routing the changes, cleared all four misses, and sign-off's electrical check passed (19 of 19 items), while the hold miss on ``bm_rd_data[51]`` stayed.
+The same step in the flow's ECO stage, on the layout of run 026's configuration (1,462 drivers), broke what had passed: 13 pins over the limit, the worst at 0.788 ns at the input of a repair buffer, because each larger driver loads the cell before it more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - slew misses at ss, before and after the upsizing
+   * - run 025
+     - 4 pins, 0.948 ns, then none
+   * - run 026's configuration, flow at eight threads
+     - none, then 13 pins, 0.788 ns
+
+None of the four guards worked on every layout: the cut (here and in ``runs/020_long_wires.rst``), a wider margin, a repair on routed wires and larger drivers of long routes.
+A guard that would hold would size each long route's driver against sign-off's reading of both its own load and the stage before it, which the layout tool's timer cannot give, or keep every route near its placed length, which the router does not promise.
 The flow keeps the stock repairs, whose layout of the same netlist passed, and the whole sign-off of the release commit (``runs/025_release_signoff.rst``) shows the electrical check of its own layout.
 A miss of this kind can still come back on another layout, because what decides it is where the router detours a net after the last repair, and that stays open.
 The trials ran by hand at six threads, and their layouts were not taken to the other checks.
