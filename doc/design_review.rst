@@ -214,5 +214,5 @@ Each fix is part of the Gunnera-SAS implementation plan, in the section named.
      - Stitching by location may put another register after a synchronizer's first stage, which should drive nothing but its second stage.
      - low
      - Stitch each first stage right before its second stage.
-     - the sign-off crossings check after layout
-     - Open. The crossings check passed on every layout (run 026), and no chain ends on a first stage.
+     - the ``sync_`` verdicts of the floorplan check, and the sign-off crossings check after layout
+     - Met in run 029 (run record "Synchronizer first stages on the scan chains"). Each first stage drives only the D and scan inputs of its second stage, with chain lengths unchanged at 1589, 2379 and 244, and scan shift and the crossings check pass. The verdicts failed on all three first stages of run 026's layout, which the crossings check had passed, and on a copy of run 029's with one pair swapped.

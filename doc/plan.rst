@@ -951,7 +951,9 @@ Scan
 Every register is a scan register, and chains never mix domains.
 There are eight chains, four on clk_link, three on clk_cmd and one on clk_reg, each balanced in length within its domain, so that the longest chain holds about 2,400 registers.
 They are stitched by location after the first global placement.
-No chain ends on a synchronizer's first stage, which must drive nothing but its second stage.
+A synchronizer's first stage must drive nothing but its second stage, so each first stage is stitched right before its own second stage, in that stage's chain.
+Its output then reaches only the second stage's D and scan inputs, and no chain ends on it.
+The floorplan check fails any first stage whose output reaches another pin.
 Every domain has functional clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``clk_gate``) with ``scan_en`` on the test enable.
 In shift all three domains are clocked by clk_link through the divider gates, and the tester drives one clock at 25 MHz.
 A scan shift simulation passes a pattern through every chain of the final netlist.

@@ -39,3 +39,4 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 026,025_release_signoff,53410,full sign-off,0.30,876528,51.3,0.922,0.0,0.061,0,yes,0,equivalent
 027,024_handoff_views,53410,hand-off views and their checks on the layout of run 026,-,-,-,0.843,-,0.049,-,-,-,not run
 028,023_routed_repair,53410,larger drivers of long routes after the last routing on two layouts; slack and electrical,0.30,-,51.6,0.923,-,0.058,0,yes,-,not run
+029,026_synchronizer_stitch,53410,routing with the floorplan check; scan shift and crossings,0.30,-,50.8,-,-,-,0,yes,-,equivalent

@@ -323,6 +323,51 @@ foreach {domain count} $chain_counts {
   verdict chains_$domain [expr {[llength $found] == $count && $balanced}] "lengths $found, target $count chains"
 }
 
+# Check that every synchronizer's first stage feeds its second stage alone
+# Through repeaters, the first stage's output may reach only the D and scan
+# inputs of one register, the second stage that follows it on its chain.
+set first_stages 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || ![string match *first_stage* [$inst getName]]} continue
+  incr first_stages
+  set net [[$inst findITerm Q] getNet]
+  set pins {}
+  set ports {}
+  if {$net ne "NULL"} {
+    foreach load [loads_through_repeaters $net] {
+      if {[string match *dbBTerm* $load]} {
+        lappend ports [$load getName]
+      } else {
+        dict lappend pins [[$load getInst] getName] [[$load getMTerm] getName]
+      }
+    }
+  }
+  set second ""
+  dict for {name inputs} $pins {
+    if {"D" in $inputs} {
+      set second $name
+    }
+  }
+  set others [lmap {name inputs} $pins {
+    if {$name eq $second} continue
+    string cat $name/[join $inputs ,]
+  }]
+  set ok [expr {$second ne "" && [lsort [dict get $pins $second]] eq {D SCD} && ![llength $others]
+    && ![llength $ports]}]
+  if {$ok} {
+    set text "feeds D and SCD of $second only"
+  } elseif {$second eq ""} {
+    set text "drives no register's D input"
+  } else {
+    set text "second stage $second takes [join [lsort [dict get $pins $second]] ,]"
+    if {[llength $others] || [llength $ports]} {
+      append text ", also drives [join [lrange [concat $others $ports] 0 2] { }]"
+    }
+  }
+  verdict sync_[lindex [split [$inst getName] .] 0] $ok $text
+}
+verdict synchronizers [expr {$first_stages > 0}] "$first_stages first stages on chains"
+
 # Check the layers
 # Signal pins and wires stay on met1 to met4. Supply straps run on met1, met4
 # and met5; the grid's vias leave short pads on the layers between.
