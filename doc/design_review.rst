@@ -208,8 +208,8 @@ Each fix is part of the Gunnera-SAS implementation plan, in the section named.
      - The band heights sum to 1600 um against a 1656.48 um core, and the key macros' east edge is 68 um west of the core centre.
      - low
      - Correct the tables.
-     - the floorplan check in CI
-     - Open in the document. The floorplan check holds the macros' real places.
+     - the floorplan check in CI, with its ``key_centre`` verdict
+     - Met in the plan (Floorplan, Rows and Macros). The bands are 146.08, 416.54, 540.90, 397.5 and 155.46 um, 1656.48 um in all, and the macro table gives the places in the placed DEFs of runs 026 and 029. The east edge of ``u_key_hi`` is on the core's centre line at 1667.96 um, 0.16 um west of the die centre. ``key_centre`` passed on run 029's placed DEF and failed on a copy with the macro moved 68 um west.
    * - D11
      - Stitching by location may put another register after a synchronizer's first stage, which should drive nothing but its second stage.
      - low

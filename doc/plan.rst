@@ -612,7 +612,8 @@ Starting utilization is the area of the synthesized netlist's standard cells and
      - 2.30
 
 At 45% the core needs 2.30 / 0.45 = 5.1 mm², and a 2:1 outline of that area is about 3.2 by 1.6 mm.
-The rest of this section uses those dimensions, with x and y measured from the core's lower-left corner.
+The core fixed at RTL freeze (below) is 3335.92 by 1656.48 um, and its lower-left corner lies at (10.12, 10.88) um in the die.
+The rest of this section gives places in that core, with x and y measured from its lower-left corner.
 
 RTL freeze
 ----------
@@ -637,21 +638,23 @@ The core is cut into five horizontal bands, from south to north.
      - height (um)
      - contents
    * - south strip
-     - 150
+     - 146.08
      - link engines 0 (west) and 1 (east), PHY pins, clock and reset pins at the centre
    * - frame-buffer row
      - 416.54
      - ``u_rxbuf0``, ``u_txbuf0``, ``u_txbuf1``, ``u_rxbuf1``
    * - middle band
-     - 486
+     - 540.90
      - pass-through stages and bus, dispatchers, ``bm_write_arb``, router, ``clk_gen`` at the die centre, crossing registers
    * - 256x32 row
      - 397.5
      - ``u_key_lo``, ``u_key_hi`` west of centre, ``u_ctx_lo``, ``u_ctx_hi`` near the east edge, logic between them
    * - north strip
-     - 150
+     - 155.46
      - ``ftl_port``, ``cmd_intake``, ``hazard_check``, ``nexus_purge``, ``reg_block``, test, FTL and register pins
 
+The bands sum to the core height of 1656.48 um.
+The strips were set at 150 um, and each macro row then moved down to the routing grid (see Macros), which took 3.92 um from the south strip and gave 5.46 um to the north strip.
 The middle band holds the clk_link transport logic and the crossing registers between clk_link and the divided domains, which puts both ends of every crossing in one neighbourhood.
 The clk_cmd and clk_reg logic and the FTL and register pins sit within about 1 mm of the die centre.
 
@@ -670,49 +673,52 @@ Macros
      - reason
    * - ``u_rxbuf0``
      - R0
-     - 60.0
-     - 150.0
+     - 60.26
+     - 146.08
      - write data face link engine 0 below, read data face the dispatcher above
    * - ``u_txbuf0``
      - MX
-     - 823.1
-     - 150.0
+     - 823.40
+     - 146.08
      - write data face the router above, read data face link engine 0 below
    * - ``u_txbuf1``
      - MX
-     - 1673.8
-     - 150.0
+     - 1809.64
+     - 146.08
      - as ``u_txbuf0``
    * - ``u_rxbuf1``
      - R0
-     - 2436.9
-     - 150.0
+     - 2572.78
+     - 146.08
      - as ``u_rxbuf0``
    * - ``u_key_lo``
      - R0
-     - 560.4
-     - 1052.5
+     - 628.36
+     - 1103.52
      - read data face the hazard checker above, where the compare starts
    * - ``u_key_hi``
      - R0
-     - 1120.2
-     - 1052.5
-     - as ``u_key_lo``, with its east edge at the die centre
+     - 1188.18
+     - 1103.52
+     - as ``u_key_lo``, with its east edge on the core's centre line
    * - ``u_ctx_lo``
      - R0
-     - 2080.4
-     - 1052.5
+     - 2216.28
+     - 1103.52
      - write port and read address face the router below, read data are registered at the north pins
    * - ``u_ctx_hi``
      - R0
-     - 2640.2
-     - 1052.5
+     - 2776.10
+     - 1103.52
      - as ``u_ctx_lo``
 
-The positions scale with the core fixed at RTL freeze, and macros sit on the manufacturing grid.
+These are the places in the placed DEFs of runs 026 and 029, which ``flow/floorplan.tcl`` derives from the frozen core, and the floorplan check holds the east edge of ``u_key_hi`` to the core's centre line.
+Each macro's x is on the site grid, and its top edge is moved down to 0.8 um above a multiple of 6.9 um in the die, where the router reached the macros' edge pins best.
+The east edge of ``u_key_hi`` is at x = 1667.96 um, the core's centre line, which is 0.16 um west of the die centre because the core's west margin is 0.32 um narrower than its east one.
 Channels between macros, and between a macro and the core edge, are at least 60 um and get soft blockages.
 The channel on the east side of every macro is at least 80 um, because both east corners carry read-port pins (see the tables below).
-In the frame-buffer row this gives 60 um at the west edge, 80 um after each buffer, and about 168 um at the centre, where the clock and reset trunks run north.
+In the frame-buffer row this gives 60.26 um at the west edge, 80.04 um after each buffer, and 303.14 um at the centre, where the clock and reset trunks run north.
+In the 256x32 row the key macros are 80.04 um apart, and the logic between ``u_key_hi`` and ``u_ctx_lo`` has 548.32 um.
 
 Macro pin sides
 ---------------

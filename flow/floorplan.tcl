@@ -136,7 +136,8 @@ set box [put_macro [lindex $frame_insts 2] [expr {[lindex $box 0] - $address_cha
 dict set macro_boxes [lindex $tx1 0] $box
 
 # Place the key and context macros
-# The key macros end at the die centre, the context macros at the east channel.
+# The key macros end on the core's centre line, the context macros at the east
+# channel.
 set key_insts [lmap entry $key_macros { find_macro [lindex $entry 0] }]
 set context_insts [lmap entry $context_macros { find_macro [lindex $entry 0] }]
 set small_w [macro_width [lindex $key_insts 0]]

@@ -117,6 +117,28 @@ The trade between stripes did not occur in run 029.
 It was run on a copy of run 029's global placement database with the three second stages moved to the east or west edge of the core before the stitching script was sourced again.
 ``u_rst_link``'s first stage then joined chain 3 and one clk_link register went to chain 0, and the floorplan check of the result gave lengths of 1589, 2379 and 244 and passed every scan verdict (its halo verdicts failed, as they do on any database before legalization).
 
+Macro places
+------------
+
+The floorplan of run 029 is that of run 026, and its placed DEF puts the macros' lower-left corners at these die coordinates (um), against a core from (10.12, 10.88) to (3346.04, 1667.36):
+
+.. code-block:: text
+
+   u_rxbuf0 (70.38, 156.96)     u_txbuf0 (833.52, 156.96) FS   u_txbuf1 (1819.76, 156.96) FS   u_rxbuf1 (2582.90, 156.96)
+   u_key_lo (638.48, 1114.40)   u_key_hi (1198.30, 1114.40)    u_ctx_lo (2226.40, 1114.40)     u_ctx_hi (2786.22, 1114.40)
+
+The floorplan check's ``key_centre`` verdict reads the east edge of ``u_key_hi`` there:
+
+.. code-block:: text
+
+   key_centre               pass  u_key_hi east edge at 1667.96 um, core centre line at 1667.96 um from the core's west edge
+
+On a copy of the DEF with ``u_key_hi`` moved 68 um west it failed, with the channel and keep-out verdicts of the two key macros:
+
+.. code-block:: text
+
+   key_centre               FAIL  u_key_hi east edge at 1599.96 um, core centre line at 1667.96 um from the core's west edge
+
 Not run
 -------
 

@@ -89,6 +89,20 @@ dict for {name orient} $targets {
   verdict orient_$name [expr {[$inst getOrient] eq $orient}] "[$inst getOrient], target $orient"
 }
 
+# Check that the key macros end on the core's centre line
+# The floorplan snaps the macro to the site grid, so one site is allowed.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set found [lsearch -all -inline -glob [lmap inst $macros { $inst getName }] *u_key_hi*]
+if {[llength $found] == 1} {
+  set east [[[$block findInst [lindex $found 0]] getBBox] xMax]
+  verdict key_centre [expr {abs($east - $core_centre) <= $site_width}] \
+    [format "u_key_hi east edge at %.2f um, core centre line at %.2f um from the core's west edge" \
+    [um [expr {$east - [$core xMin]}]] [um [expr {$core_centre - [$core xMin]}]]]
+} else {
+  verdict key_centre 0 "[llength $found] macros match u_key_hi"
+}
+
 # Find the free distance from a macro side to the next macro or core edge
 proc clearance {inst side} {
   global macros core
