@@ -103,17 +103,33 @@ set port_buffer_cell sky130_fd_sc_hd__buf_4
 set chain_counts {clk_link 4 clk_cmd 3 clk_reg 1}
 
 # Clock trees
-# The clk_link root buffer stands at the die centre, and the divider gates of
-# clk_gen beside it. The skew bound leaves room for routing inside the
-# specification's 0.6 ns. Large inverters in the tree took about 0.4 ns off
-# the insertion delay of a tree of buffers alone.
-set clock_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
-}
+# The trees are built by script with the divider at the clock pin. Each
+# register sits six cells below its clock's source: root and trunk at the pin,
+# branch, mid, tap, and a leaf buffer or a copy of its clock gate. Level
+# entries are name, cell, group size, group span in um, and the share of the
+# way towards the source that the cell is pulled. The copy and leaf sizes
+# keep their nets inside the clock slew bar at the typical corner.
 set clock_divider_cells {u_clk_gen.*}
-set clock_divider_gates {u_clk_gen.u_gate_*/CLK}
-set clock_max_skew 0.3
+set clock_divider_gate_names {clk_cmd u_clk_gen.u_gate_cmd.u_cell clk_reg u_clk_gen.u_gate_reg.u_cell}
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_head_cell sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set clock_copy_size 10
+set clock_copy_span 80.0
+set clock_leaf_size 20
+set clock_leaf_span 100.0
+set clock_levels {
+  {tap sky130_fd_sc_hd__clkbuf_16 16 250.0}
+  {mid sky130_fd_sc_hd__clkinv_16 6 700.0}
+  {branch sky130_fd_sc_hd__clkinv_16 4 1e9 0.4}
+  {trunk sky130_fd_sc_hd__clkinv_16 2 1e9 1.0}
+  {root sky130_fd_sc_hd__clkinv_16 8 1e9 1.0}
+}
+set clock_balance_levels {trunk branch mid tap leaf gate leaf gate}
+set clock_balance_window 0.15
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+set clock_delay_step 0.3
 
 # Timing repair
 # The slew and load margins cover the gap between the flow's extraction and
