@@ -939,17 +939,137 @@ The standard-cell figure is replaced by the figure from the workload's activity 
 Clock trees
 ===========
 
-The clk_link tree is rooted at the die centre, fed from the pin at the south centre, and drives the whole die, including both pass-through stages at the far edges.
-The divided trees start at the divider gates in ``clk_gen``, also at the die centre.
-The clk_link registers that exchange data with clk_cmd or clk_reg registers are balanced to the divided trees' latency.
+The three trees are built by ``flow/cts.tcl`` from the database, without the tree builder.
+The clk_link pin stands at the south edge of the die, 0.8 mm from its centre and 3.3 mm from the far corners, and every tree starts there.
+The divider of ``clk_gen`` (its counter and both gates) is placed beside the pin, so clk_cmd and clk_reg start where clk_link arrives.
+A ``sky130_fd_sc_hd__clkbuf_16`` head buffer stands in for the divider gates at the start of the clk_link tree, which keeps the load on the pin small.
+
+Every register sits six cells below its clock's source:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - level
+     - cell
+     - group
+     - placement
+   * - root
+     - ``clkinv_16``
+     - up to 8 trunks
+     - beside the source
+   * - trunk
+     - ``clkinv_16``
+     - up to 2 branches
+     - beside the source; carries the long run into the die
+   * - branch
+     - ``clkinv_16``
+     - up to 4 mids
+     - 40% of the way from its mids' centre towards the source, which splits the long run between trunk and branch
+   * - mid
+     - ``clkinv_16``
+     - up to 6 taps within 700 um
+     - centre of its taps
+   * - tap
+     - ``clkbuf_16``
+     - up to 16 leaves and gates within 250 um
+     - centre of its group
+   * - leaf or gate copy
+     - ``clkbuf_16`` or ``sdlclkp_4``
+     - up to 20 registers within 100 um, or up to 10 registers of one gate within 80 um
+     - centre of its registers
+
+Groups are cut in halves across their longer side until they meet the size and span of their level.
+The four inverting levels keep the clock's sense, so every tap and leaf passes a rising clock edge.
+Each functional clock gate (``sdlclkp``, 417 of them after synthesis) is copied beside every group of its registers, with the same enable and test enable.
+The gates' registers are spread by placement (one nexus-table entry's 89 registers over 1.5 mm), and a single gate driving them would need a tree of its own behind a weak cell.
+The copies take the place of leaf buffers, so gated and free registers sit at the same depth.
+An ``sdlclkp_4`` can drive about 0.045 pF before its output slew passes the 150 ps clock-pin bar at the typical corner, and ten registers within 80 um stay below that.
+
+The trunk nets carry the clock over up to 2.5 mm, so they are routed on met3 and met4 at double width and spacing, like every net above the leaves and copies.
+The transition limit of 0.75 ns at ss binds these nets before any other.
+Pulling the branches towards the pin keeps each trunk net below about 1.6 mm, and the flow's estimate of the worst branch input slew at ss below 0.4 ns.
+
+Balancing
+---------
+
+The tree is balanced by delay cells (``clkbuf_2``, about 0.3 ns each at ss) at the inputs of its cells, level by level from the trunks down to the leaves and gate copies.
+A cell gets delay cells when its latest register is clocked more than 0.15 ns before the latest register of all three clocks.
+Because the target is one figure for all three clocks, the same step balances the crossing pairs, and the clk_link trunks take the delay of the divider gates.
+Upper levels are padded by whole steps below the deficit and the leaves and gates to the nearest step, so the padding never makes the latest register later.
+
+Insertion budget
+----------------
+
+The budget below follows the latest clk_cmd register at ss, without the 5% late derate, on the placement estimate of the clock stage (trial t18 in ``runs/028_scripted_clock_tree.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - stage
+     - load (pF)
+     - delay (ns)
+     - arrival (ns)
+     - net
+   * - clk_link pin
+     - 0.033
+     - 0.08
+     - 0.08
+     - 20 um to the divider
+   * - divider gate ``sdlclkp_4``
+     - 0.085
+     - 0.56
+     - 0.63
+     - two roots beside it
+   * - root
+     - 0.19
+     - 0.33
+     - 0.97
+     - six trunks beside it
+   * - trunk
+     - 0.11
+     - 0.20
+     - 1.17
+     - 750 um north
+   * - delay cell (balancing)
+     - 0.04
+     - 0.41
+     - 1.58
+     -
+   * - branch
+     - 0.25
+     - 0.35
+     - 1.92
+     - 650 um to four mids
+   * - mid
+     - 0.10
+     - 0.23
+     - 2.16
+     - 360 um to five taps
+   * - tap
+     - 0.11
+     - 0.34
+     - 2.50
+     - 250 um to eleven gates and leaves
+   * - gate copy
+     - 0.025
+     - 0.40
+     - 2.89
+     - six registers within 70 um
+
+That path holds nine cells from the pin, one of them a delay cell.
+The latest register of all three clocks came to 3.21 ns on that estimate, or 3.37 ns with the derate, and to 3.16 to 3.28 ns with the derate in the clock report of the routed trial r2.
+Without any delay cell the longest path is the same six levels below the divider, so about 2.6 ns of the budget is cells and 0.5 ns is the wire of the upper levels.
+A tree of ``clkbuf_16`` alone was about 0.4 ns slower, because each buffer costs about 0.3 ns before its load and the inverter about 0.12 ns.
+
+Skew and checks
+---------------
 
 Skew is at most 0.6 ns within each domain, and also between each clk_link register and each divided-clock register that it exchanges data with, in both modes.
 Insertion delay and both kinds of skew are measured by ``scripts/clock_report.tcl`` in both modes at every corner, because sign-off checks the clock spread only at the registers on port paths.
-The tree builder is run with a skew bound to keep it from trading skew for timing, and its nets above the registers are routed with double spacing, which takes about 0.12 to 0.17 ns off the insertion delay at ss.
-
-With this floorplan the insertion delay at ss is about 4.4 ns, over the 3.5 ns limit, because the divided domains' registers spread over 2.5 mm of the die's width and the tree builder pads every gated branch to the slowest one.
-A redesign with a region for the divided domains at the die centre, a box for the registers of each clock gate, and designed trunks with 24 clk_link and 32 clk_cmd taps came to 3.5 to 3.8 ns at the clock stage, but the region took the middle band from the clk_link transport logic, which then overflowed the north strip in global routing (``runs/022_clock_redesign.rst``).
-That redesign is not in the flow.
+Clock-pin slew at the typical corner and the slew of every clock net at ss are sign-off's (the clocks and electrical checks).
+Sign-off's equivalence checks take the gate copies as enables of their registers, and passed on the first routed trial with copies (r1).
 
 Scan
 ====
