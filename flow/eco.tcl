@@ -12,8 +12,7 @@ file mkdir $final_dir
 # Time the routed wires
 # The routing stage wrote their parasitics. Extraction in this session would
 # drop the router's patches from wires that the ECO leaves alone.
-read_spef -corner slow $db_dir/7_route.spef
-read_spef -corner fast $db_dir/7_route.spef
+read_corner_spefs $db_dir/7_route
 report_tns
 report_worst_slack -max
 report_worst_slack -min
@@ -149,10 +148,7 @@ write_verilog -remove_cells $physical $final_dir/$design.v
 puts "saved the final database"
 
 # Time the final routes
-extract_parasitics -ext_model_file $rc_rules
-write_spef $final_dir/$design.spef
-read_spef -corner slow $final_dir/$design.spef
-read_spef -corner fast $final_dir/$design.spef
+extract_corners $final_dir/$design
 report_tns
 report_worst_slack -max
 report_worst_slack -min

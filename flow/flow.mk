@@ -288,7 +288,8 @@ FLOW_VIEW_FILES := $(FLOW_VIEWS)/$(DESIGN).lef $(FLOW_VIEWS)/$(DESIGN).v \
   $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(DESIGN)_$(corner).lib \
   $(FLOW_VIEWS)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(FLOW_VIEW_MODES),$(FLOW_VIEWS)/$(DESIGN)_$(mode).sdc)
-FLOW_LAYOUT_FILES := $(addprefix $(FLOW_FINAL)/$(DESIGN),.odb .def .gds .v .spef)
+FLOW_LAYOUT_FILES := $(addprefix $(FLOW_FINAL)/$(DESIGN),.odb .def .gds .v \
+  $(foreach corner,$(FLOW_VIEW_CORNERS),_$(corner).spef))
 
 .PHONY: views views-check handoff
 views: $(FLOW_VIEW_FILES)

@@ -51,12 +51,7 @@ check_placement -verbose
 save_stage 7_route
 
 # Extract the routed wires for the ECO
-# This comes after the database is saved, because extraction drops the
-# router's patches.
-extract_parasitics -ext_model_file $rc_rules
-write_spef $db_dir/7_route.spef
-read_spef -corner slow $db_dir/7_route.spef
-read_spef -corner fast $db_dir/7_route.spef
+extract_corners $db_dir/7_route
 report_tns
 report_worst_slack -max
 report_worst_slack -min

@@ -28,12 +28,23 @@ set macro_libs [list \
   $build_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $build_dir/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
 set rc_script $platform_dir/setRC.tcl
-set rc_rules $platform_dir/rcx_patterns.rules
 set layer_map $platform_dir/sky130hd.lyt
 set tracks_script $platform_dir/make_tracks.tcl
 set func_sdc $project_root/constraints/gunnera_sas_func.sdc
 set shift_sdc $project_root/constraints/gunnera_sas_shift.sdc
 set netlist $build_dir/synth/$design.v
+
+# Extraction
+# The routed wires are extracted as sign-off extracts them: the kit's maximum
+# rules at the slow corner, its minimum rules at the fast one, and one SPEF a
+# corner. The technology LEF gives the cuts no resistance, so the kit's
+# resistance per cut, in ohms, is set before each extraction.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set rc_rules [dict create \
+  slow $rules_dir/rules.openrcx.sky130A.max.calibre \
+  fast $rules_dir/rules.openrcx.sky130A.min.calibre]
+set spef_corners {slow ss_100C_1v60 fast ff_n40C_1v95}
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # Cells
 set site unithd
@@ -132,9 +143,8 @@ set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
 set clock_delay_step 0.3
 
 # Timing repair
-# The slew and load margins cover the gap between the flow's extraction and
-# the sign-off rules, whose slow corner reads about a quarter slower on some
-# long select nets.
+# The slew and load margins leave room for the nets that the ECO routes after
+# its repair, which no later repair sees.
 set setup_margin 0.0
 set hold_margin 0.1
 set slew_margin 25
@@ -216,6 +226,29 @@ proc save_stage {name} {
   write_db $db_dir/$name.odb
   write_def $db_dir/$name.def
   puts "saved $name"
+}
+
+# Extract the routed wires at both corners and time them
+# Each corner's SPEF is written as PREFIX_CORNER.spef. Save the database
+# first, because extraction drops the router's patches.
+proc extract_corners {prefix} {
+  global rc_rules spef_corners cut_resistances
+  foreach {layer ohms} $cut_resistances {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  dict for {role corner} $spef_corners {
+    extract_parasitics -ext_model_file [dict get $rc_rules $role]
+    write_spef ${prefix}_$corner.spef
+  }
+  read_corner_spefs $prefix
+}
+
+# Read the SPEF of each corner for that corner
+proc read_corner_spefs {prefix} {
+  global spef_corners
+  dict for {role corner} $spef_corners {
+    read_spef -corner $role ${prefix}_$corner.spef
+  }
 }
 
 # Join the supply pins of every cell, new ones too

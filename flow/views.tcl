@@ -9,12 +9,9 @@ if {![file exists $final_dir/$design.odb]} {
 }
 
 # Pick the corner's cells and RC rules
-# The RC rules are those that sign-off takes at each corner, the maximum at the
-# slow corner and the minimum at the fast one.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_views [dict create \
-  ss_100C_1v60 [list slow $slow_lib $rules_dir/rules.openrcx.sky130A.max.calibre] \
-  ff_n40C_1v95 [list fast $fast_lib $rules_dir/rules.openrcx.sky130A.min.calibre]]
+  ss_100C_1v60 [list slow $slow_lib [dict get $rc_rules slow]] \
+  ff_n40C_1v95 [list fast $fast_lib [dict get $rc_rules fast]]]
 
 # Write the constraints of one mode as read on the final layout
 # Both corners are loaded with their extracted wires, so that the reference
@@ -126,6 +123,9 @@ if {$role eq "slow"} {
 # The SPEF is read before the constraints, whose port budgets count from the
 # clock arrival at the registers.
 set spef $view_dir/${design}_$corner.spef
+foreach {layer ohms} $cut_resistances {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $corner_rules
 write_spef $spef
 read_spef $spef

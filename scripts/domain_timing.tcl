@@ -4,8 +4,8 @@
 # corner, two at a time, each with one corner's Liberty loaded, and writes the
 # table for chip integration. Run by OpenROAD with DOMAIN_TIMING_MODE and
 # DOMAIN_TIMING_CORNER set, it times one mode at one corner.
-# The wires are the SPEF beside the DEF, or with LAYOUT_SPEF_DIR set, each
-# corner's own SPEF in that folder. DOMAIN_TIMING_TABLE names the table.
+# The wires are each corner's SPEF beside the DEF, or with LAYOUT_SPEF_DIR
+# set, in that folder. DOMAIN_TIMING_TABLE names the table.
 set script [file normalize [info script]]
 set project_root [file dirname [file dirname $script]]
 set build_dir [file normalize [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]]
@@ -22,7 +22,7 @@ if {![info exists ::env(DOMAIN_TIMING_MODE)]} {
   if {[info exists ::env(DOMAIN_TIMING_TABLE)]} {
     set table_file [file normalize $::env(DOMAIN_TIMING_TABLE)]
   }
-  set wires "the SPEF beside the DEF"
+  set wires "each corner's SPEF beside the DEF"
   if {[info exists ::env(LAYOUT_SPEF_DIR)]} {
     set wires "each corner's SPEF in [file normalize $::env(LAYOUT_SPEF_DIR)]"
   }

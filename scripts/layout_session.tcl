@@ -5,10 +5,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
 # Read the routed design of one mode at one corner
-# The SRAMs have a typical view only, which serves at every corner. The SPEF
-# beside the DEF is read again after the SDC, because a load set by the SDC is
-# timed wrongly until then. LAYOUT_SDC_DIR can name another folder of SDCs,
-# and LAYOUT_SPEF_DIR a folder with one SPEF a corner (DESIGN_CORNER.spef).
+# The SRAMs have a typical view only, which serves at every corner. The
+# corner's SPEF beside the DEF (DESIGN_CORNER.spef) is read again after the
+# SDC, because a load set by the SDC is timed wrongly until then.
+# LAYOUT_SDC_DIR can name another folder of SDCs, and LAYOUT_SPEF_DIR another
+# folder of SPEFs.
 proc read_layout {def_file mode corner} {
   global kit_dir platform_dir srams project_root build_dir
   read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
@@ -21,7 +22,7 @@ proc read_layout {def_file mode corner} {
     read_liberty $build_dir/lib/${sram}_TT_1p8V_25C.lib
   }
   read_def $def_file
-  set spef [file rootname $def_file].spef
+  set spef [file rootname $def_file]_$corner.spef
   if {[info exists ::env(LAYOUT_SPEF_DIR)]} {
     set spef [file normalize $::env(LAYOUT_SPEF_DIR)]/[file rootname [file tail $def_file]]_$corner.spef
   }
