@@ -27,7 +27,7 @@ set fast_lib $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set macro_libs [list \
   $build_dir/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   $build_dir/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
-set rc_script $platform_dir/setRC.tcl
+set rc_script $flow_dir/rc.tcl
 set layer_map $platform_dir/sky130hd.lyt
 set tracks_script $platform_dir/make_tracks.tcl
 set func_sdc $project_root/constraints/gunnera_sas_func.sdc
@@ -174,7 +174,8 @@ if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
 
 # Read the kit views into a session
 proc read_views {} {
-  global tech_lef cell_lef macro_lefs slow_lib macro_libs
+  global tech_lef cell_lef macro_lefs slow_lib macro_libs timing_corners
+  set timing_corners {}
   read_lef $tech_lef
   read_lef $cell_lef
   foreach lef $macro_lefs {
@@ -189,7 +190,8 @@ proc read_views {} {
 # Read the kit views of the slow and fast corners
 # The SRAMs have a typical view only, which serves at both corners.
 proc read_corner_views {} {
-  global tech_lef cell_lef macro_lefs slow_lib fast_lib macro_libs
+  global tech_lef cell_lef macro_lefs slow_lib fast_lib macro_libs timing_corners
+  set timing_corners {slow fast}
   read_lef $tech_lef
   read_lef $cell_lef
   foreach lef $macro_lefs {
@@ -207,7 +209,7 @@ proc read_corner_views {} {
 # Load the database of an earlier stage with its constraints
 # With corners set, the stage is timed at the slow and the fast corner.
 proc load_stage {name {corners ""}} {
-  global db_dir func_sdc rc_script thread_count signal_layers clock_layers
+  global db_dir func_sdc rc_script thread_count signal_layers clock_layers timing_corners
   set_thread_count $thread_count
   if {$corners eq "corners"} {
     read_corner_views
