@@ -1,6 +1,7 @@
 # Timing ECO on the routed Gunnera-SAS
 
 source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
 load_stage 7_route corners
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]

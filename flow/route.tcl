@@ -1,6 +1,11 @@
 # Routing of Gunnera-SAS
 
 source [file join [file dirname [info script]] settings.tcl]
+
+# Time the built tree
+# The constraints propagate the clocks and count the port budgets from the
+# tree's mean arrival only when they know that the tree is built.
+set ::clock_tree_built 1
 load_stage 6_cts corners
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
