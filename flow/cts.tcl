@@ -299,9 +299,13 @@ proc register_chains {} {
 # Each round takes the clock cells of one level, from the trunks down, and
 # puts delay cells ahead of every cell whose latest register is clocked more
 # than the balance window before the latest register of all three clocks.
+# A round adds only as many cells as fit in the deficit at the step given,
+# which is above the cell's real delay there, so padding never makes the
+# latest register later. The last rounds use a smaller cell.
 set_propagated_clock [all_clocks]
 set delay_count 0
-foreach level $clock_balance_levels {
+foreach round $clock_balance_rounds {
+  lassign $round level delay_cell step
   estimate_parasitics -placement
   set chains [register_chains]
   set arrivals [dict create]
@@ -327,8 +331,7 @@ foreach level $clock_balance_levels {
   }
   set padded 0
   dict for {cell arrival} $latest {
-    set count [expr {($block_latest - $arrival - $clock_balance_window) / $clock_delay_step}]
-    set count [expr {$level in {leaf gate} ? round($count) : int($count)}]
+    set count [expr {int(($block_latest - $arrival - $clock_balance_window) / $step)}]
     if {$count <= 0} continue
     set input [$cell findITerm A]
     if {$input eq "NULL"} {
@@ -336,7 +339,7 @@ foreach level $clock_balance_levels {
     }
     lassign [pin_xy $input] x y
     for {set k 0} {$k < $count} {incr k} {
-      set delay [clock_cell clock_delay$delay_count $clock_delay_cell [$input getNet] $x $y]
+      set delay [clock_cell clock_delay$delay_count $delay_cell [$input getNet] $x $y]
       $input disconnect
       $input connect [output_net $delay]
       incr delay_count

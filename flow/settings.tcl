@@ -126,8 +126,8 @@ set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_head_cell sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
-set clock_copy_size 10
-set clock_copy_span 80.0
+set clock_copy_size 8
+set clock_copy_span 60.0
 set clock_leaf_size 20
 set clock_leaf_span 100.0
 set clock_levels {
@@ -137,10 +137,19 @@ set clock_levels {
   {trunk sky130_fd_sc_hd__clkinv_16 2 1e9 1.0}
   {root sky130_fd_sc_hd__clkinv_16 8 1e9 1.0}
 }
-set clock_balance_levels {trunk branch mid tap leaf gate leaf gate}
-set clock_balance_window 0.15
-set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
-set clock_delay_step 0.3
+set clock_balance_window 0.1
+set clock_balance_rounds {
+  {trunk sky130_fd_sc_hd__clkbuf_2 0.5}
+  {branch sky130_fd_sc_hd__clkbuf_2 0.5}
+  {mid sky130_fd_sc_hd__clkbuf_2 0.5}
+  {tap sky130_fd_sc_hd__clkbuf_2 0.35}
+  {leaf sky130_fd_sc_hd__clkbuf_2 0.35}
+  {gate sky130_fd_sc_hd__clkbuf_2 0.35}
+  {leaf sky130_fd_sc_hd__clkbuf_2 0.35}
+  {gate sky130_fd_sc_hd__clkbuf_2 0.35}
+  {leaf sky130_fd_sc_hd__clkbuf_1 0.25}
+  {gate sky130_fd_sc_hd__clkbuf_1 0.25}
+}
 
 # Timing repair
 # The slew and load margins leave room for the nets that the ECO routes after
