@@ -36,14 +36,16 @@ set netlist $build_dir/synth/$design.v
 
 # Extraction
 # The routed wires are extracted as sign-off extracts them: the kit's maximum
-# rules at the slow corner, its minimum rules at the fast one, and one SPEF a
-# corner. The technology LEF gives the cuts no resistance, so the kit's
+# rules at the slow corner, its nominal rules at the typical one, its minimum
+# rules at the fast one, and one SPEF a corner. The flow times the slow and
+# fast corners, and the clock report reads the typical SPEF as well. The technology LEF gives the cuts no resistance, so the kit's
 # resistance per cut, in ohms, is set before each extraction.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rc_rules [dict create \
   slow $rules_dir/rules.openrcx.sky130A.max.calibre \
+  typical $rules_dir/rules.openrcx.sky130A.nom.calibre \
   fast $rules_dir/rules.openrcx.sky130A.min.calibre]
-set spef_corners {slow ss_100C_1v60 fast ff_n40C_1v95}
+set spef_corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # Cells
@@ -256,8 +258,9 @@ proc extract_corners {prefix} {
 
 # Read the SPEF of each corner for that corner
 proc read_corner_spefs {prefix} {
-  global spef_corners
+  global spef_corners timing_corners
   dict for {role corner} $spef_corners {
+    if {$role ni $timing_corners} continue
     read_spef -corner $role ${prefix}_$corner.spef
   }
 }
