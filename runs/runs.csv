@@ -40,4 +40,4 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 027,024_handoff_views,53410,hand-off views and their checks on the layout of run 026,-,-,-,0.843,-,0.049,-,-,-,not run
 028,023_routed_repair,53410,larger drivers of long routes after the last routing on two layouts; slack and electrical,0.30,-,51.6,0.923,-,0.058,0,yes,-,not run
 029,026_synchronizer_stitch,53410,routing with the floorplan check; scan shift and crossings,0.30,-,50.8,-,-,-,0,yes,-,equivalent
-030,026_extraction_correlation,53410,routing and ECO stages on run 026's clock tree database with per-corner extraction; slack and electrical,0.30,893372,52.0,1.136,0.0,0.146,0,yes,-,not run
+030,027_extraction_correlation,53410,routing and ECO stages on run 026's clock tree database with per-corner extraction; slack and electrical,0.30,893372,52.0,1.136,0.0,0.146,0,yes,-,not run
