@@ -5,7 +5,8 @@ Design review
 Two reviews by readers who had no part in the plan worked concrete cases through it, and each fault that they could show is listed below with its fix and the test or run that covers it.
 Rows R1 to R13 come from the first review and R14 to R18 from the second.
 Rows C1 to C4 correct the plan after the first full pass, from its layout, sign-off and run records, and rows D1 to D11 come from a third reader who was given the requirements and the plan with the redesigned floorplan and clock trees of C1.
-The result column gives what the named test or run showed, mostly in the whole sign-off of run 023 (``runs/021_second_signoff.rst``).
+Rows E1 to E13 come from a fourth reader who was given the requirements and the plan with the scripted clock trees of release 1.1, and worked its farthest registers, crossings, hold, port budgets, clock-pin slew and gate copies through by hand.
+The result column gives what the named test or run showed, mostly in the whole sign-off of run 023 (``runs/021_second_signoff.rst``), and for rows E1 to E13 in the whole sign-off of release 1.1, run 034 (``runs/029_release_1_1.rst``).
 Each fix is part of the Gunnera-SAS implementation plan, in the section named.
 
 .. list-table::
@@ -216,3 +217,81 @@ Each fix is part of the Gunnera-SAS implementation plan, in the section named.
      - Stitch each first stage right before its second stage.
      - the ``sync_`` verdicts of the floorplan check, and the sign-off crossings check after layout
      - Met in run 029 (run record "Synchronizer first stages on the scan chains"). Each first stage drives only the D and scan inputs of its second stage, with chain lengths unchanged at 1589, 2379 and 244, and scan shift and the crossings check pass. The verdicts failed on all three first stages of run 026's layout, which the crossings check had passed, and on a copy of run 029's with one pair swapped.
+   * - E1
+     - Rounding the leaves to the nearest step can put a register up to half a step after the latest one, because a delay cell's real delay depends on its load and input slew.
+     - high
+     - Round down at every level, at a step above the cell's real delay ahead of each kind of cell, and finish with smaller cells (Clock trees, Balancing).
+     - the clock stage log, whose latest register stays the same figure through every balance round, and the clock report
+     - Met. In the flow of the release (run 034) the latest register stays at 3.203 ns through all ten balance rounds of the clock stage, and the clock report reads 3.284 ns at ss on the routed layout, against 3.5 ns.
+   * - E2
+     - The budget table took the setup check's capture path, an early clk_cmd arrival, and its loads do not match the root's six inverter inputs. It does not show the register that sets the insertion.
+     - medium
+     - Give the late path of the latest register at ss from the routed layout, with each stage's load and delay (Clock trees, Insertion budget).
+     - the timer's clock path report at ss on the final layout
+     - Met in the plan (Clock trees, Insertion budget): the late path of the latest register at ss on run 034's layout, eight cells and 3.28 ns with the derate.
+   * - E3
+     - The plan's latest clk_cmd register was 0.32 ns before the latest register of all three clocks, twice the balancing window, which could leave a crossing pair near the bar.
+     - medium
+     - Balance all three clocks to the latest register of any of them, and measure each crossing pair.
+     - the clock report's crossing rows in both modes at every corner
+     - Met in run 034. Crossing skew at ss is 0.337 ns (clk_cmd to clk_link) and 0.234 ns (clk_link to clk_reg) in both modes, and lower at tt and ff.
+   * - E4
+     - The plan does not say whether skew is judged with the derate, and the trees share only the pin net, so derated early and late arrivals could count twice as skew. Paths balanced at ss may reorder at ff.
+     - medium
+     - Judge skew on the mean of each register's early and late arrival, as the clock report does, and judge every corner (Clock trees, Skew and checks).
+     - the clock report at ss, tt and ff in both modes
+     - Met in run 034. On the mean of early and late arrival, skew within a domain is at most 0.432 ns at ss, 0.261 ns at tt and 0.183 ns at ff, and across crossings at most 0.337, 0.230 and 0.182 ns, in both modes.
+   * - E5
+     - Skew left by the balance makes hold at ff negative on a direct register hop, in function and shift alike, and the plan named no hold repair.
+     - medium
+     - Repair hold at ff in both modes after the tree and after routing (Clock trees, Balancing).
+     - sign-off's slack check at ff in both modes
+     - Met. The flow repairs hold at both corners after the tree and after routing, on the built tree, and sign-off's worst hold in run 034 is +0.135 ns at ff in both modes.
+   * - E6
+     - If a synchronizer's two stages fall under different leaves, a hold miss between them could not be mended by a buffer without breaking the rule that the first stage drives only the second.
+     - medium
+     - Rely on the stitch that puts both stages side by side, and check hold on every synchronizer pair.
+     - sign-off's slack and crossings checks, and the floorplan check's ``sync_`` verdicts
+     - Met in run 034. The ``sync_`` verdicts of the floorplan check, sign-off's crossings check and its hold check at every corner pass.
+   * - E7
+     - The plan does not say how the mean clock arrival that the port budgets count from is found, at which corner, or how the port registers' spread around it is held.
+     - medium
+     - Take it as sign-off does, from the built tree at each corner through its constraint helper, and hold the port registers within its bar.
+     - sign-off's clocks check (port registers within 2% of the period or 300 ps of the mean at every corner) and slack check
+     - Met in run 034. The port budgets count from the mean arrival that sign-off's constraint helper takes on the built tree at each corner, and its clocks check, which holds the port registers within 2% of the period or 300 ps of that mean at every corner, passes (16 of 16 items).
+   * - E8
+     - A copy with ten reset registers and 180 um of wire carries 44 to 51 fF, which gives 143 to 160 ps of clock-pin slew at tt against 150 ps.
+     - low
+     - Copy each gate for at most eight registers within 60 um.
+     - sign-off's clocks check (clock-pin slew at tt)
+     - Met in run 034. The worst clock-pin slew at tt is 113.6 ps against 150 ps in sign-off's clocks check.
+   * - E9
+     - A copy's enable is timed against a clock that the copy itself delays, and one enable can spread over nine or more copies across 1.5 mm, which the budgets do not name.
+     - medium
+     - Time every copy's enable as an endpoint in the flow's repair and in sign-off.
+     - sign-off's slack check in both modes
+     - Met in run 034. Sign-off's slack check, which times each copy's enable, passes in both modes at every corner (setup +1.100 in func and +5.354 in shift ns at ss).
+   * - E10
+     - The plan did not say that the divider gates are left out of the copying, and a copied divider gate would put registers outside the generated clock.
+     - low
+     - Leave out the divider cells by name and say so (Clock trees).
+     - sign-off's sdc and crossings checks, and the clock report's domain walk
+     - Met in the plan (Clock trees). The two divider gates keep their one source pin each, and sign-off's sdc and crossings checks pass in run 034.
+   * - E11
+     - The floorplan still put ``clk_gen`` at the die centre, and Timing budgets kept the stage table of the earlier tree.
+     - medium
+     - Place ``clk_gen`` beside the clock pin in the south strip, and keep one budget, in Clock trees.
+     - the document
+     - Met in the plan (Floorplan, Rows, and Timing budgets).
+   * - E12
+     - The 16 macro clock pins are neither placed nor balanced by the tree.
+     - low
+     - Hang them on leaves with registers, leave them out of the balance, and time their paths.
+     - sign-off's slack check, which times each macro by its typical view with twice the derate
+     - Met in run 034. Sign-off's slack check times each macro by its typical view with twice the cells' derate, and passes.
+   * - E13
+     - The plan's cell count, wire figure and buffer-tree comparison did not follow from its own table.
+     - low
+     - Correct the text.
+     - the document
+     - Met in the plan (Clock trees).

@@ -8,7 +8,7 @@ A 144-bit buffer-manager bus enters on the west edge and leaves on the east edge
 The block takes one clock, ``clk_link``, and makes its two slower clocks itself.
 The port and register formats are given in the Gunnera-SAS interface specification, and the structure behind them in the Gunnera-SAS implementation plan.
 
-The figures in these notes come from the whole sign-off of run 026 (``runs/025_release_signoff.rst``) and from the hand-off views of its layout (``runs/024_handoff_views.rst``).
+The figures in these notes come from the whole sign-off of release 1.1, run 034, and from the hand-off views of its layout (``runs/029_release_1_1.rst``).
 Pin sides and layers, port budgets, clocks and resets follow the implementation plan and do not depend on the layout.
 
 Pins
@@ -26,7 +26,7 @@ Positions along the north and south edges are given in um from the die centre, e
      - pins
      - edge
      - layer
-     - position on the final layout of run 026 (um)
+     - position on the final layout of run 034 (um)
    * - PHY port 0
      - ``phy0_rx_data[31:0]``, ``phy0_rx_k[3:0]``, ``phy0_ready`` in, ``phy0_tx_data[31:0]``, ``phy0_tx_k[3:0]`` out
      - south
@@ -92,26 +92,26 @@ The block makes clk_cmd (37.50 MHz) and clk_reg (18.75 MHz) from it by clock gat
 Neither divided clock leaves the block, and PHY receive data must arrive already retimed to clk_link.
 
 The block's insertion delay from the pin to its registers is as follows.
-The specification allows 3.5 ns at every corner, and the slow corner misses it (the block is not signed off for that reason).
+The specification allows 3.5 ns at every corner, and every corner meets it in both modes.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - corner
-     - to the registers, late (run 026)
+     - to the registers, late (run 034)
      - the Liberty view's clock-tree arc, early and late
    * - ss_100C_1v60
-     - 4.48 to 4.52 ns (over the limit)
-     - 3.94 and 4.38 ns
+     - 3.14 to 3.28 ns
+     - 1.97 and 3.01 ns
    * - tt_025C_1v80
-     - 2.49 to 2.57 ns
+     - 1.70 to 1.83 ns
      - no view
    * - ff_n40C_1v95
-     - 1.69 to 1.79 ns
-     - 1.42 and 1.60 ns
+     - 1.14 to 1.24 ns
+     - 0.78 and 1.14 ns
 
-The clock-tree arcs are those of the views of run 026's layout, at zero clock slew.
+The clock-tree arcs are those of the views of run 034's layout, at zero clock slew, and the early arc takes the earliest macro clock pin, which the tree does not balance.
 The port budgets count from the mean of the early and late arrival at the block's registers, so balance your tree to the middle of the two arcs.
 The timer adds the arcs when your clock is propagated, and leaves them out when it is ideal.
 
@@ -252,7 +252,7 @@ Pass-through bus
 
 ``pt_out`` equals ``pt_in`` two clk_link cycles earlier.
 The bus is registered once next to each pin row, so one clk_link period covers your path to ``pt_in``, one covers the 3.2 mm run across the block, and one covers your path from ``pt_out``.
-The testbench measures the latency as 2 cycles (run 026).
+The testbench measures the latency as 2 cycles (run 034).
 The two stages have no reset, and ``pt_out`` carries bus data from the second clk_link edge after the clock starts.
 The bus keeps running in every reset.
 
@@ -265,7 +265,7 @@ With ``test_mode`` high, every clk_link pulse reaches all three domains, and eac
 The tester then drives one clock at 25 MHz and controls the resets directly.
 ``scan_en`` high shifts the chains, and capture runs with ``scan_en`` low on the same clock.
 
-There are four chains on clk_link, three on clk_cmd and one on clk_reg, each balanced within its domain (run 026).
+There are four chains on clk_link, three on clk_cmd and one on clk_reg, each balanced within its domain (run 034).
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +297,8 @@ Their pins are 1.6 by 1.6 um squares on met5 at the west and east ends of every 
 Connect every one of them on met5 at both edges, because the block is fed only there and its IR-drop figure assumes it.
 
 The specification allows a static drop of 3% of 1.60 V (48 mV) from the supply to any cell.
-The block's own grid drops 5.49 mV (0.30%) from its feed points in run 026, which leaves 42.5 mV (2.70%) for your grid from the supply to the feed points.
-The workload draws 93.5 mW at tt in run 026.
+The block's own grid drops 7.67 mV (0.43%) from its feed points in run 034, which leaves 40.3 mV (2.57%) for your grid from the supply to the feed points.
+The workload draws 124.5 mW at tt in run 034, 45.2 mW of it in the clock trees.
 Both figures rest on the SRAMs' typical-only views and their stated power, so they are estimates.
 
 Figures that are estimates
@@ -349,7 +349,7 @@ They were written without the constraints' input drivers, so each arc counts fro
 The SDC files name each port budget's reference as the register nearest the mean clock arrival, and they need no other file.
 Read them with the netlist and SPEF when you time the block flat inside your design, and replace the port budgets, drivers and loads with your own paths.
 
-Every view is checked before it is handed over, with these results on run 026's layout:
+Every view is checked before it is handed over, with these results on run 034's layout:
 
 .. list-table::
    :header-rows: 1
@@ -360,12 +360,12 @@ Every view is checked before it is handed over, with these results on run 026's 
    * - LEF pins against the DEF
      - 858 pins and 1,098 shapes equal, signal pins on met2 (418) and met3 (438), both supply pins on met5
    * - Liberty arcs against the layout's timing of the same ports, with 20 fF on each output
-     - 787 ports, largest difference 11.4 ps at ss and 4.4 ps at ff, against a limit of 20 ps
+     - 787 ports, largest difference 8.5 ps at ss and 5.4 ps at ff, against a limit of 20 ps
    * - LEF and Liberty read back
      - both Liberty views agree with the LEF on all 856 signal pins
    * - SDC read back with the netlist
-     - no warning, and the same worst slack as the layout, 0.844 ns setup and 0.049 ns hold in func and 4.238 and 0.049 ns in shift
+     - no warning, and the same worst slack as the layout, 0.988 ns setup and 0.137 ns hold in func and 5.343 and 0.104 ns in shift
    * - timing per domain pair
-     - every pair passes, with the least setup slack +0.843 ns within clk_link at ss in func and the least hold slack +0.049 ns within clk_cmd at ff in both modes
+     - every pair passes, with the least setup slack +0.988 ns within clk_link at ss in func and the least hold slack +0.137 ns within clk_cmd at ff in both modes
 
-These slacks are timed on the views' own SPEF with the layout tool's timer. The sign-off command's figures of the same layout are +0.922 ns setup and +0.061 ns hold.
+These slacks are timed on the views' own SPEF with the layout tool's timer. The sign-off command's figures of the same layout are +1.100 ns setup and +0.135 ns hold.

@@ -472,29 +472,8 @@ The buffer-manager ports have the least room, and their first and last registers
 The pass-through bus is registered once at each far edge (``u_pt_west``, ``u_pt_east``), which gives a latency of two cycles, and the 3.2 mm run between the two stages gets a full clk_link period less its uncertainty (12.9 ns).
 
 Clock insertion delay is measured from the clk_link pin to each register clock pin, including the divider gate.
-The specification allows 3.5 ns for every clock at every corner with 5% OCV, and the budget per stage at ss is as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20
-
-   * - stage
-     - ss budget (ns)
-   * - pin at the south centre to the die centre
-     - 0.5
-   * - divider gate in ``clk_gen``
-     - 0.6
-   * - trunk
-     - 1.2
-   * - functional clock gate
-     - 0.6
-   * - leaf buffering
-     - 0.6
-   * - total
-     - 3.5
-
-The clk_link tree has no divider gate and spends that 0.6 ns on the longer trunk to the far edges.
-The divided domains stay within about 1 mm of the die centre so that their trunks fit 1.2 ns.
+The specification allows 3.5 ns for every clock at every corner with 5% OCV.
+The budget per stage at ss is given with the trees in Clock trees, and every clock spends the same six levels below its source.
 
 The key compare fits one clk_cmd cycle.
 The key read is registered at the macro, and in the next cycle the stored command's 40-bit end is computed, compared with the head command's range (whose end is computed once, when it becomes the head), and its blocker count is updated.
@@ -639,13 +618,13 @@ The core is cut into five horizontal bands, from south to north.
      - contents
    * - south strip
      - 146.08
-     - link engines 0 (west) and 1 (east), PHY pins, clock and reset pins at the centre
+     - link engines 0 (west) and 1 (east), PHY pins, clock and reset pins at the centre, ``clk_gen`` beside the clock pin
    * - frame-buffer row
      - 416.54
      - ``u_rxbuf0``, ``u_txbuf0``, ``u_txbuf1``, ``u_rxbuf1``
    * - middle band
      - 540.90
-     - pass-through stages and bus, dispatchers, ``bm_write_arb``, router, ``clk_gen`` at the die centre, crossing registers
+     - pass-through stages and bus, dispatchers, ``bm_write_arb``, router, crossing registers
    * - 256x32 row
      - 397.5
      - ``u_key_lo``, ``u_key_hi`` west of centre, ``u_ctx_lo``, ``u_ctx_hi`` near the east edge, logic between them
@@ -656,7 +635,7 @@ The core is cut into five horizontal bands, from south to north.
 The bands sum to the core height of 1656.48 um.
 The strips were set at 150 um, and each macro row then moved down to the routing grid (see Macros), which took 3.92 um from the south strip and gave 5.46 um to the north strip.
 The middle band holds the clk_link transport logic and the crossing registers between clk_link and the divided domains, which puts both ends of every crossing in one neighbourhood.
-The clk_cmd and clk_reg logic and the FTL and register pins sit within about 1 mm of the die centre.
+The FTL and register pins sit within about 1 mm of the die centre.
 
 
 Macros
@@ -976,32 +955,38 @@ Every register sits six cells below its clock's source:
      - centre of its group
    * - leaf or gate copy
      - ``clkbuf_16`` or ``sdlclkp_4``
-     - up to 20 registers within 100 um, or up to 10 registers of one gate within 80 um
+     - up to 20 registers or macro clock pins within 100 um, or up to 8 registers of one gate within 60 um
      - centre of its registers
 
 Groups are cut in halves across their longer side until they meet the size and span of their level.
 The four inverting levels keep the clock's sense, so every tap and leaf passes a rising clock edge.
 Each functional clock gate (``sdlclkp``, 417 of them after synthesis) is copied beside every group of its registers, with the same enable and test enable.
+The two divider gates are never copied, so each generated clock keeps its one source pin, and the divider's counter registers hang on a clk_link leaf like any other.
 The gates' registers are spread by placement (one nexus-table entry's 89 registers over 1.5 mm), and a single gate driving them would need a tree of its own behind a weak cell.
 The copies take the place of leaf buffers, so gated and free registers sit at the same depth.
-An ``sdlclkp_4`` can drive about 0.045 pF before its output slew passes the 150 ps clock-pin bar at the typical corner, and ten registers within 80 um stay below that.
+An ``sdlclkp_4`` can drive about 0.047 pF before its output slew passes the 150 ps clock-pin bar at the typical corner, and eight registers within 60 um (about 19 fF of pins and 15 fF of wire) stay below that with room.
+A copy's enable is timed to the copy like any register input, and the flow's repair and sign-off's slack check hold it.
 
-The trunk nets carry the clock over up to 2.5 mm, so they are routed on met3 and met4 at double width and spacing, like every net above the leaves and copies.
+Between them the trunk and branch nets carry the clock up to 3.3 mm from the pin, so they are routed on met3 and met4 at double width and spacing, like every net above the leaves and copies.
 The transition limit of 0.75 ns at ss binds these nets before any other.
 Pulling the branches towards the pin keeps each trunk net below about 1.6 mm, and the flow's estimate of the worst branch input slew at ss below 0.4 ns.
 
 Balancing
 ---------
 
-The tree is balanced by delay cells (``clkbuf_2``, about 0.3 ns each at ss) at the inputs of its cells, level by level from the trunks down to the leaves and gate copies.
-A cell gets delay cells when its latest register is clocked more than 0.15 ns before the latest register of all three clocks.
-Because the target is one figure for all three clocks, the same step balances the crossing pairs, and the clk_link trunks take the delay of the divider gates.
-Upper levels are padded by whole steps below the deficit and the leaves and gates to the nearest step, so the padding never makes the latest register later.
+The tree is balanced by delay cells at the inputs of its cells, level by level from the trunks down to the leaves and gate copies.
+A cell gets delay cells when its latest register is clocked more than 0.1 ns before the latest register of all three clocks.
+Because the target is one figure for all three clocks, the same rounds balance the crossing pairs, and the clk_link trunks take the delay of the divider gates.
+Each round adds as many cells as fit in the deficit at a step above the cell's real delay there (0.5 ns for a ``clkbuf_2`` ahead of an inverter, 0.35 ns ahead of a buffer or gate, 0.25 ns for a ``clkbuf_1``), so the padding never makes the latest register later.
+The last two rounds use ``clkbuf_1`` at the leaves and gates, which leaves each cell's latest register at most 0.35 ns early.
+Macro clock pins hang on leaves with registers but do not enter the balance, and their paths are timed as they fall.
+Hold at ff in both modes is repaired by the flow after the tree, and sign-off's slack check covers it.
 
 Insertion budget
 ----------------
 
-The budget below follows the latest clk_cmd register at ss, without the 5% late derate, on the placement estimate of the clock stage (trial t18 in ``runs/028_scripted_clock_tree.rst``).
+The budget below follows the latest register of all three clocks at ss, a clk_cmd register behind a functional gate, on the routed layout of the release with sign-off's extraction (run 034 in ``runs/029_release_1_1.rst``).
+Every figure carries the constraints' 5% late derate, and the net column gives the driver's distance to its farthest load.
 
 .. list-table::
    :header-rows: 1
@@ -1013,60 +998,56 @@ The budget below follows the latest clk_cmd register at ss, without the 5% late 
      - arrival (ns)
      - net
    * - clk_link pin
-     - 0.033
+     - 0.029
      - 0.08
      - 0.08
      - 20 um to the divider
    * - divider gate ``sdlclkp_4``
-     - 0.085
-     - 0.56
-     - 0.63
+     - 0.083
+     - 0.60
+     - 0.68
      - two roots beside it
    * - root
-     - 0.19
-     - 0.33
-     - 0.97
-     - six trunks beside it
+     - 0.184
+     - 0.36
+     - 1.04
+     - five trunks beside it
    * - trunk
-     - 0.11
-     - 0.20
-     - 1.17
-     - 750 um north
-   * - delay cell (balancing)
-     - 0.04
-     - 0.41
-     - 1.58
-     -
-   * - branch
-     - 0.25
-     - 0.35
-     - 1.92
-     - 650 um to four mids
-   * - mid
-     - 0.10
-     - 0.23
-     - 2.16
-     - 360 um to five taps
-   * - tap
-     - 0.11
-     - 0.34
-     - 2.50
-     - 250 um to eleven gates and leaves
-   * - gate copy
-     - 0.025
+     - 0.440
      - 0.40
-     - 2.89
-     - six registers within 70 um
+     - 1.44
+     - 1.6 mm to two branches
+   * - branch
+     - 0.335
+     - 0.60
+     - 2.04
+     - 1.1 mm to two mids
+   * - mid
+     - 0.124
+     - 0.33
+     - 2.37
+     - 0.2 mm to five taps
+   * - tap
+     - 0.156
+     - 0.44
+     - 2.81
+     - 0.1 mm to twelve gates and leaves
+   * - functional gate
+     - 0.025
+     - 0.47
+     - 3.28
+     - seven registers
 
-That path holds nine cells from the pin, one of them a delay cell.
-The latest register of all three clocks came to 3.21 ns on that estimate, or 3.37 ns with the derate, and to 3.16 to 3.28 ns with the derate in the clock report of the routed trial r2.
-Without any delay cell the longest path is the same six levels below the divider, so about 2.6 ns of the budget is cells and 0.5 ns is the wire of the upper levels.
-A tree of ``clkbuf_16`` alone was about 0.4 ns slower, because each buffer costs about 0.3 ns before its load and the inverter about 0.12 ns.
+That path holds eight cells from the pin and no delay cell, so it is the path that sets the target of the balance.
+The wire of the upper levels costs mostly through the load it puts on their cells, about 0.13 ns per mm behind an inverter, while its own resistance adds under 0.1 ns.
+Trees of buffers at the upper levels were 0.3 to 0.7 ns slower in the trials (``runs/028_scripted_clock_tree.rst``), because a ``clkbuf_16`` costs about 0.27 ns before its load and a ``clkinv_16`` about 0.12 ns.
+The divider gate and the branch are the slowest stages: the gate is a weak cell with two inverters to drive, and the branch takes the slow edge of the trunk's long net.
 
 Skew and checks
 ---------------
 
 Skew is at most 0.6 ns within each domain, and also between each clk_link register and each divided-clock register that it exchanges data with, in both modes.
+It is taken on the mean of each register's early and late arrival, so the 5% derates do not count as skew, while insertion takes the late arrival.
 Insertion delay and both kinds of skew are measured by ``scripts/clock_report.tcl`` in both modes at every corner, because sign-off checks the clock spread only at the registers on port paths.
 Clock-pin slew at the typical corner and the slew of every clock net at ss are sign-off's (the clocks and electrical checks).
 Sign-off's equivalence checks take the gate copies as enables of their registers, and passed on the first routed trial with copies (r1).

@@ -41,3 +41,7 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 028,023_routed_repair,53410,larger drivers of long routes after the last routing on two layouts; slack and electrical,0.30,-,51.6,0.923,-,0.058,0,yes,-,not run
 029,026_synchronizer_stitch,53410,routing with the floorplan check; scan shift and crossings,0.30,-,50.8,-,-,-,0,yes,-,equivalent
 030,027_extraction_correlation,53410,routing and ECO stages on run 026's clock tree database with per-corner extraction; slack and electrical,0.30,893372,52.0,1.136,0.0,0.146,0,yes,-,not run
+031,028_scripted_clock_tree,53410,routed trial r1 of the scripted trees; clock report; sign-off equiv and rtl,0.30,-,-,1.22,0.0,0.18,0,yes,-,equivalent
+032,028_scripted_clock_tree,53410,routed trial r2; clock report; sign-off slack electrical and clocks,0.30,-,-,0.746,0.0,0.020,0,yes,-,not run
+033,028_scripted_clock_tree,53410,routed trial r3; clock report at ss,0.30,-,-,1.21,0.0,0.16,0,yes,-,not run
+034,029_release_1_1,53410,full sign-off of release 1.1 with hand-off views,0.30,1001497,53.6,1.100,0.0,0.135,0,yes,0,equivalent
