@@ -6,6 +6,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco1.mk
 -include model/model.mk
 
 .PHONY: all unit bench mutants early ci signoff signoff-slack clock-report domain-timing scan-shift \
