@@ -39,6 +39,16 @@ EQUIV_JOB = sed -e "s|@TOP@|$(DESIGN)|g" -e "s|@THREADS@|$(TOOL_THREADS)|g" \
 # real path with the inputs one folder below.
 EQUIV_RUN = cd $(1) && eqcheck --config $(2)
 
+# Register-by-register comparison of the released and a patched netlist
+# $(call NETLIST_COMPARE_RUN,folder) compares in/released.v with in/patched.v
+# in that folder, which must be a real path, and writes report.json there. The
+# checker ends with exit 2 when points differ, so the run never fails the
+# rule: NETLIST_COMPARE_POINTS reads the report, lists the changed registers
+# and fails on anything else.
+NETLIST_COMPARE_JOB := tools/eco_compare_job.yaml.in
+NETLIST_COMPARE_RUN = cd $(1) && { eqcheck --config job.yaml; echo "comparison exit $$?"; }
+NETLIST_COMPARE_POINTS = python3 tools/eco_points.py
+
 # Simulation
 SIM_RUN = poppy sim
 SIM_THREADS := $(TOOL_THREADS)

@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Changed registers of a functional ECO, from the equivalence checker's report.
+
+The report compares the released netlist with the patched one, register by
+register. Each register or clock gate whose next state or enable differs is
+printed as its instance name, in braces for Tcl. Any point that is open or undecided, and any report that is not a
+finished comparison, fails.
+"""
+import json
+import re
+import sys
+
+
+def fail(message):
+    print(f"eco-points: FAIL {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    if len(sys.argv) != 2:
+        fail("usage: eco_points.py REPORT.json")
+    try:
+        with open(sys.argv[1]) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {sys.argv[1]}: {error}")
+
+    if report.get("exit_code") == 0:
+        fail("the netlists are equivalent, so the patch changes no register")
+    reasons = report.get("reasons") or []
+    if len(reasons) != 1 or reasons[0].get("code") != "points-left":
+        fail(f"the comparison did not end with a list of points: {report.get('why')}")
+    detail = reasons[0].get("detail", "")
+    if not re.search(r"\b0 are not decided\b", detail):
+        fail(f"some points are undecided: {detail}")
+
+    points = []
+    for entry in reasons[0].get("objects", []):
+        match = re.fullmatch(r"differs (\S+):data", entry)
+        if not match:
+            fail(f"unexpected point: {entry}")
+        points.append(f"{{{match.group(1)}}}")
+    if len(points) != reasons[0].get("objects_count"):
+        fail(f"{len(points)} points listed of {reasons[0].get('objects_count')}")
+    print(f"# {len(points)} changed points")
+    print("\n".join(points))
+
+
+if __name__ == "__main__":
+    main()
