@@ -8,7 +8,7 @@ design = "build/eco1/src/design.json"
 layout = "build/eco1/final"
 
 [files]
-synth = "build/eco1/flow/synth/gunnera_sas.v"
+synth = "build/eco1/synth/gunnera_sas.v"
 def = "$layout/gunnera_sas.def"
 gds = "$layout/gunnera_sas.gds"
 

@@ -1,0 +1,113 @@
+# Fan-in cones of the changed registers
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+read_views
+read_verilog $::env(ECO_NETLIST)
+link_design $design
+set block [ord::get_db_block]
+
+# Read the changed compare points
+# Each line names a register or clock gate whose next state or enable changed.
+set points {}
+set file [open $::env(ECO_POINTS)]
+while {[gets $file line] >= 0} {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+  lappend points $line
+}
+close $file
+if {![llength $points]} {
+  error "no changed points in $::env(ECO_POINTS)"
+}
+puts "changed points: [llength $points]"
+
+# Find whether a cell ends a cone
+# Registers, latches, clock gates and macros hold state, so a cone stops at
+# their outputs. Tie cells are copied with the cone.
+proc is_boundary {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  regexp {__(s?df|s?dl|sedf|edf)[a-z]*_[0-9]+$} [$master getName]
+}
+
+# Walk back from each point to the cone's inputs
+set cone_cells [dict create]
+set inputs [dict create]
+set roots {}
+set pending {}
+foreach point $points {
+  set name [lindex $point 0]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "point $name is not in the netlist"
+  }
+  set pin [expr {[string match $clock_gate_pattern [[$inst getMaster] getName]] ? "GATE" : "D"}]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "point $name has no net on pin $pin"
+  }
+  lappend roots [list $name $pin [[$iterm getNet] getName]]
+  lappend pending [$iterm getNet]
+}
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set net_name [$net getName]
+  if {[dict exists $seen $net_name]} continue
+  dict set seen $net_name 1
+
+  # Stop at a port, a state-holding cell or an undriven net
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    dict set inputs $net_name [list port [[lindex $bterms 0] getName]]
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    error "net $net_name in a cone has no driver"
+  }
+  set inst [$driver getInst]
+  if {[is_boundary $inst]} {
+    dict set inputs $net_name [list pin [$inst getName] [[$driver getMTerm] getName]]
+    continue
+  }
+
+  # Take the cell into the cone and follow its inputs
+  dict set cone_cells [$inst getName] [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+
+# Write the cones as Tcl lists
+set out [open $::env(ECO_CONE) w]
+puts $out "# Cones of [llength $points] changed points in [file tail $::env(ECO_NETLIST)], written by flow/eco_cone.tcl"
+puts $out "set eco_roots {"
+foreach root $roots {
+  puts $out "  [list $root]"
+}
+puts $out "}"
+puts $out "set eco_inputs {"
+dict for {net source} $inputs {
+  puts $out "  [list [list $net $source]]"
+}
+puts $out "}"
+puts $out "set eco_cells {"
+dict for {name master} $cone_cells {
+  set pins {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  puts $out "  [list [list $name $master $pins]]"
+}
+puts $out "}"
+close $out
+puts "cone cells: [dict size $cone_cells]"
+puts "cone inputs: [dict size $inputs]"

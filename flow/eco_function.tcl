@@ -1,0 +1,506 @@
+# Functional ECO on the released Gunnera-SAS layout
+
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+set base_dir [file normalize $::env(ECO_BASE)]
+set eco_name $::env(ECO_NAME)
+set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)}]
+set_thread_count $thread_count
+read_corner_views
+read_db $base_dir/$design.odb
+read_sdc $func_sdc
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(ECO_CONE)
+read_corner_spefs $base_dir/$design
+puts "cones: [llength $eco_roots] points, [llength $eco_cells] cells, [llength $eco_inputs] inputs"
+
+# Find whether a master is a non-inverting repeater
+proc is_buffer {master} {
+  regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [$master getName]
+}
+
+# Find the net that a net repeats, through buffers and delay cells
+# A tie cell's output stands for its constant, because synthesis and repair
+# give each load a tie cell of its own.
+proc source_of {net} {
+  global tie_cell
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master getName] eq $tie_cell} {
+      return [expr {[[$driver getMTerm] getName] eq "HI" ? "const1" : "const0"}]
+    }
+    if {![is_buffer $master]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# List the cell pins that read a net, through buffers and delay cells
+proc loads_of {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer [$inst getMaster]]} {
+        set out [net_driver_of_inst $inst]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+proc net_driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Name a cell's function without its drive strength
+proc function_of {master_name} {
+  regsub {_[0-9]+$} $master_name {}
+}
+
+# Find whether a function takes its inputs in any order
+proc is_symmetric {function} {
+  regexp {__(and|nand|or|nor|xor|xnor)[2-4]$} $function
+}
+
+# Record every net's pins and every cell's place and size
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+  }
+  lsort $pins
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_signature $net]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# Find the cells that drive nothing before the change
+proc is_unread {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [[[$load getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+set unread_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [is_unread $inst]} {
+    dict set unread_before [$inst getName] 1
+  }
+}
+puts "cells that drove nothing before the change: [dict size $unread_before]"
+
+# Map the cones' inputs onto the layout
+# Register, clock gate and macro outputs keep their names. An input port maps
+# to the net behind its port buffer.
+set mapped [dict create]
+foreach input $eco_inputs {
+  lassign $input net source
+  if {[lindex $source 0] eq "port"} {
+    set layout_net [port_net [lindex $source 1]]
+    foreach load [$layout_net getITerms] {
+      if {[is_buffer [[$load getInst] getMaster]]} {
+        set layout_net [net_driver_of_inst [$load getInst]]
+        break
+      }
+    }
+  } else {
+    lassign $source kind inst_name pin
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "cone input $inst_name is not in the layout"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "cone input $inst_name/$pin has no net in the layout"
+    }
+    set layout_net [$iterm getNet]
+  }
+  dict set mapped $net [source_of $layout_net]
+}
+
+# Match each cone cell with a layout cell of the same function and inputs
+# A cell whose inputs all map to layout nets, and which the layout already has
+# with those inputs, is reused; the others are new. Cells are taken from the
+# inputs forward.
+set cell_pins [dict create]
+set pending {}
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  dict set cell_pins $name [list $master $pins]
+  lappend pending $name
+}
+set new_cells {}
+set new_nets [dict create]
+set reused 0
+while {[llength $pending]} {
+  set next {}
+  foreach name $pending {
+    lassign [dict get $cell_pins $name] master_name pins
+    set master [$db findMaster $master_name]
+    set inputs {}
+    set outputs {}
+    set ready 1
+    set fresh 0
+    foreach {pin net} $pins {
+      if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+        lappend outputs $pin $net
+        continue
+      }
+      if {[dict exists $new_nets $net]} {
+        set fresh 1
+      } elseif {![dict exists $mapped $net]} {
+        set ready 0
+        break
+      }
+      lappend inputs $pin $net
+    }
+    if {!$ready} {
+      lappend next $name
+      continue
+    }
+    set match NULL
+    if {!$fresh && [llength $inputs]} {
+      set function [function_of $master_name]
+      set wanted {}
+      foreach {pin net} $inputs {
+        lappend wanted $pin [dict get $mapped $net]
+      }
+      set first const0
+      foreach value [dict values $wanted] {
+        if {$value ni {const0 const1}} {
+          set first $value
+          break
+        }
+      }
+      if {$first ni {const0 const1}} {
+        foreach load [loads_of $first] {
+          set candidate [$load getInst]
+          if {[function_of [[$candidate getMaster] getName]] ne $function} continue
+          set have {}
+          foreach {pin net} $inputs {
+            set iterm [$candidate findITerm $pin]
+            set candidate_net [expr {[$iterm getNet] eq "NULL" ? "NULL" : [source_of [$iterm getNet]]}]
+            lappend have $pin $candidate_net
+          }
+          if {[is_symmetric $function]} {
+            set same [expr {[lsort [dict values $have]] eq [lsort [dict values $wanted]]}]
+          } else {
+            set same [expr {$have eq $wanted}]
+          }
+          if {$same} {
+            set match $candidate
+            break
+          }
+        }
+      }
+    }
+    if {$match ne "NULL"} {
+      foreach {pin net} $outputs {
+        dict set mapped $net [[$match findITerm $pin] getNet]
+      }
+      incr reused
+    } else {
+      lappend new_cells $name
+      foreach {pin net} $outputs {
+        dict set new_nets $net 1
+      }
+    }
+  }
+  if {[llength $next] == [llength $pending]} {
+    error "cone cells whose inputs never resolve: [lrange $next 0 9]"
+  }
+  set pending $next
+}
+puts "cone cells reused: $reused, new: [llength $new_cells]"
+
+# Find what drives each changed point
+set gate_copies [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_copy[0-9]+$} [$inst getName] -> gate]} {
+    dict lappend gate_copies $gate $inst
+  }
+}
+set changes {}
+foreach root $eco_roots {
+  lassign $root name pin net
+  if {[dict exists $new_nets $net]} {
+    set target "new $net"
+  } elseif {[dict exists $mapped $net]} {
+    set target "net [dict get $mapped $net]"
+  } else {
+    error "point $name has no driver in the cones"
+  }
+  set insts [list [$block findInst $name]]
+  if {[lindex $insts 0] eq "NULL"} {
+    error "point $name is not in the layout"
+  }
+  # Copies of a clock gate share its enable
+  if {[dict exists $gate_copies $name]} {
+    lappend insts {*}[dict get $gate_copies $name]
+  }
+  foreach inst $insts {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    set kind [lindex $target 0]
+    set value [lindex $target 1]
+    if {$kind eq "net" && $value ni {const0 const1} && $old ne "NULL" && [source_of $old] eq $value} continue
+    lappend changes [list $inst $pin $target]
+  }
+}
+puts "pins to connect again: [llength $changes]"
+puts "ECO_FIGURE new_cells [llength $new_cells]"
+puts "ECO_FIGURE reconnected_pins [llength $changes]"
+if {$dry_run} {
+  puts "new cells: [lsort $new_cells]"
+  exit 0
+}
+
+# Open the routing for changes
+# The released wires are timed from the release's own parasitics.
+remove_fillers
+global_route -start_incremental
+
+# Make the new nets and cells
+set name_index 0
+proc new_name {prefix} {
+  global block eco_name name_index
+  while {[$block findInst ${eco_name}_${prefix}_$name_index] ne "NULL"
+         || [$block findNet ${eco_name}_${prefix}_$name_index] ne "NULL"} {
+    incr name_index
+  }
+  set name ${eco_name}_${prefix}_$name_index
+  incr name_index
+  return $name
+}
+set layout_nets [dict create]
+foreach net [dict keys $new_nets] {
+  dict set layout_nets $net [odb::dbNet_create $block [new_name net]]
+}
+
+# Give each constant input a tie cell of its own
+proc tie_net {value} {
+  global block db tie_cell
+  set tie [odb::dbInst_create $block [$db findMaster $tie_cell] [new_name tie]]
+  set net [odb::dbNet_create $block [new_name net]]
+  [$tie findITerm [expr {$value eq "const1" ? "HI" : "LO"}]] connect $net
+  return $net
+}
+
+proc layout_net_of {net} {
+  global layout_nets mapped
+  if {[dict exists $layout_nets $net]} {
+    return [dict get $layout_nets $net]
+  }
+  set value [dict get $mapped $net]
+  if {$value in {const0 const1}} {
+    return [tie_net $value]
+  }
+  return $value
+}
+
+set added {}
+foreach name $new_cells {
+  lassign [dict get $cell_pins $name] master_name pins
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] [new_name cell]]
+  lappend added $inst
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect [layout_net_of $net]
+  }
+}
+
+# Connect each changed point to its new driver
+foreach change $changes {
+  lassign $change inst pin target
+  lassign $target kind value
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  if {$kind eq "new"} {
+    $iterm connect [dict get $layout_nets $value]
+  } elseif {$value in {const0 const1}} {
+    $iterm connect [tie_net $value]
+  } else {
+    $iterm connect $value
+  }
+}
+
+# Remove the cells that no longer drive anything
+# The loop repeats until no cell is left without a load, and takes the antenna
+# diodes of the emptied nets with it. Registers and cells that drove nothing
+# before the change stay.
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [dict exists $unread_before [$inst getName]]} continue
+    if {[regexp {__(s?df|s?dl|sedf|edf)[a-z]*_[0-9]+$} [$master getName]]} continue
+    if {[is_unread $inst]} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+        incr removed
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "cells removed: $removed"
+
+# Place each new cell at the middle of the cells that it connects
+# Cells joined only to other new cells take their places in later rounds.
+foreach inst [$block getInsts] {
+  if {[string match ${eco_name}_tie_* [$inst getName]]} {
+    lappend added $inst
+  }
+}
+foreach round {1 2 3 4} {
+  foreach inst $added {
+    if {[$inst getPlacementStatus] ne "NONE" && $round > 1} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+        lassign [$other_inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $added {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "new cell [$inst getName] has no placed neighbour"
+  }
+}
+connect_supplies
+
+# Repair slew, load, setup and hold around the change
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts "cells added or resized: $changed"
+
+# Take the wires off every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_signature $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "nets to route again: $rerouted"
+
+# Route the changes
+global_route -end_incremental
+detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
+
+# Save the routed change for the timing ECO
+# The next stage repairs setup and hold on these wires, repairs antennas, fills
+# the rows and writes the ECO's final layout, as it does for the release.
+connect_supplies
+save_stage 7_route
+extract_corners $db_dir/7_route
+report_tns
+report_worst_slack -max
+report_worst_slack -min
