@@ -293,8 +293,42 @@ foreach root $eco_roots {
   }
 }
 puts "pins to connect again: [llength $changes]"
+
+# Measure the released cones that the change replaces
+# Only their cells can be left without a load, which bounds what the ECO
+# removes. The figures are printed before any edit.
+set released_cells [dict create]
+set released_nets [dict create]
+set walk {}
+foreach change $changes {
+  set net [[[lindex $change 0] findITerm [lindex $change 1]] getNet]
+  if {$net ne "NULL"} {
+    lappend walk $net
+  }
+}
+while {[llength $walk]} {
+  set net [lindex $walk end]
+  set walk [lrange $walk 0 end-1]
+  if {[dict exists $released_nets [$net getName]]} continue
+  dict set released_nets [$net getName] 1
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {__(s?df|s?dl|sedf|edf)[a-z]*_[0-9]+$} [$master getName]]} continue
+  dict set released_cells [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend walk [$iterm getNet]
+    }
+  }
+}
+puts "ECO_FIGURE cone_cells [llength $eco_cells]"
+puts "ECO_FIGURE cone_inputs [llength $eco_inputs]"
 puts "ECO_FIGURE new_cells [llength $new_cells]"
 puts "ECO_FIGURE reconnected_pins [llength $changes]"
+puts "ECO_FIGURE released_cone_cells [dict size $released_cells]"
+puts "ECO_FIGURE released_cone_nets [dict size $released_nets]"
 if {$dry_run} {
   puts "new cells: [lsort $new_cells]"
   exit 0

@@ -257,3 +257,34 @@ reason = "the receive buffer stores at most 263 dwords of a frame, so the dword 
 [[goal]]
 figure = "core_area_um2"
 max = 5525885
+
+# Unchanged since the release
+# The start is the released layout that make rebuilds from the release's
+# sources. The ECO changes logic cones only, so ports, pins and their order,
+# the outline, the clock trees and the place of every other cell stay.
+[frozen]
+start = "build/flow/final/gunnera_sas.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO on release 1.1: only the fan-in cones of the registers and clock gates whose function the patch changes are replaced"
+
+# ECO size, from the patch's cones before the first trial
+# The patched netlist's cones of the 135 changed registers and clock gates hold
+# 1,846 cells, of which 1,538 have no equal in the released layout, and read
+# 880 nets. The released layout's cones of the same points hold 2,869 cells on
+# 3,749 nets. Each new cell may get one repair or hold buffer, only released
+# cone cells can be left without a load, and no unchanged cell moves.
+[[goal]]
+figure = "cells_added"
+max = 3076
+
+[[goal]]
+figure = "cells_removed"
+max = 2869
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7705
