@@ -430,17 +430,18 @@ payload bytes 12 and 13 (dword 9, bits 31:16).
 ABORT TASK is not supported, because the command domain keeps no initiator
 tag for each tag. An initiator can abort the task set instead.
 
-A TASK frame whose payload is not exactly seven dwords (28 bytes) is answered
+A TASK frame whose payload is shorter than seven dwords (28 bytes) is answered
 with a task management response whose response code is ``02`` (invalid frame),
 and it aborts nothing, whatever its function byte holds. This is the customary
 SSP answer to a TASK information unit of the wrong length. A frame that ends
 before dword 8 carries no function at all, and one that ends after dword 8 but
-before dword 12, or runs past it, may carry one that the initiator did not mean
-as a whole frame. The response is built like any other task management
-response: it goes to the frame's initiator on the port that carried the frame,
-with the initiator tag of dword 4 and target port transfer tag ``16'hFFFF``.
-The frame itself is acknowledged by the link layer like any frame with a good
-CRC.
+before dword 12 may carry one that the initiator did not mean as a whole frame.
+The response is built like any other task management response: it goes to the
+frame's initiator on the port that carried the frame, with the initiator tag of
+dword 4 and target port transfer tag ``16'hFFFF``. The frame itself is
+acknowledged by the link layer like any frame with a good CRC. A TASK frame
+that runs past dword 12 is NAKed by the link layer and dropped (Connections),
+so it is never answered and aborts nothing.
 
 .. list-table:: TASK frames by length
    :header-rows: 1
@@ -449,7 +450,10 @@ CRC.
    * - Last dword of the frame
      - Answer
      - Commands aborted
-   * - 5 (header only), 6, 7
+   * - 0 to 3
+     - none, the frame is dropped
+     - none
+   * - 4, 5 (header only), 6, 7
      - response code ``02``
      - none
    * - 8 to 11
@@ -459,7 +463,7 @@ CRC.
      - ``00`` or ``04`` by function, as in the table above
      - the nexus's, for ``02``, ``04`` and ``10``
    * - 13 and later
-     - response code ``02``
+     - none, the link layer NAKs the frame
      - none
 
 This holds on either port and in every state of the port. A TASK frame that
@@ -470,10 +474,9 @@ and one that arrived before it is never answered (Aborts). A short frame
 never changes the answer to a later full TASK frame, because a full frame
 always loads its own function byte.
 
-A frame that ends inside its header, at dword 1 to 3, is answered with code
-``02`` too, but it has not carried an initiator tag, so its response holds the
-initiator tag of the port's last COMMAND or TASK frame that reached dword 4. A
-frame of one dword is dropped without an answer.
+A TASK frame that ends before dword 4 is dropped without an answer, because it
+has not carried the initiator tag that a response would need. It is
+acknowledged like any frame with a good CRC.
 
 A DATA frame is accepted when its target port transfer tag names a WRITE tag of
 this port for which an XFER_RDY is open, its initiator tag matches, and its data

@@ -93,10 +93,20 @@ ECO1_FUNCTION_IN := $(ECO1_BUILD)/cone.tcl flow/settings.tcl flow/eco_function.t
 $(ECO1_STAMPS)/function.stamp: $(FLOW_FINAL)/$(DESIGN).def $(ECO1_FUNCTION_IN) FORCE
 	$(call flow_stamp,$(ECO1_BASE_FILES) $(ECO1_FUNCTION_IN),$(PNR_VERSION) $(TOOL_THREADS))
 
-$(ECO1_BUILD)/db/7_route.odb: $(ECO1_STAMPS)/function.stamp
+$(ECO1_BUILD)/db/7_change.odb: $(ECO1_STAMPS)/function.stamp
 	@$(call eco1_stage,flow/eco_function.tcl,$(ECO1_BUILD)/logs/7_eco_function.log,ECO_BASE=$(FLOW_FINAL) \
 	  ECO_NAME=$(ECO1) ECO_CONE=$(ECO1_BUILD)/cone.tcl)
 	@grep -E "^(cone cells|cells removed|cells added|nets to route)" $(ECO1_BUILD)/logs/7_eco_function.log
+
+# Setup and hold repair on the routed change, with a margin
+ECO1_REPAIR_IN := $(ECO1_BUILD)/db/7_change.odb flow/settings.tcl flow/eco_repair.tcl \
+  constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
+$(ECO1_STAMPS)/repair.stamp: $(ECO1_REPAIR_IN) FORCE
+	$(call flow_stamp,$(ECO1_REPAIR_IN),$(PNR_VERSION) $(TOOL_THREADS))
+
+$(ECO1_BUILD)/db/7_route.odb: $(ECO1_STAMPS)/repair.stamp
+	@$(call eco1_stage,flow/eco_repair.tcl,$(ECO1_BUILD)/logs/7_eco_repair.log)
+	@grep -E "^nets to route" $(ECO1_BUILD)/logs/7_eco_repair.log
 
 # Timing repair, antennas and fill, by the release's own ECO stage
 ECO1_ECO_IN := $(ECO1_BUILD)/db/7_route.odb flow/settings.tcl flow/eco.tcl constraints/$(DESIGN)_func.sdc \
@@ -139,3 +149,13 @@ $(ECO1_STAMPS)/check_final.pass: $(ECO1_STAMPS)/check_final.stamp
 .PHONY: eco1 eco1-synth
 eco1-synth: $(ECO1_BUILD)/synth/$(DESIGN).v
 eco1: $(ECO1_BUILD)/final/$(DESIGN).gds $(ECO1_STAMPS)/check_final.pass
+
+# Hand-off views of the ECO's layout
+# The views, their checks and the timing per domain pair are written from the
+# ECO's final folder by the flow's own rules, into build/eco1/views.
+.PHONY: eco1-views eco1-handoff
+eco1-views: eco1
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) views
+
+eco1-handoff: eco1
+	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) handoff

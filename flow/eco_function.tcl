@@ -444,48 +444,129 @@ foreach net [$block getNets] {
 }
 puts "cells removed: $removed"
 
-# Place each new cell at the middle of the cells that it connects
-# Cells joined only to other new cells take their places in later rounds.
+# Place each new cell between its drivers and its loads
+# A cell is pulled to the drivers of its inputs and the loads of its output.
+# Cells joined only to other new cells take their places in later rounds, and
+# every round starts from the places of the one before.
 foreach inst [$block getInsts] {
   if {[string match ${eco_name}_tie_* [$inst getName]]} {
     lappend added $inst
   }
 }
-foreach round {1 2 3 4} {
-  foreach inst $added {
-    if {[$inst getPlacementStatus] ne "NONE" && $round > 1} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
-        lassign [$other_inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
+proc place_new_cells {cells rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    foreach inst $cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+          set others [lsearch -all -inline -not [$net getITerms] $iterm]
+        } else {
+          set others [net_driver $net]
+        }
+        foreach other $others {
+          if {$other eq "NULL"} continue
+          set other_inst [$other getInst]
+          if {[$other_inst getPlacementStatus] eq "NONE"} continue
+          lassign [$other_inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
       }
+      if {![llength $xs]} continue
+      $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setPlacementStatus PLACED
     }
-    if {![llength $xs]} continue
-    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
   }
 }
+place_new_cells $added 4
 foreach inst $added {
   if {[$inst getPlacementStatus] eq "NONE"} {
     error "new cell [$inst getName] has no placed neighbour"
   }
 }
+
+# Read each input from the nearest copy of its signal
+# A released signal often reaches its loads through a tree of buffers. A new
+# cell reads the net of that tree whose driver is nearest, not the root, to
+# keep long wires and loads off the root. Delay cells are not entered, since
+# their nets carry the signal late.
+proc buffer_tree {net} {
+  set nets [list $net]
+  set walk [list $net]
+  while {[llength $walk]} {
+    set net [lindex $walk end]
+    set walk [lrange $walk 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+      set out [net_driver_of_inst $inst]
+      if {$out ne "NULL"} {
+        lappend nets $out
+        lappend walk $out
+      }
+    }
+  }
+  return $nets
+}
+set moved_inputs 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match ${eco_name}_* [$net getName]]} continue
+    set best $net
+    set best_distance inf
+    foreach candidate [buffer_tree $net] {
+      set driver [net_driver $candidate]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_inputs
+    }
+  }
+}
+puts "inputs moved to a nearer copy: $moved_inputs"
+place_new_cells $added 2
 connect_supplies
 
+# Estimate the wires of the new nets
+# The new cells are legalized first, so that the estimates follow their real
+# places. The released nets then take their extracted parasitics back.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+read_corner_spefs $base_dir/$design
+
 # Repair slew, load, setup and hold around the change
+# Setup keeps a margin here, because the new nets are timed on estimates and
+# the next stage repairs on the routed wires without one.
+set eco_setup_margin 0.3
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the new and resized cells only
@@ -526,15 +607,15 @@ puts "nets to route again: $rerouted"
 
 # Route the changes
 global_route -end_incremental
-detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer $bottom_layer \
+detailed_route -output_drc $report_dir/7_change_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 
-# Save the routed change for the timing ECO
-# The next stage repairs setup and hold on these wires, repairs antennas, fills
-# the rows and writes the ECO's final layout, as it does for the release.
+# Save the routed change for timing repair
+# The next stages repair setup and hold on these wires, and the release's ECO
+# stage then repairs antennas, fills the rows and writes the final layout.
 connect_supplies
-save_stage 7_route
-extract_corners $db_dir/7_route
+save_stage 7_change
+extract_corners $db_dir/7_change
 report_tns
 report_worst_slack -max
 report_worst_slack -min
