@@ -11,7 +11,7 @@ include flow/eco1.mk
 -include model/model.mk
 
 .PHONY: all unit bench eco1-bench mutants early ci signoff signoff-slack clock-report domain-timing scan-shift \
-  reset-x clean views
+  reset-x clean views eco1-clock-report eco1-domain-timing eco1-scan-shift eco1-reset-x
 # views, views-check and handoff write and check the hand-off views for chip
 # integration (rules in flow/flow.mk)
 
@@ -104,6 +104,19 @@ scan-shift: flow-final
 
 reset-x:
 	$(RESET_X_ENV) tclsh scripts/reset_x.tcl
+
+# The project's scripts on the ECO's layout and patched RTL
+eco1-clock-report: eco1
+	$(ECO1_ENV) tclsh scripts/clock_report.tcl
+
+eco1-domain-timing: eco1
+	$(ECO1_ENV) tclsh scripts/domain_timing.tcl
+
+eco1-scan-shift: eco1
+	$(ECO1_SCAN_SHIFT_ENV) tclsh scripts/scan_shift.tcl
+
+eco1-reset-x: eco1-src
+	$(ECO1_RESET_X_ENV) tclsh scripts/reset_x.tcl
 
 clean:
 	rm -rf build/*

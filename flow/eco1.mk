@@ -4,7 +4,7 @@ ECO1 := eco1
 ECO1_BUILD := build/$(ECO1)
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := $(sort $(wildcard eco/$(ECO1)/*.patch))
-ECO1_STAMPS := $(ECO1_BUILD)/stamps
+ECO1_STAMPS := $(ECO1_BUILD)/eco_stamps
 ECO1_BASE := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/* tests/cases/*.svh))
 
 .PHONY: eco1-src
@@ -32,11 +32,12 @@ $(ECO1_SRC)/design.json: $(ECO1_STAMPS)/src.stamp
 # Synthesis of the patched RTL
 # The release's synthesis script and settings run on the copy, in the ECO's own
 # build folder. The rule is left to the flow's when make runs for that folder.
-ECO1_RTL = $$(ls $(ECO1_SRC)/rtl/*_pkg.sv) $$(ls $(ECO1_SRC)/rtl/*.sv | grep -v '_pkg\.sv$$')
+# The rules below are left out when make runs for the ECO's folder, where the
+# flow's own rules serve.
+ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))
 ifneq ($(FLOW_BUILD),$(ECO1_BUILD))
 $(ECO1_BUILD)/synth/$(DESIGN).v: $(ECO1_SRC)/design.json FORCE
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) FLOW_RTL="$(ECO1_RTL)" $@
-endif
 
 $(ECO1_BUILD)/lib/%.lib: $(FLOW_KIT)/sky130_sram_macros/lib/%.lib
 	@mkdir -p $(@D)
@@ -84,6 +85,16 @@ $(ECO1_BUILD)/cone.tcl: $(ECO1_STAMPS)/cone.stamp
 	@$(call eco1_stage,flow/eco_cone.tcl,$(ECO1_BUILD)/logs/cone.log,ECO_NETLIST=$(ECO1_BUILD)/synth/$(DESIGN).v \
 	  ECO_POINTS=$(ECO1_BUILD)/points.txt ECO_CONE=$@)
 	@grep -E "^cone (cells|inputs)" $(ECO1_BUILD)/logs/cone.log
+
+# Size of the change, measured on the cones without changing the layout
+$(ECO1_BUILD)/reports/size.txt: $(ECO1_BUILD)/cone.tcl $(FLOW_FINAL)/$(DESIGN).def flow/eco_function.tcl
+	@$(call eco1_stage,flow/eco_function.tcl,$(ECO1_BUILD)/logs/eco_size.log,ECO_BASE=$(FLOW_FINAL) \
+	  ECO_NAME=$(ECO1) ECO_CONE=$(ECO1_BUILD)/cone.tcl ECO_DRY_RUN=1)
+	@grep "^ECO_FIGURE" $(ECO1_BUILD)/logs/eco_size.log | cut -d' ' -f2- > $@
+	@cat $@
+
+.PHONY: eco1-size
+eco1-size: $(ECO1_BUILD)/reports/size.txt
 
 # The cones copied into the released layout, placed and routed
 # The released database is the flow's final one, which make rebuilds first.
@@ -146,9 +157,16 @@ $(ECO1_STAMPS)/check_final.pass: $(ECO1_STAMPS)/check_final.stamp
 	@grep -E "utilization|FAIL" $(ECO1_BUILD)/reports/check_floorplan.txt || true
 	@touch $@
 
+# Removed cells into the frozen table of the ECO's sign-off configuration
+.PHONY: eco1-except
+eco1-except: $(ECO1_BUILD)/final/$(DESIGN).def
+	python3 flow/frozen_except.py $(ECO1_SIGNOFF_CONFIG) $(ECO1_BUILD)/reports/removed_cells.txt
+
 .PHONY: eco1 eco1-synth
 eco1-synth: $(ECO1_BUILD)/synth/$(DESIGN).v
 eco1: $(ECO1_BUILD)/final/$(DESIGN).gds $(ECO1_STAMPS)/check_final.pass
+
+endif
 
 # Hand-off views of the ECO's layout
 # The views, their checks and the timing per domain pair are written from the

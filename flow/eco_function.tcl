@@ -259,9 +259,11 @@ while {[llength $pending]} {
 puts "cone cells reused: $reused, new: [llength $new_cells]"
 
 # Find what drives each changed point
+# The database escapes the brackets in names that the netlist gives plainly,
+# so copies are found by their plain names.
 set gate_copies [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(.*)_copy[0-9]+$} [$inst getName] -> gate]} {
+  if {[regexp {^(.*)_copy[0-9]+$} [string map {\\ {}} [$inst getName]] -> gate]} {
     dict lappend gate_copies $gate $inst
   }
 }
@@ -280,8 +282,9 @@ foreach root $eco_roots {
     error "point $name is not in the layout"
   }
   # Copies of a clock gate share its enable
-  if {[dict exists $gate_copies $name]} {
-    lappend insts {*}[dict get $gate_copies $name]
+  set plain [string map {\\ {}} $name]
+  if {[dict exists $gate_copies $plain]} {
+    lappend insts {*}[dict get $gate_copies $plain]
   }
   foreach inst $insts {
     set iterm [$inst findITerm $pin]
@@ -295,8 +298,9 @@ foreach root $eco_roots {
 puts "pins to connect again: [llength $changes]"
 
 # Measure the released cones that the change replaces
-# Only their cells can be left without a load, which bounds what the ECO
-# removes. The figures are printed before any edit.
+# Only their cells, and the antenna diodes on their nets, can be left without a
+# load, which bounds what the ECO removes. The figures are printed before any
+# edit.
 set released_cells [dict create]
 set released_nets [dict create]
 set walk {}
@@ -311,6 +315,11 @@ while {[llength $walk]} {
   set walk [lrange $walk 0 end-1]
   if {[dict exists $released_nets [$net getName]]} continue
   dict set released_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      dict set released_cells [[$iterm getInst] getName] 1
+    }
+  }
   set driver [net_driver $net]
   if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
   set inst [$driver getInst]
@@ -443,6 +452,26 @@ foreach net [$block getNets] {
   }
 }
 puts "cells removed: $removed"
+
+# List the removed cells for the sign-off configuration's frozen table
+set file [open $report_dir/removed_cells.txt w]
+dict for {name master} $before_cells {
+  if {$master ni $filler_cells && [$block findInst $name] eq "NULL"} {
+    puts $file [string map {\\ {}} $name]
+  }
+}
+close $file
+
+# Hold every released cell
+# Repair may then add buffers and size new cells, but never resizes, moves or
+# removes a released cell, so the released placement stays as it is. The mark
+# is kept in the database for the later stages.
+foreach name [dict keys $before_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Place each new cell between its drivers and its loads
 # A cell is pulled to the drivers of its inputs and the loads of its output.

@@ -265,21 +265,29 @@ max = 5525885
 [frozen]
 start = "build/flow/final/gunnera_sas.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on release 1.1: only the fan-in cones of the registers and clock gates whose function the patch changes are replaced"
+reason = "a functional ECO on release 1.1: only the fan-in cones of the registers and clock gates whose function the patch changes are replaced, and the excepted cells are the released cone cells and their antenna diodes that the ECO left without a load and removed; the ECO adds no cell to a clock tree"
+# The list below is written by make eco1-except from the ECO stage's list of
+# removed cells (build/eco1/reports/removed_cells.txt).
+except = [
+]
 
 # ECO size, from the patch's cones before the first trial
-# The patched netlist's cones of the 135 changed registers and clock gates hold
-# 1,846 cells, of which 1,538 have no equal in the released layout, and read
-# 880 nets. The released layout's cones of the same points hold 2,869 cells on
-# 3,749 nets. Each new cell may get one repair or hold buffer, only released
-# cone cells can be left without a load, and no unchanged cell moves.
+# make eco1-size measures the cones without changing the layout. The patched
+# netlist's cones of the 137 changed registers and clock gates hold 2,080
+# cells, of which 1,703 have no equal in the released layout, and read 1,062
+# nets. The released layout's cones of the same points, with the enables of
+# every copy of a changed clock gate, hold 3,347 cells and diodes on 4,391
+# nets. Each new cell may get one repair or hold buffer, only released cone
+# cells can be left without a load, every released cell is held in place, and
+# the rerouted nets are at most the released cones' nets, the new cells' nets
+# with their buffers' and the nets that the cones read.
 [[goal]]
 figure = "cells_added"
-max = 3076
+max = 3406
 
 [[goal]]
 figure = "cells_removed"
-max = 2869
+max = 3347
 
 [[goal]]
 figure = "cells_moved"
@@ -287,4 +295,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7705
+max = 8859
