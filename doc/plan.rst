@@ -1208,3 +1208,36 @@ Each counterexample that the models found is a testbench case.
    * - 5
      - With a few message slots per direction, both receivers waited for transmit room and deadlocked. Receiving never waits for transmitting.
      - ``test=workload``
+
+Functional ECOs
+---------------
+
+From release 1.1 on, the routed database of the release is the block's base, and a change of function is made on it as an ECO.
+The released RTL, testbench and scripts stay as they are, so ``make`` rebuilds the released database first.
+The change itself is a set of patches in ``eco/eco1/`` (RTL, reference model and testbench), which ``make eco1-src`` applies to a copy in ``build/eco1/src``.
+The ECO has its own sign-off configuration, ``signoff/gunnera_sas_eco1.toml``, with the same limits as the block, a frozen table and its own size goals.
+
+``make eco1`` takes these steps, each in ``build/eco1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - step
+     - what it does
+   * - synthesis
+     - The patched copy is synthesized with the release's script and settings.
+   * - comparison
+     - The patched netlist is compared with the released one register by register, which lists the registers and clock gates whose next state or enable changed (``build/eco1/points.txt``).
+   * - cones
+     - ``flow/eco_cone.tcl`` walks back from each changed point through the patched netlist to registers, clock gates, macros and ports, and writes the cells of these fan-in cones with their connections.
+   * - change
+     - ``flow/eco_function.tcl`` maps the cones' inputs onto the released database by register, macro and port name. A cone cell whose function and inputs the database already has, through buffers, is reused, and the others are made new. Each changed register's D pin, and the enable of each changed clock gate and of every copy of it, is connected to its new driver, and the released cells left without a load are removed with their diodes. Every released cell is then held (``dont_touch``), so that repair may add buffers and size new cells but never moves, sizes or removes a released one. New cells are pulled between their drivers and loads, and each reads a released signal from the nearest net of its buffer tree. After repair with a 0.3 ns setup margin, the new cells are legalized with every other cell locked, and only the nets whose pins changed lose their wires and are routed again.
+   * - repair
+     - ``flow/eco_repair.tcl`` repairs setup, with the same margin, and hold on the extracted wires of the change, and routes what it changed.
+   * - ECO stage
+     - The release's own ``flow/eco.tcl`` repairs timing without a margin, repairs antennas, fills the rows and writes the final database, DEF, netlist and SPEF into ``build/eco1/final``, where the GDS is merged too.
+
+``make eco1-size`` measures the change on the cones without editing the layout, and the size goals of the ECO's configuration come from that measure.
+The frozen table keeps the ports, pins and their order, the outline, the clock trees and the place of every released cell, except the cells that the change removes, which ``make eco1-except`` writes into it.
+``make signoff`` signs off both layouts, each with the project's own scripts, and ``make eco1-views`` and ``make eco1-handoff`` write and check the ECO's hand-off views in ``build/eco1/views``.

@@ -522,8 +522,10 @@ foreach inst $added {
 # A released signal often reaches its loads through a tree of buffers. A new
 # cell reads the net of that tree whose driver is nearest, not the root, to
 # keep long wires and loads off the root. Delay cells are not entered, since
-# their nets carry the signal late.
+# their nets carry the signal late, and neither are new buffers: two of them on
+# one net could each take the other's output and close a loop.
 proc buffer_tree {net} {
+  global eco_name
   set nets [list $net]
   set walk [list $net]
   while {[llength $walk]} {
@@ -532,7 +534,8 @@ proc buffer_tree {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+      if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
+          || [string match ${eco_name}_* [$inst getName]]} continue
       set out [net_driver_of_inst $inst]
       if {$out ne "NULL"} {
         lappend nets $out
