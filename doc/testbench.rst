@@ -73,6 +73,35 @@ runs all twelve under sign-off, and together they simulate in about 20 s.
      - every register, counters, interrupts, the nexus table, and an access
        during a command-domain reset
 
+TASK frames of the wrong length
+-------------------------------
+
+The first functional ECO patches the testbench together with the RTL. Its
+reference model answers a TASK frame whose payload is not seven dwords with
+response code 02 (invalid frame) and aborts nothing for it. Its case
+``short_task`` is selected with ``+case=short_task`` next to a run's
+``+test=NAME`` and runs after that run's own sequence, which stays as
+released. The ECO's design description adds it to the crc_error run, which
+then simulates 41,925 cycles in place of 32,271.
+
+On each port the case sends TASK frames that end at dwords 5 to 11, each right
+after a full ABORT TASK SET on that port. Every other one comes from a second
+initiator whose READ and WRITE are held at the FTL. This is the sequence in
+which the release answered function complete and aborted the nexus. The same
+lengths then follow COMMAND frames of their own initiator with its commands
+held, and the frames that reach dword 8 carry function 02, 04 or 10. A frame
+that ends at dword 13 and a full TASK frame with function 08 come last. Each
+short frame must be answered with code 02 and its own initiator tag on its own
+port, the long frame must be NAKed and left unanswered, and the full frame gets
+function not supported. No held command may get an ABORT descriptor, and each
+ends with its own GOOD RESPONSE once the FTL completes it.
+
+On the release 1.1 RTL the case stops at its first short frame, a header-only
+frame from the second initiator:
+``ABORT for cmd 32 READ port 0 init 3 itag 0400 ... which had no cause to be
+aborted``. Run on past that mismatch, the same frame is answered with function
+complete.
+
 Link checks
 -----------
 
