@@ -160,7 +160,7 @@ $(ECO1_STAMPS)/check_final.pass: $(ECO1_STAMPS)/check_final.stamp
 # Removed cells into the frozen table of the ECO's sign-off configuration
 .PHONY: eco1-except
 eco1-except: $(ECO1_BUILD)/final/$(DESIGN).def
-	python3 flow/frozen_except.py $(ECO1_SIGNOFF_CONFIG) $(ECO1_BUILD)/reports/removed_cells.txt
+	python3 flow/frozen_except.py $(ECO1_SIGNOFF_CONFIG) $(FLOW_FINAL)/$(DESIGN).def $(ECO1_BUILD)/final/$(DESIGN).def
 
 .PHONY: eco1 eco1-synth
 eco1-synth: $(ECO1_BUILD)/synth/$(DESIGN).v

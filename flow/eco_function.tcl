@@ -453,15 +453,6 @@ foreach net [$block getNets] {
 }
 puts "cells removed: $removed"
 
-# List the removed cells for the sign-off configuration's frozen table
-set file [open $report_dir/removed_cells.txt w]
-dict for {name master} $before_cells {
-  if {$master ni $filler_cells && [$block findInst $name] eq "NULL"} {
-    puts $file [string map {\\ {}} $name]
-  }
-}
-close $file
-
 # Hold every released cell
 # Repair may then add buffers and size new cells, but never resizes, moves or
 # removes a released cell, so the released placement stays as it is. The mark

@@ -265,11 +265,10 @@ max = 5525885
 [frozen]
 start = "build/flow/final/gunnera_sas.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on release 1.1: only the fan-in cones of the registers and clock gates whose function the patch changes are replaced, and the excepted cells are the released cone cells and their antenna diodes that the ECO left without a load and removed; the ECO adds no cell to a clock tree"
-# The list below is written by make eco1-except from the ECO stage's list of
-# removed cells (build/eco1/reports/removed_cells.txt).
+reason = "a functional ECO on release 1.1: only the fan-in cones of the registers and clock gates whose function the patch changes are replaced, and the excepted cells are the released cone cells that the ECO left without a load and removed; the ECO adds no cell to a clock tree"
+# The list below is written by make eco1-except from the released and the
+# ECO's final DEF.
 except = [
-  "ANTENNA_64",
   "_042340_",
   "_042733_",
   "_043733_",
