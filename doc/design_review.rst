@@ -295,3 +295,64 @@ Each fix is part of the Gunnera-SAS implementation plan, in the section named.
      - Correct the text.
      - the document
      - Met in the plan (Clock trees).
+
+First functional ECO
+--------------------
+
+Release 1.2 changes the answer to a TASK frame of the wrong length as an ECO on the layout of release 1.1.
+Row T1 is the fault that the change removes.
+Rows F1 to F4 come from a fresh reader who was given the requirements, the changed section of the interface specification and the RTL patch, and who worked every short length on both ports, back-to-back frames, a short frame beside a full one from another initiator, a short frame during a nexus purge and a full rejection queue through the patched RTL and in simulation.
+Rows F5 and F6 were found by reasoning and by that reader's runs, outside the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 25 18 19
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - T1
+     - A TASK frame that ends before dword 8 is answered with the function that the port's register still holds from its last COMMAND or TASK frame that reached dword 8. After an ABORT TASK SET on a port, a truncated TASK frame from any initiator on that port aborts every command of its own nexus and is answered with function complete.
+     - high
+     - A TASK frame whose payload is shorter than seven dwords is answered with response code ``02`` (invalid frame) and aborts nothing (interface specification, Frames that the block receives). The intake reads the dispatcher's frame-length check for TASK frames, and a new response code builds the answer, with no new register.
+     - the ``short_task`` case of the ECO's testbench, in the crc_error run
+     - Met. The case passes on the patched RTL and stops on the released RTL at an ABORT of a held READ (``doc/testbench.rst``).
+   * - F1
+     - A TASK frame whose last dword is 13 or later. The first table by length said it is answered with code ``02``, while the link layer NAKs a COMMAND or TASK frame that runs past 14 dwords with its CRC, and the RTL drops it unanswered.
+     - medium
+     - Correct the specification: such a frame is NAKed and never answered.
+     - the ``short_task`` case, with frames that end at dwords 13 and 14
+     - Met in the specification and in the case.
+   * - F2
+     - The ECO patched only the RTL. No released run sends a TASK frame of another length, so the ECO's bench passed with or without the fix.
+     - medium
+     - A testbench patch with the reference model's new answer and the directed case ``short_task``.
+     - the same case, and the mutants check on the patched RTL
+     - Met. The case fails on the released RTL.
+   * - F3
+     - A TASK frame that ends at dword 1 to 3 was answered with the initiator tag that the port's last frame to reach dword 4 left behind, which may belong to a live command of the same or another initiator.
+     - low
+     - Drop a TASK frame that ends before dword 4 without an answer, as a one-dword frame is dropped (the dispatcher raises no command for it).
+     - the ``short_task`` case, with header-cut frames after a held READ, after a NAKed COMMAND frame and first after reset
+     - Met in the RTL patch and the specification.
+   * - F4
+     - A TASK frame whose last dword is 4 was given by neither the table nor the text.
+     - low
+     - Add it to the table (code ``02``, its own initiator tag).
+     - the ``short_task`` case, with last dword 4 on both ports
+     - Met in the specification.
+   * - F5
+     - A COMMAND frame that ends before dword 4 is still answered with invalid field in CDB and the initiator tag that the port's last frame to reach dword 4 left behind, as in release 1.1.
+     - low
+     - None in this ECO, which changes TASK frames only. It stays open for the next change of the command path.
+     - none
+     - Open.
+   * - F6
+     - The released testbench leaves a TASK frame's LUN unset, which reads X in a four-state simulation, so the ACK of such a frame is X there. Sign-off runs the testbench in two states, where it reads 0.
+     - low
+     - None in the locked testbench.
+     - none
+     - Open, listed in ``doc/testbench.rst``.

@@ -11,6 +11,39 @@ The port and register formats are given in the Gunnera-SAS interface specificati
 The figures in these notes come from the whole sign-off of release 1.1, run 034, and from the hand-off views of its layout (``runs/029_release_1_1.rst``).
 Pin sides and layers, port budgets, clocks and resets follow the implementation plan and do not depend on the layout.
 
+Changes in release 1.2
+======================
+
+Release 1.2 is the first functional ECO on the layout of release 1.1.
+Pins, pin positions, the outline, the clock trees and the place of every released cell are unchanged, so a floorplan and pin plan made for release 1.1 still fit.
+The only change that you can see at the ports is the answer to a TASK frame of the wrong length, as the Gunnera-SAS interface specification gives it (SSP frames, Frames that the block receives).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - last dword of a TASK frame
+     - release 1.1
+     - release 1.2
+   * - 0
+     - dropped
+     - dropped
+   * - 1 to 3
+     - answered with the function and the initiator tag that the port's last long frame left behind, and that function carried out
+     - dropped
+   * - 4 to 11
+     - answered with the function that the port's last frame to reach dword 8 left behind, and that function carried out
+     - response code ``02`` (invalid frame), nothing aborted
+   * - 12
+     - answered by its own function
+     - unchanged
+   * - 13 and later
+     - NAKed by the link layer
+     - unchanged
+
+The timing views, the netlist and the SPEF of release 1.2 are written from the ECO's layout with ``make eco1-handoff``, into ``build/eco1/views``.
+Timing figures in these notes that differ between the releases are given for both.
+
 Pins
 ====
 
