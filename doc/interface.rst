@@ -434,8 +434,8 @@ A TASK frame whose payload is shorter than seven dwords (28 bytes) is answered
 with a task management response whose response code is ``02`` (invalid frame),
 and it aborts nothing, whatever its function byte holds. This is the customary
 SSP answer to a TASK information unit of the wrong length. A frame that ends
-before dword 8 carries no function at all, and one that ends after dword 8 but
-before dword 12 may carry one that the initiator did not mean as a whole frame.
+before dword 8 carries no function at all, and one that ends at dword 8 to 11
+carries a function byte in a frame that the initiator did not send whole.
 The response is built like any other task management response: it goes to the
 frame's initiator on the port that carried the frame, with the initiator tag of
 dword 4 and target port transfer tag ``16'hFFFF``. The frame itself is
