@@ -209,15 +209,20 @@ that no RESPONSE comes.
 These mutants survive, numbered as in the mutants check's draw:
 
 - ``u_rx_dispatch1.cmd_tmf_function[3]`` stuck at 1 on the LUN load at
-  dword 6 (mutant 10) changes only the answer to a TASK frame that ends
-  before dword 8, where the register is loaded again. The interface
-  specification does not give that answer, so no test can judge it. The RTL
-  answers such a frame with the function that the register still holds from
-  the port's last COMMAND or TASK frame that reached dword 8. After an ABORT
-  TASK SET (``02``) on that port, the RTL answers the short frame with
-  function complete and aborts the commands of its nexus, while the mutant
-  turns the code into ``0A`` and answers function not supported. A COMMAND
-  frame that short is answered with invalid field in CDB in both cases.
+  dword 6 (mutant 10) changed, on the released RTL, only the answer to a TASK
+  frame that ends before dword 8, where the register is loaded again. The
+  released RTL answered such a frame with the function that the register
+  still held from the port's last frame to reach dword 8, and after an ABORT
+  TASK SET on that port it aborted the commands of the short frame's nexus.
+  That is the fault that the first functional ECO removes. On the ECO's
+  patched RTL the mutant is equivalent at the ports: a TASK frame whose
+  payload is short of seven dwords is answered with code ``02`` and purges
+  nothing whatever the register holds, and a full frame loads the register
+  from its own dword 8 before the intake reads it. The mutants check of the
+  ECO's configuration, run on the patched RTL, still counted it as a
+  survivor. No mutant of that run fell on the lines that the RTL patch
+  changes. Two made by hand there, the purge without the length check and the
+  answer without code ``02``, were each caught by the ``short_task`` case.
 - ``u_rx_dispatch1.cdb_length_bad`` stuck at 0 on the LUN load at dword 6
   (mutant 91) is equivalent at the ports. The register is read only in the
   cycle that ends a COMMAND frame, and only matters when the frame reached
@@ -271,6 +276,17 @@ Known misses
 What the testbench does not check yet: R_RDY timing against the dwords that
 have actually left the receive buffer (only the partner's dword index is
 checked), scan and ``test_mode``.
+
+The released testbench leaves a TASK frame's LUN unset. It reads 0 in the
+two-state simulation that sign-off runs, but X in a four-state simulator,
+where the ACK of such a frame is then X. The testbench is locked as released,
+so this stays.
+
+The interface specification does not say whether a DATA frame of a READ that
+is still being sent when an ABORT TASK SET aborts the READ may be finished
+after the tag's ABORT_DONE. The reference model says that it may not. The
+``short_task`` case of the first functional ECO waits for a READ's data
+before its ABORT TASK SET, as the tags run does, so neither answer is tested.
 
 With the race cases and the RTL changes of the implementation plan's Open
 points, the sign-off's coverage run gives 99.14% of lines and 98.59% of
