@@ -37,3 +37,5 @@ Trials
    * - 7 (run 039)
      - Buffer trees walked through released buffers only
      - Equiv and rtl passed. Frozen failed on one item only, a removed antenna diode in the except list that matched no change. Slack and electrical passed with +0.559 ns setup and +0.136 ns hold. The clock report, timing per domain pair, scan shift and the reset check passed on the layout.
+
+In ``runs/runs.csv`` the slacks of runs 035 to 039 are the flow's own at the end of the ECO stage, and the sign-off figures stand in the stage column where a trial had them.

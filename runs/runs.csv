@@ -45,3 +45,8 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 032,028_scripted_clock_tree,53410,routed trial r2; clock report; sign-off slack electrical and clocks,0.30,-,-,0.746,0.0,0.020,0,yes,-,not run
 033,028_scripted_clock_tree,53410,routed trial r3; clock report at ss,0.30,-,-,1.21,0.0,0.16,0,yes,-,not run
 034,029_release_1_1,53410,full sign-off of release 1.1 with hand-off views,0.30,1001497,53.6,1.100,0.0,0.135,0,yes,0,equivalent
+035,030_functional_eco_1,53627,ECO trial 2 routed; sign-off frozen equiv and rtl,0.30,-,-,-0.09,-0.09,0.14,0,yes,-,failed
+036,030_functional_eco_1,53627,ECO trial 3 routed; sign-off slack (+0.226 ns setup),0.30,-,-,-0.02,-0.04,0.14,0,yes,-,not run
+037,030_functional_eco_1,53627,ECO trial 5 routed,0.30,-,-,0.29,0.0,0.14,0,yes,-,not run
+038,030_functional_eco_1,53623,ECO trial 6 routed; sign-off frozen equiv and rtl,0.30,-,-,0.25,0.0,0.14,0,yes,-,failed
+039,030_functional_eco_1,53623,ECO trial 7 routed; sign-off frozen equiv rtl slack (+0.559 ns setup) and electrical; own scripts,0.30,-,-,0.25,0.0,0.14,0,yes,-,equivalent
