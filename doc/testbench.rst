@@ -77,30 +77,57 @@ TASK frames of the wrong length
 -------------------------------
 
 The first functional ECO patches the testbench together with the RTL. Its
-reference model answers a TASK frame whose payload is not seven dwords with
-response code 02 (invalid frame) and aborts nothing for it. Its case
-``short_task`` is selected with ``+case=short_task`` next to a run's
-``+test=NAME`` and runs after that run's own sequence, which stays as
-released. The ECO's design description adds it to the crc_error run, which
-then simulates 41,925 cycles in place of 32,271.
+reference model drops a TASK frame that ends before dword 4 without an answer,
+answers one that ends at dword 4 to 11 with response code 02 (invalid frame),
+and lets neither abort anything. Its case ``short_task`` is selected with
+``+case=short_task`` next to a run's ``+test=NAME`` and runs after that run's
+own sequence, which stays as released. The ECO's design description adds it to
+the crc_error run, which then simulates 59,575 cycles in place of 32,271.
 
-On each port the case sends TASK frames that end at dwords 5 to 11, each right
-after a full ABORT TASK SET on that port. Every other one comes from a second
-initiator whose READ and WRITE are held at the FTL. This is the sequence in
-which the release answered function complete and aborted the nexus. The same
-lengths then follow COMMAND frames of their own initiator with its commands
-held, and the frames that reach dword 8 carry function 02, 04 or 10. A frame
-that ends at dword 13 and a full TASK frame with function 08 come last. Each
-short frame must be answered with code 02 and its own initiator tag on its own
-port, the long frame must be NAKed and left unanswered, and the full frame gets
-function not supported. No held command may get an ABORT descriptor, and each
-ends with its own GOOD RESPONSE once the FTL completes it.
+The case runs these steps on port 0 and then on port 1, and ends with three
+block resets. A frame that ends past dword 12 is a full frame followed by more
+dwords with a good CRC.
 
-On the release 1.1 RTL the case stops at its first short frame, a header-only
-frame from the second initiator:
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Last dwords
+     - Frames
+   * - 0 to 14
+     - Each length right after a full ABORT TASK SET of a second initiator,
+       first from an initiator whose two READs are held at the FTL and then
+       from the initiator of the ABORT TASK SET. Frames that reach dword 8
+       carry function 02, and the full frame carries function 08.
+   * - 0 to 11, 13, 14
+     - One after the other after COMMAND frames of their own initiator, whose
+       READ and WRITE are held, with function 02, 04 or 10. A full frame with
+       function 08 comes last.
+   * - 1 to 4
+     - Each after a held READ of the same initiator, then each after a NAKed
+       COMMAND frame of it, which has a CRC error in its last dword or runs to
+       dword 14.
+   * - 1, 2, 3
+     - The first frame on both ports after a block reset, one length for each
+       reset. A full frame with function 08 and a frame that ends at dword 4
+       of the same initiator follow it.
+
+A frame that ends at dword 4 to 11 must be answered with code 02 and its own
+initiator tag on its own port, and a full frame is answered by its function. A
+frame that ends before dword 4 must get no RESPONSE at all, so no RESPONSE can
+carry the initiator tag of an earlier frame or of another initiator. A frame
+that runs past dword 12 must be NAKed and left unanswered. No held command may
+get an ABORT descriptor, each ends with its own GOOD RESPONSE once the FTL
+completes it, and the counter registers must match the model after the frames
+and after the resets.
+
+On the release 1.1 RTL the case stops in its first step, at the frame that ends
+at dword 1 and follows the second ABORT TASK SET on port 0:
 ``ABORT for cmd 32 READ port 0 init 3 itag 0400 ... which had no cause to be
 aborted``. Run on past that mismatch, the same frame is answered with function
-complete.
+complete and the initiator tag of the other initiator's ABORT TASK SET before
+it, and a frame that ends at dword 1 after a held READ is answered with the
+READ's initiator tag.
 
 Link checks
 -----------
