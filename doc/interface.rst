@@ -430,9 +430,10 @@ payload bytes 12 and 13 (dword 9, bits 31:16).
 ABORT TASK is not supported, because the command domain keeps no initiator
 tag for each tag. An initiator can abort the task set instead.
 
-A TASK frame whose payload is shorter than seven dwords (28 bytes) is answered
-with a task management response whose response code is ``02`` (invalid frame),
-and it aborts nothing, whatever its function byte holds. This is the customary
+A TASK frame that reached dword 4 but whose payload is shorter than seven
+dwords (28 bytes) is answered with a task management response whose response
+code is ``02`` (invalid frame), and it aborts nothing, whatever its function
+byte holds. This is the customary
 SSP answer to a TASK information unit of the wrong length. A frame that ends
 before dword 8 carries no function at all, and one that ends at dword 8 to 11
 carries a function byte in a frame that the initiator did not send whole.
@@ -468,7 +469,8 @@ so it is never answered and aborts nothing.
 
 This holds on either port and in every state of the port. A TASK frame that
 arrives while its port's rejection queue is full waits, like a COMMAND frame,
-at its first dword until an entry is free, and is then answered as above. A
+at its first dword until an entry is free, and is then answered or dropped as
+above. A dropped frame takes no entry. A
 frame that arrives after its port's hard reset or loss is answered as above,
 and one that arrived before it is never answered (Aborts). A short frame
 never changes the answer to a later full TASK frame, because a full frame
@@ -476,7 +478,9 @@ always loads its own function byte.
 
 A TASK frame that ends before dword 4 is dropped without an answer, because it
 has not carried the initiator tag that a response would need. It is
-acknowledged like any frame with a good CRC.
+acknowledged like any frame with a good CRC, and it changes nothing else: the
+hashed address that later frames to its initiator carry still comes from that
+initiator's last COMMAND or TASK frame that was not dropped.
 
 A DATA frame is accepted when its target port transfer tag names a WRITE tag of
 this port for which an XFER_RDY is open, its initiator tag matches, and its data

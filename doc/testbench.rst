@@ -14,7 +14,7 @@ value, including scrambling and CRC, and every mismatch prints BENCH FAIL and
 stops the run.
 
 You select a run with ``+test=NAME`` and can add ``+seed=N``. ``make bench``
-runs all twelve under sign-off, and together they simulate in about 20 s.
+runs all twelve under sign-off, and together they simulate in about 27 s.
 
 .. list-table::
    :header-rows: 1
