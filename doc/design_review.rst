@@ -319,31 +319,31 @@ Rows F5 and F6 were found by reasoning and by that reader's runs, outside the ch
      - high
      - A TASK frame whose payload is shorter than seven dwords is answered with response code ``02`` (invalid frame) and aborts nothing (interface specification, Frames that the block receives). The intake reads the dispatcher's frame-length check for TASK frames, and a new response code builds the answer, with no new register.
      - the ``short_task`` case of the ECO's testbench, in the crc_error run
-     - Met. The case passes on the patched RTL and stops on the released RTL at an ABORT of a held READ (``doc/testbench.rst``).
+     - Met. The case passes on the patched RTL. On the released RTL it stops at its first short frame after an ABORT TASK SET, with an ABORT descriptor for a held READ that had no cause to be aborted (``doc/testbench.rst``).
    * - F1
      - A TASK frame whose last dword is 13 or later. The first table by length said it is answered with code ``02``, while the link layer NAKs a COMMAND or TASK frame that runs past 14 dwords with its CRC, and the RTL drops it unanswered.
      - medium
      - Correct the specification: such a frame is NAKed and never answered.
      - the ``short_task`` case, with frames that end at dwords 13 and 14
-     - Met in the specification and in the case.
+     - Met. The case expects NAK and no answer for both on both ports, and passes on the patched RTL.
    * - F2
      - The ECO patched only the RTL. No released run sends a TASK frame of another length, so the ECO's bench passed with or without the fix.
      - medium
      - A testbench patch with the reference model's new answer and the directed case ``short_task``.
      - the same case, and the mutants check on the patched RTL
-     - Met. The case fails on the released RTL.
+     - Met. The case fails on the released RTL. Two mutants made by hand on the changed lines of the intake (the purge without the length check, the answer without code ``02``) are each caught by it.
    * - F3
      - A TASK frame that ends at dword 1 to 3 was answered with the initiator tag that the port's last frame to reach dword 4 left behind, which may belong to a live command of the same or another initiator.
      - low
      - Drop a TASK frame that ends before dword 4 without an answer, as a one-dword frame is dropped (the dispatcher raises no command for it).
-     - the ``short_task`` case, with header-cut frames after a held READ, after a NAKed COMMAND frame and first after reset
-     - Met in the RTL patch and the specification.
+     - the ``short_task`` case, with header-cut frames after a held READ, after a NAKed COMMAND frame and first after each of three block resets
+     - Met. The case expects no answer and passes on the patched RTL. A scratch copy of the patched RTL that answers a frame ending at dword 2 failed it with a RESPONSE carrying another initiator's tag.
    * - F4
      - A TASK frame whose last dword is 4 was given by neither the table nor the text.
      - low
      - Add it to the table (code ``02``, its own initiator tag).
      - the ``short_task`` case, with last dword 4 on both ports
-     - Met in the specification.
+     - Met. Code ``02`` with the frame's own tag on both ports, in every step of the case.
    * - F5
      - A COMMAND frame that ends before dword 4 is still answered with invalid field in CDB and the initiator tag that the port's last frame to reach dword 4 left behind, as in release 1.1.
      - low
