@@ -157,6 +157,19 @@ $(ECO1_STAMPS)/check_final.pass: $(ECO1_STAMPS)/check_final.stamp
 	@grep -E "utilization|FAIL" $(ECO1_BUILD)/reports/check_floorplan.txt || true
 	@touch $@
 
+# Layout picture of the ECO, in place of the release's
+# It is drawn here and not by the flow's rule, which would run the flow in the
+# ECO's folder.
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_BUILD)/final/$(DESIGN).def flow/picture.tcl
+	@echo "drawing doc/layout.png from the ECO's layout"
+	@mkdir -p $(ECO1_BUILD)/reports $(ECO1_BUILD)/logs
+	@QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO1_BUILD)/final/$(DESIGN).def \
+	  FLOW_PICTURE_OUT=$(ECO1_BUILD)/reports/layout_full.png $(ECO1_ENV) \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO1_BUILD)/logs/layout_picture.log 2>&1 \
+	  || { tail -20 $(ECO1_BUILD)/logs/layout_picture.log; exit 1; }
+	@convert $(ECO1_BUILD)/reports/layout_full.png -colors 32 PNG8:doc/layout.png
+
 # Removed cells into the frozen table of the ECO's sign-off configuration
 .PHONY: eco1-except
 eco1-except: $(ECO1_BUILD)/final/$(DESIGN).def
@@ -170,7 +183,9 @@ endif
 
 # Hand-off views of the ECO's layout
 # The views, their checks and the timing per domain pair are written from the
-# ECO's final folder by the flow's own rules, into build/eco1/views.
+# ECO's final folder by the flow's own rules, into build/eco1/views. Only
+# these targets may run make for the ECO's folder: the flow's other targets
+# there would run the released flow into it.
 .PHONY: eco1-views eco1-handoff
 eco1-views: eco1
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) views
