@@ -319,7 +319,7 @@ Rows F5 and F6 were found by reasoning and by that reader's runs, outside the ch
      - high
      - A TASK frame whose payload is shorter than seven dwords is answered with response code ``02`` (invalid frame) and aborts nothing (interface specification, Frames that the block receives). The intake reads the dispatcher's frame-length check for TASK frames, and a new response code builds the answer, with no new register.
      - the ``short_task`` case of the ECO's testbench, in the crc_error run
-     - Met. The case passes on the patched RTL. On the released RTL it stops at its first short frame after an ABORT TASK SET, with an ABORT descriptor for a held READ that had no cause to be aborted (``doc/testbench.rst``).
+     - Met. The case passes on the patched RTL and, in the ECO's sign-off of run 040 (``runs/031_release_1_2.rst``), on both of its netlists. On the released RTL it stops at its first short frame after an ABORT TASK SET, with an ABORT descriptor for a held READ that had no cause to be aborted (``doc/testbench.rst``).
    * - F1
      - A TASK frame whose last dword is 13 or later. The first table by length said it is answered with code ``02``, while the link layer NAKs a COMMAND or TASK frame that runs past 14 dwords with its CRC, and the RTL drops it unanswered.
      - medium
@@ -331,7 +331,7 @@ Rows F5 and F6 were found by reasoning and by that reader's runs, outside the ch
      - medium
      - A testbench patch with the reference model's new answer and the directed case ``short_task``.
      - the same case, and the mutants check on the patched RTL
-     - Met. The case fails on the released RTL. Two mutants made by hand on the changed lines of the intake (the purge without the length check, the answer without code ``02``) are each caught by it.
+     - Met. The case fails on the released RTL. Two mutants made by hand on the changed lines of the intake (the purge without the length check, the answer without code ``02``) are each caught by it. The mutants check of run 040 on the patched RTL caught 29 of 30 and 17 of 20 in control logic, with no drawn mutant on the changed lines.
    * - F3
      - A TASK frame that ends at dword 1 to 3 was answered with the initiator tag that the port's last frame to reach dword 4 left behind, which may belong to a live command of the same or another initiator.
      - low

@@ -8,7 +8,7 @@ A 144-bit buffer-manager bus enters on the west edge and leaves on the east edge
 The block takes one clock, ``clk_link``, and makes its two slower clocks itself.
 The port and register formats are given in the Gunnera-SAS interface specification, and the structure behind them in the Gunnera-SAS implementation plan.
 
-The figures in these notes come from the whole sign-off of release 1.1, run 034, and from the hand-off views of its layout (``runs/029_release_1_1.rst``).
+The figures in these notes come from the whole sign-off of release 1.1, run 034, and from the hand-off views of its layout (``runs/029_release_1_1.rst``), except where a figure of release 1.2 is given beside them, which comes from run 040 and the views of the ECO's layout (``runs/031_release_1_2.rst``).
 Pin sides and layers, port budgets, clocks and resets follow the implementation plan and do not depend on the layout.
 
 Changes in release 1.2
@@ -330,8 +330,8 @@ Their pins are 1.6 by 1.6 um squares on met5 at the west and east ends of every 
 Connect every one of them on met5 at both edges, because the block is fed only there and its IR-drop figure assumes it.
 
 The specification allows a static drop of 3% of 1.60 V (48 mV) from the supply to any cell.
-The block's own grid drops 7.67 mV (0.43%) from its feed points in run 034, which leaves 40.3 mV (2.57%) for your grid from the supply to the feed points.
-The workload draws 124.5 mW at tt in run 034, 45.2 mW of it in the clock trees.
+The block's own grid drops 7.67 mV (0.43%) from its feed points in run 034, and 7.69 mV (0.43%) in release 1.2, which leaves 40.3 mV (2.57%) for your grid from the supply to the feed points.
+The workload draws 124.5 mW at tt in run 034, 45.2 mW of it in the clock trees, and 125.2 mW, 45.3 mW of it in the clock trees, in release 1.2.
 Both figures rest on the SRAMs' typical-only views and their stated power, so they are estimates.
 
 Figures that are estimates

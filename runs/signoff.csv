@@ -19,3 +19,23 @@ gunnera_sas,setup_slack_ns,1.09951
 gunnera_sas,synth_cells,53410
 gunnera_sas,timed_endpoints,82869
 gunnera_sas,wire_length_um,6.66336e+06
+gunnera_sas_eco1,bench_credit_hold_stall_cycles,1242
+gunnera_sas_eco1,bench_cycles,37580
+gunnera_sas_eco1,bench_first_xfer_rdy_cycles,64
+gunnera_sas_eco1,bench_pt_latency_cycles,2
+gunnera_sas_eco1,bench_sof_latency_cycles,6
+gunnera_sas_eco1,bench_stall_cycles,0
+gunnera_sas_eco1,cell_area_um2,1.01403e+06
+gunnera_sas_eco1,core_area_um2,5.52588e+06
+gunnera_sas_eco1,die_area_um2,5.63298e+06
+gunnera_sas_eco1,die_aspect,2
+gunnera_sas_eco1,excepted_endpoints,17682
+gunnera_sas_eco1,exceptions,6
+gunnera_sas_eco1,hold_slack_ns,0.135496
+gunnera_sas_eco1,max_delays_ns,58.033
+gunnera_sas_eco1,period_ns,13.333
+gunnera_sas_eco1,power_mw,125.171
+gunnera_sas_eco1,setup_slack_ns,0.559099
+gunnera_sas_eco1,synth_cells,53623
+gunnera_sas_eco1,timed_endpoints,82869
+gunnera_sas_eco1,wire_length_um,6.94871e+06
