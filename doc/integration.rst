@@ -402,3 +402,7 @@ Every view is checked before it is handed over, with these results on run 034's 
      - every pair passes, with the least setup slack +0.988 ns within clk_link at ss in func and the least hold slack +0.137 ns within clk_cmd at ff in both modes
 
 These slacks are timed on the views' own SPEF with the layout tool's timer. The sign-off command's figures of the same layout are +1.100 ns setup and +0.135 ns hold.
+
+The views of release 1.2, written from the ECO's layout in run 040 (``make eco1-handoff``), pass the same checks: the LEF's 858 pins and 1,098 shapes equal the DEF's, the Liberty arcs lie within 8.6 ps at ss and 5.3 ps at ff, both Liberty views agree with the LEF on all 856 signal pins, and the SDC reads back with the layout's worst slack, 0.252 ns setup and 0.137 ns hold in func and 5.281 and 0.103 ns in shift.
+Every domain pair passes, with the least setup slack +0.254 ns within clk_link at ss in func.
+The sign-off command's figures of the ECO's layout are +0.559 ns setup and +0.135 ns hold.

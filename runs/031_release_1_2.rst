@@ -134,3 +134,19 @@ The ECO's configuration, on the ECO's layout:
 
 The setup slack fell by 0.54 ns. The worst path now runs from the transmit buffer's free count through new cells of port 0's frame builder to its data register.
 Of the ECO's mutants, mutant 10 still survives (``doc/testbench.rst``).
+
+The project's own scripts
+-------------------------
+
+``make signoff`` ran the clock report, the timing per domain pair, the scan shift and the reset check on each layout, and each passed.
+On the ECO's layout, clock insertion at ss is 3.14 to 3.29 ns in both modes, 1.70 to 1.83 ns at tt and 1.14 to 1.24 ns at ff, skew within a domain is at most 0.437 ns and across crossings 0.346 ns.
+The scan shift measured all eight chains at their lengths (1,589, 2,379 and 244 registers), and the reset check passed its 858 checks on the patched RTL.
+
+The ECO's timing per domain pair ran at the same time as ``make eco1-handoff``, whose own run of the same script shares its report folder, and the handoff's table came out without its func rows.
+Both were run again in the same clone, one after the other: ``make eco1-domain-timing`` passed with all 64 rows, and ``make eco1-handoff`` passed every view check and wrote the full table, which the README gives.
+
+Release check
+-------------
+
+``signoff run signoff/gunnera_sas_eco1.toml --release`` started in the same clone when ``make signoff`` reached the ECO's own scripts, after its figures were recorded.
+When this record was written, 28 of its groups had passed and none had failed, and DRC was still running.
