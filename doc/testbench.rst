@@ -247,9 +247,25 @@ These mutants survive, numbered as in the mutants check's draw:
   nothing whatever the register holds, and a full frame loads the register
   from its own dword 8 before the intake reads it. The mutants check of the
   ECO's configuration, run on the patched RTL, still counted it as a
-  survivor. No mutant of that run fell on the lines that the RTL patch
-  changes. Two made by hand there, the purge without the length check and the
-  answer without code ``02``, were each caught by the ``short_task`` case.
+  survivor. A sequential proof over port 1's dispatcher and the intake
+  settled it. Two copies of that pair, one with the mutant, share every input
+  (port 0's command, the purge handshakes, the nexus lookup and the router's
+  readies are free), with both resets applied at the first step and free
+  afterwards, ``scan_en`` and ``test_mode`` at 0, and the kit's clock gate
+  modelled as its latch and AND. k-induction at depth 4 proved that every
+  output of the pair is equal in both copies on the patched RTL, helped by 98
+  assertions of equal registers and 7 of where the copies may differ, each
+  proved too. The same setup on the released RTL, with the search narrowed to
+  a quiet port 0, no reset after the first step and the purge's answer held
+  back, failed at clk_link cycle 23: a TASK frame ended with a CRC error at
+  dword 8 and left function ``04``, the next TASK frame ended at dword 6, and
+  only the copy without the mutant asked for a purge. The proof ran once by
+  hand and is not among the project's scripts. That the dispatcher's function
+  output has no reader besides the intake was read in the top level, not
+  proved. No mutant of that run fell on the
+  lines that the RTL patch changes. Two made by hand there, the purge without
+  the length check and the answer without code ``02``, were each caught by
+  the ``short_task`` case.
 - ``u_rx_dispatch1.cdb_length_bad`` stuck at 0 on the LUN load at dword 6
   (mutant 91) is equivalent at the ports. The register is read only in the
   cycle that ends a COMMAND frame, and only matters when the frame reached
