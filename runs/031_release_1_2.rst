@@ -1,8 +1,9 @@
 Release 1.2 sign-off
 ====================
 
-Run 040 is the whole sign-off of release 1.2, commit 46e0ae9, which is the first functional ECO (``runs/030_functional_eco_1.rst``) on release 1.1.
-A fresh clone of the commit, beside the locked limits, ran:
+Runs 040 and 041 are the whole sign-off of release 1.2, commit 46e0ae9, which is the first functional ECO (``runs/030_functional_eco_1.rst``) on release 1.1.
+Run 041 repeated run 040 on a new machine, because run 040's release check was stopped before its verdict (Release check, below), and ended SIGNOFF PASS for both configurations and for the release check.
+In run 040 a fresh clone of the commit, beside the locked limits, ran:
 
 .. code-block:: text
 
@@ -148,5 +149,40 @@ Both were run again in the same clone, one after the other: ``make eco1-domain-t
 Release check
 -------------
 
-``signoff run signoff/gunnera_sas_eco1.toml --release`` started in the same clone when ``make signoff`` reached the ECO's own scripts, after its figures were recorded.
-When this record was written, 28 of its groups had passed and none had failed, and DRC was still running.
+``signoff run signoff/gunnera_sas_eco1.toml --release`` was first started in the clone of run 040 when ``make signoff`` reached the ECO's own scripts.
+It had passed 28 groups, with none failed and DRC still running, when the machine was stopped, and it ended without a verdict.
+
+Run 041 repeated the release on a new machine, in a fresh clone of 46e0ae9 with an empty build folder:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--record
+   signoff run signoff/gunnera_sas_eco1.toml --release --out build/signoff/eco1_release
+   make eco1-views
+   make eco1-handoff
+
+The release check started once ``make signoff`` had recorded the ECO's figures, and the views were written once ``make signoff`` had ended.
+The flow took 5 minutes from the clone to the released GDS and the ECO 6 minutes to its GDS.
+``make signoff`` took 3 hours 24 minutes in all, with DRC at 4,373 s for the release and 4,279 s for the ECO.
+
+Both DEF files came out with the sums above, so run 041 signed off the same two layouts as run 040.
+Both configurations ended SIGNOFF PASS, with the same groups as in run 040, and every own script passed on both layouts with run 040's figures.
+``--record`` left ``runs/signoff.csv`` as run 040 had written it.
+The release check then ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 712 s
+   PASS  frozen       7 of 7 items passed, 1072 s
+   PASS  drc          3 of 3 items passed, 4809 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gunnera_sas_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 81 minutes.
+The views of the ECO's layout passed every check with run 040's figures: the LEF's 858 pins and 1,098 shapes match the DEF, the Liberty arcs lie within 8.6 ps at ss and 5.3 ps at ff, and the SDC of each mode reads back with the layout's slack.
+
+The mutants check is the only one whose result differed between the three runs of the ECO's configuration.
+Each caught 29 of 30 over all modules, with mutant 10 the survivor.
+In control logic ``make signoff`` of run 040 caught 17 of 20, ``make signoff`` of run 041 caught 18 of 20, with two others proved equivalent and mutants 96 and 97 surviving, and the release check of run 041 caught 17 of 20, with two others proved equivalent and mutants 91, 96 and 97 surviving.
+The set of mutants that the check sets aside and draws again changed between the runs, so the counts are not of one draw.

@@ -51,3 +51,4 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 038,030_functional_eco_1,53623,ECO trial 6 routed; sign-off frozen equiv and rtl,0.30,-,-,0.25,0.0,0.14,0,yes,-,failed
 039,030_functional_eco_1,53623,ECO trial 7 routed; sign-off frozen equiv rtl slack (+0.559 ns setup) and electrical; own scripts,0.30,-,-,0.25,0.0,0.14,0,yes,-,equivalent
 040,031_release_1_2,53623,full sign-off of release 1.2 (released layout rebuilt and ECO 1) with hand-off views,0.30,1014028,53.8,0.559,0.0,0.135,0,yes,0,equivalent
+041,031_release_1_2,53623,full sign-off of release 1.2 again on a new machine and the ECO's release check (SIGNOFF PASS) with hand-off views,0.30,1014028,53.8,0.559,0.0,0.135,0,yes,0,equivalent
