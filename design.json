@@ -80,7 +80,7 @@
       "+test=reset_reg",
       "+test=purge",
       "+test=overlap",
-      "+test=crc_error",
+      "+test=crc_error +case=short_task",
       "+test=tags",
       "+test=read_stall",
       "+test=credit_hold",
