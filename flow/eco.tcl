@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-load_stage 7_route corners
+load_stage 7_route corners $db_dir/7_route
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -11,9 +11,7 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 
 # Time the routed wires
-# The routing stage wrote their parasitics. Extraction in this session would
-# drop the router's patches from wires that the ECO leaves alone.
-read_corner_spefs $db_dir/7_route
+# The routing stage extracted them, and the stage was loaded with their SPEFs.
 report_tns
 report_worst_slack -max
 report_worst_slack -min
@@ -48,6 +46,13 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew and load again after the hold buffers
+# A small hold buffer can land in front of an output port, where it breaks the
+# slew limit, and no later repair would see it.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
 
 # Buffer every input that has lost its port buffer
 # Repair can take a port buffer out, and sign-off wants a buffer between each
@@ -135,7 +140,7 @@ connect_supplies
 check_placement -verbose
 
 # Write the final database, DEF and netlist
-# They are written before the extraction, which would drop the router's patches.
+# The extraction reads the DEF.
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 set physical {}

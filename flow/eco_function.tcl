@@ -8,7 +8,7 @@ set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)}]
 set_thread_count $thread_count
 read_corner_views
 read_db $base_dir/$design.odb
-read_sdc $func_sdc
+read_extracted $base_dir/$design
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -17,7 +17,6 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(ECO_CONE)
-read_corner_spefs $base_dir/$design
 puts "cones: [llength $eco_roots] points, [llength $eco_cells] cells, [llength $eco_inputs] inputs"
 
 # Find whether a master is a non-inverting repeater

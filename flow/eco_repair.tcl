@@ -2,12 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-load_stage 7_change corners
+load_stage 7_change corners $db_dir/7_change
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
-read_corner_spefs $db_dir/7_change
 report_tns
 report_worst_slack -max
 report_worst_slack -min

@@ -152,19 +152,22 @@ $(FLOW_DB)/6_cts.odb: $(FLOW_STAMPS)/cts.stamp
 	@$(call flow_stage,flow/cts.tcl,$(FLOW_LOGS)/6_cts.log)
 
 # Global route, antenna repair, detailed route and fill
-FLOW_ROUTE_IN := $(FLOW_DB)/6_cts.odb flow/settings.tcl flow/route.tcl constraints/$(DESIGN)_func.sdc \
-  $(PNR_HOOKS)
+# OpenROAD extracts the routed wires for this stage and the ECO, so its version
+# enters both stamps.
+FLOW_EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
+FLOW_ROUTE_IN := $(FLOW_DB)/6_cts.odb flow/settings.tcl flow/route.tcl flow/extract.tcl \
+  constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
 $(FLOW_STAMPS)/route.stamp: $(FLOW_ROUTE_IN) FORCE
-	$(call flow_stamp,$(FLOW_ROUTE_IN),$(PNR_VERSION) $(TOOL_THREADS))
+	$(call flow_stamp,$(FLOW_ROUTE_IN),$(PNR_VERSION) $(TOOL_THREADS) $(FLOW_EXTRACT_VERSION))
 
 $(FLOW_DB)/7_route.odb: $(FLOW_STAMPS)/route.stamp
 	@$(call flow_stage,flow/route.tcl,$(FLOW_LOGS)/7_route.log)
 
 # Timing ECO on the routed design, which writes the final files
-FLOW_ECO_IN := $(FLOW_DB)/7_route.odb flow/settings.tcl flow/eco.tcl constraints/$(DESIGN)_func.sdc \
-  $(PNR_HOOKS)
+FLOW_ECO_IN := $(FLOW_DB)/7_route.odb flow/settings.tcl flow/eco.tcl flow/extract.tcl \
+  constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
 $(FLOW_STAMPS)/eco.stamp: $(FLOW_ECO_IN) FORCE
-	$(call flow_stamp,$(FLOW_ECO_IN),$(PNR_VERSION) $(TOOL_THREADS))
+	$(call flow_stamp,$(FLOW_ECO_IN),$(PNR_VERSION) $(TOOL_THREADS) $(FLOW_EXTRACT_VERSION))
 
 $(FLOW_FINAL)/$(DESIGN).def: $(FLOW_STAMPS)/eco.stamp
 	@$(call flow_stage,flow/eco.tcl,$(FLOW_LOGS)/8_eco.log)

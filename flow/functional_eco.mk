@@ -106,10 +106,10 @@ eco-size: $(ECO_BUILD)/reports/size.txt
 # The cones copied into the released layout, placed and routed
 # The released database is the flow's final one, which make rebuilds first.
 ECO_BASE_FILES := $(addprefix $(FLOW_FINAL)/$(DESIGN),.odb .def $(foreach corner,$(FLOW_VIEW_CORNERS),_$(corner).spef))
-ECO_FUNCTION_IN := $(ECO_BUILD)/cone.tcl flow/settings.tcl flow/eco_function.tcl \
+ECO_FUNCTION_IN := $(ECO_BUILD)/cone.tcl flow/settings.tcl flow/eco_function.tcl flow/extract.tcl \
   constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
 $(ECO_STAMPS)/function.stamp: $(FLOW_FINAL)/$(DESIGN).def $(ECO_FUNCTION_IN) FORCE
-	$(call flow_stamp,$(ECO_BASE_FILES) $(ECO_FUNCTION_IN),$(PNR_VERSION) $(TOOL_THREADS))
+	$(call flow_stamp,$(ECO_BASE_FILES) $(ECO_FUNCTION_IN),$(PNR_VERSION) $(TOOL_THREADS) $(FLOW_EXTRACT_VERSION))
 
 $(ECO_BUILD)/db/7_change.odb: $(ECO_STAMPS)/function.stamp
 	@$(call eco_stage,flow/eco_function.tcl,$(ECO_BUILD)/logs/7_eco_function.log,ECO_BASE=$(FLOW_FINAL) \
@@ -117,20 +117,20 @@ $(ECO_BUILD)/db/7_change.odb: $(ECO_STAMPS)/function.stamp
 	@grep -E "^(cone cells|cells removed|cells added|nets to route)" $(ECO_BUILD)/logs/7_eco_function.log
 
 # Setup and hold repair on the routed change, with a margin
-ECO_REPAIR_IN := $(ECO_BUILD)/db/7_change.odb flow/settings.tcl flow/eco_repair.tcl \
+ECO_REPAIR_IN := $(ECO_BUILD)/db/7_change.odb flow/settings.tcl flow/eco_repair.tcl flow/extract.tcl \
   constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
 $(ECO_STAMPS)/repair.stamp: $(ECO_REPAIR_IN) FORCE
-	$(call flow_stamp,$(ECO_REPAIR_IN),$(PNR_VERSION) $(TOOL_THREADS))
+	$(call flow_stamp,$(ECO_REPAIR_IN),$(PNR_VERSION) $(TOOL_THREADS) $(FLOW_EXTRACT_VERSION))
 
 $(ECO_BUILD)/db/7_route.odb: $(ECO_STAMPS)/repair.stamp
 	@$(call eco_stage,flow/eco_repair.tcl,$(ECO_BUILD)/logs/7_eco_repair.log)
 	@grep -E "^nets to route" $(ECO_BUILD)/logs/7_eco_repair.log
 
 # Timing repair, antennas and fill, by the release's own ECO stage
-ECO_TIMING_IN := $(ECO_BUILD)/db/7_route.odb flow/settings.tcl flow/eco.tcl constraints/$(DESIGN)_func.sdc \
-  $(PNR_HOOKS)
+ECO_TIMING_IN := $(ECO_BUILD)/db/7_route.odb flow/settings.tcl flow/eco.tcl flow/extract.tcl \
+  constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
 $(ECO_STAMPS)/eco.stamp: $(ECO_TIMING_IN) FORCE
-	$(call flow_stamp,$(ECO_TIMING_IN),$(PNR_VERSION) $(TOOL_THREADS))
+	$(call flow_stamp,$(ECO_TIMING_IN),$(PNR_VERSION) $(TOOL_THREADS) $(FLOW_EXTRACT_VERSION))
 
 $(ECO_BUILD)/final/$(DESIGN).def: $(ECO_STAMPS)/eco.stamp
 	@$(call eco_stage,flow/eco.tcl,$(ECO_BUILD)/logs/8_eco.log)

@@ -35,11 +35,14 @@ set shift_sdc $project_root/constraints/gunnera_sas_shift.sdc
 set netlist $build_dir/synth/$design.v
 
 # Extraction
-# The routed wires are extracted as sign-off extracts them: the kit's maximum
-# rules at the slow corner, its nominal rules at the typical one, its minimum
-# rules at the fast one, and one SPEF a corner. The flow times the slow and
-# fast corners, and the clock report reads the typical SPEF as well. The technology LEF gives the cuts no resistance, so the kit's
-# resistance per cut, in ohms, is set before each extraction.
+# The routed wires are extracted as sign-off extracts them: by OpenROAD from
+# the saved DEF, with the kit's maximum rules at the slow corner, its nominal
+# rules at the typical one, its minimum rules at the fast one, and one SPEF a
+# corner. The layout tool's own extractor adds capacitance on every via that
+# sign-off does not count. The flow times the slow and fast corners, and the
+# clock report reads the typical SPEF as well. The technology LEF gives the
+# cuts no resistance, so the kit's resistance per cut, in ohms, is set before
+# each extraction.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set rc_rules [dict create \
   slow $rules_dir/rules.openrcx.sky130A.max.calibre \
@@ -47,6 +50,9 @@ set rc_rules [dict create \
   fast $rules_dir/rules.openrcx.sky130A.min.calibre]
 set spef_corners {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
 set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+# The extractor runs on one thread whatever count it is given, so each corner
+# takes one and the corners run side by side.
+set extract_threads 1
 
 # Cells
 set site unithd
@@ -218,8 +224,9 @@ proc read_corner_views {} {
 }
 
 # Load the database of an earlier stage with its constraints
-# With corners set, the stage is timed at the slow and the fast corner.
-proc load_stage {name {corners ""}} {
+# With corners set, the stage is timed at the slow and the fast corner. With a
+# SPEF prefix, it is timed on each corner's extracted wires.
+proc load_stage {name {corners ""} {spef_prefix ""}} {
   global db_dir func_sdc rc_script thread_count signal_layers clock_layers timing_corners
   set_thread_count $thread_count
   if {$corners eq "corners"} {
@@ -228,7 +235,11 @@ proc load_stage {name {corners ""}} {
     read_views
   }
   read_db $db_dir/$name.odb
-  read_sdc $func_sdc
+  if {$spef_prefix eq ""} {
+    read_sdc $func_sdc
+  } else {
+    read_extracted $spef_prefix
+  }
   source $rc_script
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
@@ -241,19 +252,46 @@ proc save_stage {name} {
   puts "saved $name"
 }
 
-# Extract the routed wires at both corners and time them
-# Each corner's SPEF is written as PREFIX_CORNER.spef. Save the database
-# first, because extraction drops the router's patches.
+# Extract a saved stage at every corner and time it
+# OpenROAD reads PREFIX.def, so save the stage first. Each corner's SPEF is
+# written as PREFIX_CORNER.spef, and its log goes to the logs folder.
 proc extract_corners {prefix} {
-  global rc_rules spef_corners cut_resistances
-  foreach {layer ohms} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  global flow_dir build_dir spef_corners extract_threads
+  set def_file $prefix.def
+  if {![file exists $def_file]} {
+    error "extraction: no layout at $def_file"
   }
+  file mkdir $build_dir/logs
+  set start [clock milliseconds]
+
+  # Start one extraction a corner
+  set jobs {}
   dict for {role corner} $spef_corners {
-    extract_parasitics -ext_model_file [dict get $rc_rules $role]
-    write_spef ${prefix}_$corner.spef
+    set spef ${prefix}_$corner.spef
+    set log $build_dir/logs/extract_[file tail $prefix]_$corner.log
+    file delete $spef
+    set ::env(EXTRACT_DEF) $def_file
+    set ::env(EXTRACT_ROLE) $role
+    set ::env(EXTRACT_SPEF) $spef
+    puts "extracting $corner from [file tail $def_file]"
+    set command [list openroad -no_splash -no_init -threads $extract_threads -exit $flow_dir/extract.tcl]
+    lappend jobs $corner $spef $log [open "|$command >& $log" w]
   }
-  read_corner_spefs $prefix
+  unset ::env(EXTRACT_DEF) ::env(EXTRACT_ROLE) ::env(EXTRACT_SPEF)
+
+  # Wait for every corner and stop on any failure
+  set failed {}
+  foreach {corner spef log channel} $jobs {
+    if {[catch {close $channel}] || ![file exists $spef] || [file size $spef] == 0} {
+      puts "extraction of $corner failed, see $log"
+      lappend failed $corner
+    }
+  }
+  if {[llength $failed]} {
+    error "extraction failed at [join $failed {, }]"
+  }
+  puts "extracted [dict size $spef_corners] corners in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s"
+  read_extracted $prefix
 }
 
 # Read the SPEF of each corner for that corner
@@ -261,8 +299,24 @@ proc read_corner_spefs {prefix} {
   global spef_corners timing_corners
   dict for {role corner} $spef_corners {
     if {$role ni $timing_corners} continue
-    read_spef -corner $role ${prefix}_$corner.spef
+    set spef ${prefix}_$corner.spef
+    if {![file exists $spef]} {
+      error "no parasitics at $spef"
+    }
+    read_spef -corner $role $spef
   }
+}
+
+# Read the constraints between two reads of the SPEFs
+# The port budgets count from the register whose clock arrival lies nearest
+# the mean, which is found on the wires loaded when the constraints are read,
+# and sign-off finds it on the extracted ones. A load that the constraints set
+# is timed wrongly until the SPEF is read again.
+proc read_extracted {prefix} {
+  global func_sdc
+  read_corner_spefs $prefix
+  read_sdc $func_sdc
+  read_corner_spefs $prefix
 }
 
 # Join the supply pins of every cell, new ones too
