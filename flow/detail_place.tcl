@@ -1,7 +1,7 @@
 # Detailed placement of Gunnera-SAS
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage 4_place
+load_stage 4_spares
 
 # Legalize
 # A tie cell abutting some cells breaks the kit's npc.2 rule, so it keeps one

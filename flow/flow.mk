@@ -43,7 +43,7 @@ endef
 flow_stage = mkdir -p $(FLOW_DB) $(FLOW_REPORTS) $(FLOW_LOGS) && echo "running $(notdir $(1))" && \
   $(FLOW_ENV) $(3) $(call PNR_RUN,$(1),$(2)) > /dev/null || { tail -30 $(2); exit 1; }
 
-.PHONY: flow flow-ci flow-synth flow-floorplan flow-pdn flow-place flow-detail \
+.PHONY: flow flow-ci flow-synth flow-floorplan flow-pdn flow-place flow-spares flow-detail \
   flow-reports flow-picture flow-check flow-equivalence flow-clean FORCE \
   flow-cts flow-route flow-eco flow-gds flow-final flow-final-check layout-picture
 FORCE:
@@ -54,6 +54,7 @@ flow-synth: $(FLOW_BUILD)/synth/$(DESIGN).v
 flow-floorplan: $(FLOW_DB)/2_floorplan.odb
 flow-pdn: $(FLOW_DB)/3_pdn.odb
 flow-place: $(FLOW_DB)/4_place.odb
+flow-spares: $(FLOW_DB)/4_spares.odb
 flow-detail: $(FLOW_DB)/5_detail.odb
 flow-reports: $(FLOW_STAMPS)/reports.pass
 flow-picture: $(FLOW_REPORTS)/5_detail.png
@@ -134,8 +135,16 @@ $(FLOW_STAMPS)/place.stamp: $(FLOW_PLACE_IN) FORCE
 $(FLOW_DB)/4_place.odb: $(FLOW_STAMPS)/place.stamp
 	@$(call flow_stage,flow/place.tcl,$(FLOW_LOGS)/4_place.log)
 
+# Spare cells for metal-only changes
+FLOW_SPARES_IN := $(FLOW_DB)/4_place.odb flow/settings.tcl flow/spares.tcl
+$(FLOW_STAMPS)/spares.stamp: $(FLOW_SPARES_IN) FORCE
+	$(call flow_stamp,$(FLOW_SPARES_IN),$(PNR_VERSION) $(TOOL_THREADS))
+
+$(FLOW_DB)/4_spares.odb: $(FLOW_STAMPS)/spares.stamp
+	@$(call flow_stage,flow/spares.tcl,$(FLOW_LOGS)/4_spares.log)
+
 # Detailed placement
-FLOW_DETAIL_IN := $(FLOW_DB)/4_place.odb flow/settings.tcl flow/detail_place.tcl
+FLOW_DETAIL_IN := $(FLOW_DB)/4_spares.odb flow/settings.tcl flow/detail_place.tcl
 $(FLOW_STAMPS)/detail.stamp: $(FLOW_DETAIL_IN) FORCE
 	$(call flow_stamp,$(FLOW_DETAIL_IN),$(PNR_VERSION) $(TOOL_THREADS))
 

@@ -255,7 +255,9 @@ verdict pins_pass_height [expr {!$uneven}] "$uneven pt_in bits without a pt_out 
 # Each chain runs from scan_in[k] through the scan inputs of its registers to
 # scan_out[k], through buffers where repair put them.
 puts "checking the scan chains"
+set walked_nets {}
 proc loads_through_repeaters {net} {
+  lappend ::walked_nets $net
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -331,6 +333,7 @@ for {set k 0} {$k < 8} {incr k} {
   incr stitched [llength $chain]
 }
 verdict chains_cover [expr {$stitched == $scan_registers}] "$stitched of $scan_registers scan registers on chains"
+set chain_nets $walked_nets
 foreach {domain count} $chain_counts {
   set found [expr {[dict exists $lengths $domain] ? [dict get $lengths $domain] : {}}]
   set balanced [expr {[llength $found] && [tcl::mathfunc::max {*}$found] - [tcl::mathfunc::min {*}$found] <= 1}]
@@ -381,6 +384,264 @@ foreach inst [$block getInsts] {
   verdict sync_[lindex [split [$inst getName] .] 0] $ok $text
 }
 verdict synchronizers [expr {$first_stages > 0}] "$first_stages first stages on chains"
+
+# Check the spare cells
+# Each cluster is a tie cell and a NAND, a NOR, an inverter and one larger
+# gate, named spare_<cluster>_<kind><n>. Every spare input is on a tie cell of
+# its cluster, no output drives anything, and the tie cells feed spares only.
+puts "checking the spare cells"
+set spare_kinds {nand nor inv aoi oai mux buf}
+set clusters [dict create]
+set cluster_kinds [dict create]
+set kind_counts [dict create]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([^_]+)_([a-z]+)[0-9]*$} [$inst getName] -> cluster kind]} continue
+  dict lappend clusters $cluster $inst
+  dict lappend cluster_kinds $cluster $kind
+  dict incr kind_counts $kind
+  if {$kind ne "tie"} {
+    incr gate_count
+  }
+}
+set incomplete 0
+dict for {cluster kinds} $cluster_kinds {
+  if {[llength [lsearch -all $kinds tie]] != 1 || [llength $kinds] < 5
+      || "nand" ni $kinds || "nor" ni $kinds || "inv" ni $kinds} {
+    incr incomplete
+  }
+}
+set missing [lmap kind $spare_kinds { if {[dict exists $kind_counts $kind]} continue; set kind }]
+verdict spares [expr {[dict size $clusters] && ![llength $missing] && !$incomplete}] \
+  [format "%d clusters, %d gates: %s%s%s" [dict size $clusters] $gate_count \
+  [join [lmap kind [concat $spare_kinds tie] {
+    string cat [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}] " " $kind
+  }] ", "] [expr {[llength $missing] ? ", no $missing" : ""}] \
+  [expr {$incomplete ? ", $incomplete clusters incomplete" : ""}]]
+
+# Check the spares' pins
+set driving {}
+set untied {}
+set inputs 0
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    set is_tie [expr {[[$inst getMaster] getName] eq $tie_cell}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL"} continue
+        set readers [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+          if {$load eq $iterm || [string match *__diode_* [[[$load getInst] getMaster] getName]]} continue
+          if {!$is_tie || ![string match spare_${cluster}_* [[$load getInst] getName]]} {
+            incr readers
+          }
+        }
+        if {$readers} {
+          lappend driving [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      } elseif {[$iterm isInputSignal]} {
+        incr inputs
+        set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie_cell
+            || [[$driver getInst] getName] ne "spare_${cluster}_tie"} {
+          lappend untied [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+}
+verdict spares_open [expr {![llength $driving]}] [expr {[llength $driving]
+  ? "[llength $driving] spare outputs drive cells or ports: [lrange $driving 0 3]" : "no spare output drives anything"}]
+verdict spares_tied [expr {$inputs && ![llength $untied]}] [expr {[llength $untied]
+  ? "[llength $untied] of $inputs spare inputs not on their cluster's tie cell: [lrange $untied 0 3]"
+  : "$inputs spare inputs on their cluster's tie cell"}]
+
+# Check that no spare sits on a scan chain
+set on_chains {}
+foreach net [lsort -unique $chain_nets] {
+  foreach iterm [$net getITerms] {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      lappend on_chains [[$iterm getInst] getName]
+    }
+  }
+}
+verdict spares_scan [expr {![llength $on_chains]}] [expr {[llength $on_chains]
+  ? "[llength $on_chains] spares on scan chains: [lrange $on_chains 0 3]" : "no spare on a scan chain"}]
+
+# Check that every unit's logic has a cluster within reach
+# A gate takes the unit of the nearest register or macro that it feeds, or
+# else of a cell that drives it, as in the spare stage. A unit's cells are
+# grouped by 100 um square of the core, and the centre of every square with
+# ten of them or more must lie within spare_limit of a cluster's centre. A
+# unit with no such square is held cell by cell. Centres in a blockage are
+# left out, because no spare may stand in a channel and the middle of one is
+# up to 200 um from a free row.
+set spare_reach 100.0
+set spare_limit 110.0
+
+# Label the logic cells with their unit
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / (2.0 * $::dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $::dbu)}]
+}
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  expr {[$master getType] eq "CORE" && ![$master isBlock] && ![string match spare_* [$inst getName]]
+    && ![regexp {__(tapvpwrvgnd|fill|decap|diode)_} [$master getName]]}
+}
+set unit_of [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  if {([is_logic $inst] || [[$inst getMaster] isBlock]) && [regexp {^(u_[A-Za-z0-9_]+)\.} [$inst getName] -> unit]} {
+    dict set unit_of $inst $unit
+    lappend queue $inst
+  }
+}
+set seen_nets [dict create]
+for {set next 0} {$next < [llength $queue]} {incr next} {
+  set inst [lindex $queue $next]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $seen_nets $net]} continue
+    dict set seen_nets $net 1
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [dict exists $unit_of [$driver getInst]] || ![is_logic [$driver getInst]]} continue
+    dict set unit_of [$driver getInst] [dict get $unit_of $inst]
+    lappend queue [$driver getInst]
+  }
+}
+for {set next 0} {$next < [llength $queue]} {incr next} {
+  set inst [lindex $queue $next]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set sink [$load getInst]
+      if {[dict exists $unit_of $sink] || ![is_logic $sink]} continue
+      dict set unit_of $sink [dict get $unit_of $inst]
+      lappend queue $sink
+    }
+  }
+}
+set units [dict create]
+set unlabelled 0
+foreach inst [$block getInsts] {
+  if {![is_logic $inst]} continue
+  if {[dict exists $unit_of $inst]} {
+    dict lappend units [dict get $unit_of $inst] [centre $inst]
+  } else {
+    incr unlabelled
+  }
+}
+verdict units [expr {[dict size $units] >= 20}] "[dict size $units] units, $unlabelled logic cells in none"
+
+# Find the distance from a point to the nearest cluster centre
+set cluster_points {}
+dict for {cluster insts} $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lappend cluster_points [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+set bins [dict create]
+foreach point $cluster_points {
+  lassign $point x y
+  dict lappend bins [list [expr {int($x / 100.0)}] [expr {int($y / 100.0)}]] $point
+}
+set near_bins [dict create]
+proc cluster_distance {x y} {
+  global bins near_bins cluster_points
+  set bin_x [expr {int($x / 100.0)}]
+  set bin_y [expr {int($y / 100.0)}]
+  if {![dict exists $near_bins $bin_x,$bin_y]} {
+    set near {}
+    for {set dx -2} {$dx <= 2} {incr dx} {
+      for {set dy -2} {$dy <= 2} {incr dy} {
+        set key [list [expr {$bin_x + $dx}] [expr {$bin_y + $dy}]]
+        if {[dict exists $bins $key]} {
+          lappend near {*}[dict get $bins $key]
+        }
+      }
+    }
+    dict set near_bins $bin_x,$bin_y $near
+  }
+  set best 1e30
+  set near [dict get $near_bins $bin_x,$bin_y]
+  foreach point $near {
+    set best [expr {min($best, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+  }
+  if {$best > 200.0} {
+    foreach point $cluster_points {
+      set best [expr {min($best, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+    }
+  }
+  return $best
+}
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set blocked_boxes [lmap blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}]
+proc is_blocked {x y} {
+  foreach box $::blocked_boxes {
+    lassign $box lx ly ux uy
+    if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Measure each unit and hold its groups
+foreach unit [lsort [dict keys $units]] {
+  set points [dict get $units $unit]
+  set distances [lsort -real [lmap point $points { cluster_distance {*}$point }]]
+  set within [llength [lmap distance $distances { if {$distance > $spare_reach} continue; set distance }]]
+  set p95 [lindex $distances [expr {int(ceil(0.95 * [llength $distances])) - 1}]]
+  set squares [dict create]
+  foreach point $points {
+    lassign $point x y
+    dict lappend squares [list [expr {int(($x - $core_lx) / 100.0)}] [expr {int(($y - $core_ly) / 100.0)}]] $point
+  }
+  set groups [lmap group [dict values $squares] {
+    if {[llength $group] < 10} continue
+    set group
+  }]
+  if {![llength $groups]} {
+    set groups [lmap point $points { list $point }]
+  }
+  set far {}
+  set farthest 0.0
+  set blocked 0
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $group {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {[is_blocked $x $y]} {
+      incr blocked
+      continue
+    }
+    set distance [cluster_distance $x $y]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $spare_limit} {
+      lappend far [format "%d cells at (%.0f, %.0f) %.0f um" [llength $group] $x $y $distance]
+    }
+  }
+  verdict reach_$unit [expr {![llength $far]}] [format "%d cells, %.1f%% within %.0f um, 95%% within %.1f um,\
+    groups within %.1f um%s%s" [llength $points] [expr {100.0 * $within / [llength $points]}] $spare_reach $p95 \
+    $farthest [expr {$blocked ? ", $blocked in channels" : ""}] \
+    [expr {[llength $far] ? ", [llength $far] beyond $spare_limit um: [join [lrange $far 0 2] {; }]" : ""}]]
+}
 
 # Check the layers
 # Signal pins and wires stay on met1 to met4. Supply straps run on met1, met4
