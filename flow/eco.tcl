@@ -1,6 +1,7 @@
 # Timing ECO on the routed Gunnera-SAS
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/clock_balance.tcl
 set ::clock_tree_built 1
 load_stage 7_route corners $db_dir/7_route
 set_dont_use $dont_use_cells
@@ -34,6 +35,36 @@ set before_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
+
+# Trim the clock trees on the extracted wires
+# The trees were balanced on placement estimates, and routing moves the
+# arrivals of weak cells on long nets most. Every level takes a faster or
+# slower cell of its kind again, on the wires as routed, and early branches
+# and taps get delay cells. The cells that change are legalized and their nets
+# routed again below, with the repair.
+# A delay cell goes in at the clock cell's input, and the legalization below
+# finds it a place.
+set trim_delays 0
+proc trim_pad {input} {
+  global clock_delay_cell trim_delays
+  set block [ord::get_db_block]
+  set name clock_trim_delay$trim_delays
+  incr trim_delays
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] $name]
+  set box [$input getBBox]
+  $delay setLocation [$box xMin] [$box yMin]
+  $delay setPlacementStatus PLACED
+  [$delay findITerm A] connect [$input getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$delay findITerm X] connect $net
+  $input disconnect
+  $input connect $net
+  return $delay
+}
+lassign [balance_clocks $clock_trim_levels $clock_trim_window $clock_balance_limit $clock_balance_cells \
+  trim_pad] trimmed padded
+puts "clock trim: $trimmed cells changed, $padded delay cells"
 
 # Repair setup and hold on the routed design
 remove_fillers
@@ -81,19 +112,27 @@ foreach port [get_ports -filter "direction == input" *] {
 
 # Legalize the new and resized cells only
 # Cells that kept their size are locked, so the placer leaves them and their
-# wires where they are.
+# wires where they are. Clock cells that the trim resized are held firm, so
+# they are freed for the legalization and held again after it.
 set locked {}
+set firm {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  set kept [expr {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]}]
+  if {$kept && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {!$kept && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
 }
 set changed 0
 foreach inst [$block getInsts] {

@@ -152,7 +152,7 @@ $(FLOW_DB)/5_detail.odb: $(FLOW_STAMPS)/detail.stamp
 	@$(call flow_stage,flow/detail_place.tcl,$(FLOW_LOGS)/5_detail.log)
 
 # Clock trees and timing repair at both corners
-FLOW_CTS_IN := $(FLOW_DB)/5_detail.odb flow/settings.tcl flow/cts.tcl constraints/$(DESIGN)_func.sdc \
+FLOW_CTS_IN := $(FLOW_DB)/5_detail.odb flow/settings.tcl flow/cts.tcl flow/clock_balance.tcl constraints/$(DESIGN)_func.sdc \
   $(PNR_HOOKS)
 $(FLOW_STAMPS)/cts.stamp: $(FLOW_CTS_IN) FORCE
 	$(call flow_stamp,$(FLOW_CTS_IN),$(PNR_VERSION) $(TOOL_THREADS))
@@ -173,7 +173,7 @@ $(FLOW_DB)/7_route.odb: $(FLOW_STAMPS)/route.stamp
 	@$(call flow_stage,flow/route.tcl,$(FLOW_LOGS)/7_route.log)
 
 # Timing ECO on the routed design, which writes the final files
-FLOW_ECO_IN := $(FLOW_DB)/7_route.odb flow/settings.tcl flow/eco.tcl flow/extract.tcl \
+FLOW_ECO_IN := $(FLOW_DB)/7_route.odb flow/settings.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl \
   constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
 $(FLOW_STAMPS)/eco.stamp: $(FLOW_ECO_IN) FORCE
 	$(call flow_stamp,$(FLOW_ECO_IN),$(PNR_VERSION) $(TOOL_THREADS) $(FLOW_EXTRACT_VERSION))

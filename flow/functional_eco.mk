@@ -127,7 +127,7 @@ $(ECO_BUILD)/db/7_route.odb: $(ECO_STAMPS)/repair.stamp
 	@grep -E "^nets to route" $(ECO_BUILD)/logs/7_eco_repair.log
 
 # Timing repair, antennas and fill, by the release's own ECO stage
-ECO_TIMING_IN := $(ECO_BUILD)/db/7_route.odb flow/settings.tcl flow/eco.tcl flow/extract.tcl \
+ECO_TIMING_IN := $(ECO_BUILD)/db/7_route.odb flow/settings.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl \
   constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
 $(ECO_STAMPS)/eco.stamp: $(ECO_TIMING_IN) FORCE
 	$(call flow_stamp,$(ECO_TIMING_IN),$(PNR_VERSION) $(TOOL_THREADS) $(FLOW_EXTRACT_VERSION))

@@ -122,41 +122,46 @@ set port_buffer_cell sky130_fd_sc_hd__buf_4
 set chain_counts {clk_link 4 clk_cmd 3 clk_reg 1}
 
 # Clock trees
-# The trees are built by script with the divider at the clock pin. Each
-# register sits six cells below its clock's source: root and trunk at the pin,
-# branch, mid, tap, and a leaf buffer or a copy of its clock gate. Level
-# entries are name, cell, group size, group span in um, and the share of the
-# way towards the source that the cell is pulled. The copy and leaf sizes
-# keep their nets inside the clock slew bar at the typical corner.
+# The trees are built by script with the divider at the clock pin. Every
+# register sits six cells below the pin: a gate (a divider gate, or the
+# always-enabled head of clk_link), root, trunk, branch, mid, a tap or a gate
+# copy of the tap level, and a leaf buffer or a gate copy of the leaf level.
+# Leaf drivers take registers up to a load that keeps the clock pins inside
+# the slew bar at the typical corner, and every tree cell is sized for its
+# load so that cells of one level have about the same delay. Level entries are
+# name, size list, group size, group span in um, and the share of the way
+# towards the source that the cell is pulled. Size lists give each cell with
+# the largest load in pF that it takes.
 set clock_divider_cells {u_clk_gen.*}
 set clock_divider_gate_names {clk_cmd u_clk_gen.u_gate_cmd.u_cell clk_reg u_clk_gen.u_gate_reg.u_cell}
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set clock_head_cell sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_cell sky130_fd_sc_hd__clkbuf_16
-set clock_copy_size 8
-set clock_copy_span 60.0
-set clock_leaf_size 20
-set clock_leaf_span 100.0
-set clock_levels {
-  {tap sky130_fd_sc_hd__clkbuf_16 16 250.0}
-  {mid sky130_fd_sc_hd__clkinv_16 6 700.0}
-  {branch sky130_fd_sc_hd__clkinv_16 4 1e9 0.4}
-  {trunk sky130_fd_sc_hd__clkinv_16 2 1e9 1.0}
-  {root sky130_fd_sc_hd__clkinv_16 8 1e9 1.0}
+set clock_input_cell sky130_fd_sc_hd__clkbuf_8
+set clock_wire_cap 0.0002
+set clock_leaf_load 0.036
+set clock_leaf_span 150.0
+set clock_leaf_sizes {{sky130_fd_sc_hd__clkbuf_4 1e9}}
+set clock_inverter_sizes {
+  {sky130_fd_sc_hd__clkinv_4 0.045} {sky130_fd_sc_hd__clkinv_8 0.1} {sky130_fd_sc_hd__clkinv_16 1e9}
 }
-set clock_balance_window 0.1
-set clock_balance_rounds {
-  {trunk sky130_fd_sc_hd__clkbuf_2 0.5}
-  {branch sky130_fd_sc_hd__clkbuf_2 0.5}
-  {mid sky130_fd_sc_hd__clkbuf_2 0.5}
-  {tap sky130_fd_sc_hd__clkbuf_2 0.35}
-  {leaf sky130_fd_sc_hd__clkbuf_2 0.35}
-  {gate sky130_fd_sc_hd__clkbuf_2 0.35}
-  {leaf sky130_fd_sc_hd__clkbuf_2 0.35}
-  {gate sky130_fd_sc_hd__clkbuf_2 0.35}
-  {leaf sky130_fd_sc_hd__clkbuf_1 0.25}
-  {gate sky130_fd_sc_hd__clkbuf_1 0.25}
+set clock_levels [list \
+  [list tap $clock_inverter_sizes 12 300.0] \
+  [list branch $clock_inverter_sizes 4 1e9 0.5] \
+  [list trunk $clock_inverter_sizes 3 1e9 1.0] \
+  [list root $clock_inverter_sizes 16 1e9 1.0]]
+set clock_balance_window 0.15
+set clock_balance_limit 3.25
+set clock_balance_levels {{root 0.55 2} {trunk 0.55 2} {branch 0.55 2} {tap 0.45 2} {leaf 0.18 0}}
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+set clock_trim_window 0.1
+set clock_trim_levels {{root 0.55 0} {trunk 0.55 0} {branch 0.55 1} {tap 0.45 2} {leaf 0.18 0}}
+set clock_balance_cells {
+  {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_16}
+  {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16}
+  {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 }
 
 # Timing repair
