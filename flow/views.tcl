@@ -8,10 +8,10 @@ if {![file exists $final_dir/$design.odb]} {
   error "no final layout in $final_dir"
 }
 
-# Pick the corner's cells and RC rules
+# Pick the corner's cells
 set corner_views [dict create \
-  ss_100C_1v60 [list slow $slow_lib [dict get $rc_rules slow]] \
-  ff_n40C_1v95 [list fast $fast_lib [dict get $rc_rules fast]]]
+  ss_100C_1v60 [list slow $slow_lib] \
+  ff_n40C_1v95 [list fast $fast_lib]]
 
 # Write the constraints of one mode as read on the final layout
 # Both corners are loaded with their extracted wires, so that the reference
@@ -77,7 +77,7 @@ set corner $::env(FLOW_VIEW_CORNER)
 if {![dict exists $corner_views $corner]} {
   error "unknown corner $corner, not one of [dict keys $corner_views]"
 }
-lassign [dict get $corner_views $corner] role corner_lib corner_rules
+lassign [dict get $corner_views $corner] role corner_lib
 
 # Load the final layout with this corner alone
 # With both corners loaded, the fast timing model takes the slow corner's
@@ -119,17 +119,17 @@ if {$role eq "slow"} {
   puts "wrote $design.v without [join $physical {, }]"
 }
 
-# Extract the routed wires with the corner's rules
-# The SPEF is read before the constraints, whose port budgets count from the
-# clock arrival at the registers.
+# Take the final layout's SPEF of the corner
+# The ECO stage extracted it as sign-off does. It is read before the
+# constraints, whose port budgets count from the clock arrival at the
+# registers.
 set spef $view_dir/${design}_$corner.spef
-foreach {layer ohms} $cut_resistances {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+if {![file exists $final_dir/${design}_$corner.spef]} {
+  error "no extracted wires at $final_dir/${design}_$corner.spef"
 }
-extract_parasitics -ext_model_file $corner_rules
-write_spef $spef
+file copy -force $final_dir/${design}_$corner.spef $spef
 read_spef $spef
-puts "wrote [file tail $spef]"
+puts "wrote [file tail $spef] from the final layout's extraction"
 
 # Read the functional constraints without the port drivers
 # The timing model would count a driver's delay into every arc, and the top
