@@ -8,6 +8,7 @@ Rows C1 to C4 correct the plan after the first full pass, from its layout, sign-
 Rows E1 to E13 come from a fourth reader who was given the requirements and the plan with the scripted clock trees of release 1.1, and worked its farthest registers, crossings, hold, port budgets, clock-pin slew and gate copies through by hand.
 The result column gives what the named test or run showed, mostly in the whole sign-off of run 023 (``runs/021_second_signoff.rst``), and for rows E1 to E13 in the whole sign-off of release 1.1, run 034 (``runs/029_release_1_1.rst``).
 Each fix is part of the Gunnera-SAS implementation plan, in the section named.
+Rows S1 to S7 come from a fifth reader who was given the requirements and the plan's sections Floorplan and Clock trees as rewritten for release 2.0, with the kit's Liberty and SRAM views, and who worked the cases of the section Release 2.0 through them by hand.
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +357,65 @@ Rows F5 and F6 were found by reasoning and by that reader's runs, outside the ch
      - None in the locked testbench.
      - none
      - Open, listed in ``doc/testbench.rst``.
+
+Release 2.0 clock trees and spare cells
+=======================================
+
+Release 2.0 rebuilds the clock trees for power and area and adds spare cells (implementation plan, sections Clock trees and Floorplan).
+A fresh reader worked the latest and earliest register of each clock at ss and ff, the farthest crossing pair, scan shift with the dividers bypassed, a gated branch stopped and started again, and hold across crossings at ff through the two sections, from the kit's Liberty tables, and checked the spare cells against a change of a dozen gates.
+Scan shift, the gated branch and hold across crossings were found sound.
+The result column gives what the routed trials of ``runs/033_clock_tree_rebuild.rst`` showed; the release's whole sign-off has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 24 14 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - S1
+     - A delay cell of the ECO stage's trim adds 0.33 to 0.51 ns against a window of 0.1 ns. The plan's own budget register landed 0.11 ns above the 3.25 ns cap, and a tap 0.11 ns early could land at 3.47 to 3.65 ns, over the 3.5 ns limit, with skew of 0.61 to 0.79 ns.
+     - high
+     - A delay cell after which the subtree reads later than the target is taken out again at both stages, which the plan now states. Still to do: trim by resizing branches and trunks before any delay cell (0.10 to 0.15 ns a step), keep delay cells for deficits of 0.35 ns or more, and leave a margin for the new cell's unextracted wire.
+     - clock report at ss on every routed layout
+     - Open. Run 049 read insertion 3.23 to 3.36 ns and skew 0.50 ns at ss.
+   * - S2
+     - A dozen-gate change near a receive dispatcher, with multiplexers and AND-OR gates, finds about one of each larger kind and 4 or 5 NAND gates within 200 um, so it reaches out to about 330 um.
+     - medium
+     - Eight or nine gates a cluster on the same lattice (two NAND, one NOR, two inverters, one each of ``a21oi``, ``o21ai`` and ``mux2``, a ``buf_4`` in every second cluster), about 4,400 um² more.
+     - floorplan check; a trial remake of the first ECO's change with spares
+     - Open.
+   * - S3
+     - The first metal ECO that uses a spare fails ``spares_open`` and ``spares_tied`` on its final DEF, and reach still counts used spares.
+     - medium
+     - The ECO script writes the list of spares that it uses, and the check leaves them out, fails on an unlisted spare that is connected, and reports reach over unused spares.
+     - the check on a DEF with a used spare missing from the list
+     - Open; needed before the first metal ECO.
+   * - S4
+     - Gate copies near the leaf bar have no weaker size within the leaf slew limit, and below about 10 fF the weaker sizes are faster, so their loads of 10 to 36 fF leave about 0.1 ns of spread under one tap.
+     - low
+     - The plan now states that gate copies are not trimmed in practice. Still to do: narrow the loads of gate-copy groups.
+     - clock report
+     - Text corrected; narrowing open.
+   * - S5
+     - The structure table allowed eight trunks a root, while the budget's root drives twelve (0.40 against 0.52 ns).
+     - low
+     - The table now gives one root for every trunk of its clock, 12 or 13 on clk_link and clk_cmd.
+     - run 049's tree
+     - Text corrected.
+   * - S6
+     - There are no spare registers, and the plan's reason (that a register cannot be clocked or chained in metal) does not hold.
+     - low
+     - The plan now gives the real reason: a spare flop with its clock tied off is an unclocked endpoint, and one on a leaf net loads the tree and adds a register that the equivalence checks must accept. Neither was tried.
+     - none
+     - Open.
+   * - S7
+     - The spare figures came from a working tree before the spare stage was committed.
+     - low
+     - Name the run: the spare stage is in commit 35e2d67, and run 050 of the plan's Spare cells figures is built from it.
+     - run 050's floorplan check
+     - See ``runs/033_clock_tree_rebuild.rst``.
+

@@ -11,6 +11,40 @@ The port and register formats are given in the Gunnera-SAS interface specificati
 The figures in these notes come from the whole sign-off of release 1.1, run 034, and from the hand-off views of its layout (``runs/029_release_1_1.rst``), except where a figure of release 1.2 is given beside them, which comes from run 040 and the views of the ECO's layout (``runs/031_release_1_2.rst``).
 Pin sides and layers, port budgets, clocks and resets follow the implementation plan and do not depend on the layout.
 
+Changes in release 2.0
+======================
+
+Release 2.0 is in progress and not yet released.
+It keeps release 1.2's function, pins, pin positions and outline, and rebuilds the layout with new clock trees and spare cells (Gunnera-SAS implementation plan, sections Clock trees and Floorplan).
+The views below were written by ``make handoff`` of commit 293da77 from the layout of run 050 (commit 3304afc, ``runs/033_clock_tree_rebuild.rst``), which has passed sign-off's power, slack, electrical, clocks and placement checks but not a whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - view
+     - release 1.2 (run 040)
+     - release 2.0 layout (run 050)
+   * - LEF pins and shapes
+     - 858 pins, 1,098 shapes
+     - the same, at the same places
+   * - clock latency in the Liberty view at ss (``min_clock_tree_path`` to ``max_clock_tree_path``)
+     - 1.97 to 3.48 ns
+     - 2.47 to 3.55 ns
+   * - the same at ff
+     - 0.78 to 1.42 ns
+     - 0.93 to 1.45 ns
+   * - Liberty arcs against the layout's own timing, ss and ff
+     - within 8.6 and 5.3 ps
+     - within 9.5 and 2.0 ps
+   * - views' SDC read on the layout, func: worst setup and hold
+     - +0.252 and +0.137 ns, against sign-off's +0.559 and +0.135 ns
+     - +1.316 and +0.104 ns, against sign-off's +1.318 and +0.105 ns
+
+The clock pin now meets a single ``clkbuf_8`` input, where release 1.2 loaded it with a ``clkbuf_16`` and the two divider gates.
+The earliest registers of release 2.0 are clocked about 0.5 ns later at ss than release 1.2's, because the new trees balance by the choice of their cells and leave no near register far ahead of the others, so a top level that balances its own clock to the block's latency sees a narrower spread.
+The views' SPEF now equals sign-off's extraction, where release 1.2's views were extracted by the layout tool and read setup 0.31 ns low.
+
 Changes in release 1.2
 ======================
 
@@ -41,7 +75,7 @@ The only change that you can see at the ports is the answer to a TASK frame of t
      - NAKed by the link layer
      - unchanged
 
-The timing views, the netlist and the SPEF of release 1.2 are written from the ECO's layout with ``make eco1-handoff``, into ``build/eco1/views``.
+The timing views, the netlist and the SPEF of release 1.2 are written from the ECO's layout with ``make eco1-handoff`` of commit 46e0ae9, into ``build/eco1/views``.
 Timing figures in these notes that differ between the releases are given for both.
 
 Pins

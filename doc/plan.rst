@@ -862,6 +862,290 @@ The band is about 486 um tall, which is 486 / 0.68 = 714 met3 tracks, and the bu
 Even if the via stacks where the met4 straps meet the cell rails took half of the tracks at each strap, 357 would remain.
 The bus adds 288 clk_link sinks at the two far edges, which the clk_link tree reaches on its longer trunk.
 
+Spare cells
+-----------
+
+The block carries clusters of spare gates so that a later change of function can be made in the metal layers alone.
+Each cluster is a row of four gates beside its own tie cell, and every unit's logic has a cluster within about 100 um.
+The spare stage (``flow/spares.tcl``) places them after global placement, and detailed placement then legalizes them with the rest of the design.
+It reads ``4_place`` and writes ``4_spares``.
+
+.. list-table:: Contents of a cluster
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - kind
+     - cell
+     - per cluster
+     - reason
+   * - ``nand``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 1
+     - with the NOR and the inverter, builds any function
+   * - ``nor``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 1
+     - as the NAND
+   * - ``inv``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 1
+     - polarity and light buffering, at the width of ``inv_1``
+   * - ``aoi``, ``oai``, ``mux`` or ``buf``
+     - ``sky130_fd_sc_hd__a21oi_1``, ``o21ai_1``, ``mux2_1`` or ``buf_4``
+     - 1
+     - the four larger kinds take turns, each cluster getting the kind whose nearest copy is furthest away
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - its ``LO`` output holds every spare input
+
+The AND-OR and OR-AND spares are the inverting ``a21oi`` and ``o21ai``.
+Synthesis chose these about ten times as often as ``a21o`` and ``o21a`` in this design (4,903 against 433 in the synthesized netlist), so a change that is synthesized and mapped by hand will mostly ask for them, and they take two thirds of the area.
+The multiplexer is the usual form of a change that picks a new value under a new condition.
+The buffer is ``buf_4``, the size that the flow gives the port buffers, so that a spare can drive a new net of a few hundred microns.
+
+Every spare input is on the ``LO`` net of its cluster's tie cell, ``HI`` is left open for a change that needs a one, and every spare output is left open.
+The spares, their tie cells and the tie nets are held (``dont_touch``) in the database, so that repair neither sizes, buffers nor removes them.
+Like every tie cell, the spare ones are legalized with one free site on each side (npc.2).
+Instances are named ``spare_<cluster>_<kind><n>``, for example ``spare_c042_nand0``, the tie cell ``spare_<cluster>_tie`` and its net ``spare_<cluster>_tie_lo``.
+
+There are no spare flip-flops, so a change that adds a register cannot be made in the metal layers.
+A spare scan flip-flop could be clocked from a nearby leaf net and stitched into a chain by metal alone, but with its clock pin tied off it is a register without a clock, which the flow's checks fail as an unclocked endpoint, and on a leaf net it loads the tree and adds a register that the equivalence checks must accept.
+Neither form was tried.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+The spare stage first finds the unit of every logic cell.
+Registers, clock gates and macros carry the name of their unit's instance (``u_cmd_intake``, ``u_rx_dispatch0`` and so on).
+Synthesis names the gates between them anew, so a gate takes the unit of the nearest register or macro that it feeds, or else the unit of a cell that drives it.
+Placement and repair buffers are counted with the unit that they serve.
+The 45 tie cells of output ports belong to no unit.
+
+Cluster sites stand on a hexagonal lattice centred on the core, 173.2 um apart in rows 150 um apart, so that no point of the core is further than 100 um from a site.
+A site is kept if at least ten logic cells have it as their nearest site.
+A site that falls in a macro, a halo or a channel's soft blockage, or within 10 um of one or of the core edge, moves to the nearest free logic cell among those.
+The stage then groups each unit's cells by 100 um square of the core.
+A square of ten cells or more whose centre lies further than 100 um from every cluster gets one more cluster, at the free logic cell nearest that centre.
+
+You can trade count against reach with the lattice spacing alone (``spare_reach`` in ``flow/spares.tcl``).
+The table gives what each spacing gave on the same placement, measured by the floorplan check after detailed placement.
+
+.. list-table:: Reach against count (placed DEF, 53,623 synthesized cells)
+   :header-rows: 1
+   :widths: 16 12 12 14 16 16 14
+
+   * - lattice reach (um)
+     - clusters
+     - gates
+     - share of synthesized cells
+     - logic within 100 um
+     - worst unit, 95th percentile (um)
+     - units that fail
+   * - 100
+     - 174
+     - 696
+     - 1.30%
+     - 99.7%
+     - 93.4
+     - 0 of 33
+   * - 120
+     - 134
+     - 536
+     - 1.00%
+     - 89.8%
+     - 116.9
+     - 12 of 33
+   * - 140
+     - 98
+     - 392
+     - 0.73%
+     - 72.6%
+     - 132.4
+     - 28 of 33
+   * - 170
+     - 70
+     - 280
+     - 0.52%
+     - 50.2%
+     - 159.8
+     - 30 of 33
+
+The worst unit counts units of 100 cells or more.
+At a placement density of 0.30 the logic covers the whole free core, and even a single unit spreads across much of it, so reach, not the cell count, sets the number of clusters.
+A 100 um circle holds about 1% of the free core, so 1% of the cells, spread evenly, leaves about five spare gates within 100 um of any point.
+The lattice is set for 100 um, which takes 174 clusters and 696 gates, or 1.3% of the synthesized cells.
+With the tie cells that is 870 cells and 3,862 um², 0.44% of the placed cell area, and the placed utilization stays at 50.3%.
+A lattice set for 1% (120 um) leaves a tenth of the logic beyond 100 um and fails the check for 12 units.
+Three gates a cluster at 100 um would also come to 1%, but would take the inverter or the NOR out of most clusters.
+
+Reach of the changed units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch of the first functional ECO changed a few terms of the intake's response code and purge request and of each receive dispatcher's ``cmd_valid``, and added no register.
+The table counts the spare gates near those registers.
+
+.. list-table:: Spare gates near the units of the first ECO (placed DEF)
+   :header-rows: 1
+   :widths: 22 26 13 13 13 13
+
+   * - unit
+     - changed registers
+     - within 100 um of one of the unit's registers
+     - within 100 um of a changed register
+     - within 150 um
+     - within 200 um
+   * - ``u_cmd_intake``
+     - ``reject0_code``, ``reject1_code``, ``reject*_valid`` (10)
+     - 136
+     - 4 to 8
+     - 5 to 12
+     - 16 to 28
+   * - ``u_rx_dispatch0``
+     - ``cmd_valid``
+     - 88
+     - 4
+     - 8
+     - 24
+   * - ``u_rx_dispatch1``
+     - ``cmd_valid``
+     - 120
+     - 4
+     - 12
+     - 18
+
+Every changed register has a NAND, a NOR, an inverter and one larger gate within 100 um, and at least five spare gates within 150 um.
+A change of a dozen gates at one point draws on the clusters within about 200 um.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The floorplan check (``scripts/check_floorplan.tcl``) holds the spares on the placed DEF and on the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - fails when
+   * - ``spares``
+     - there is no cluster, one of the seven gate kinds is missing, or a cluster lacks exactly one tie cell, its NAND, NOR and inverter, or a fourth gate. The line counts the spares by kind.
+   * - ``spares_open``
+     - a spare output reaches a cell or a port, or a spare tie cell feeds anything but its own cluster's spares (antenna diodes are allowed)
+   * - ``spares_tied``
+     - a spare input is not on a net driven by its own cluster's tie cell
+   * - ``spares_scan``
+     - a pin of a spare sits on a net of a scan chain, including the nets through the chains' buffers
+   * - ``units``
+     - fewer than 20 units were found
+   * - ``reach_<unit>``
+     - a group of the unit's cells has no cluster within reach, as defined below
+
+A unit's cells are grouped by 100 um square of the core, and the centre of every square that holds ten of them or more must lie within 110 um of a cluster's centre (the mean of its cells' centres).
+A unit with no such square is held cell by cell.
+A centre in a blockage is left out, because no spare may stand in a channel and the middle of a channel is up to 200 um from a free row.
+The 10 um above the lattice's 100 um leaves room for legalization and for the cells that the clock trees and repair add.
+For each unit the line also gives its share of cells within 100 um of a cluster, the 95th percentile of that distance, and the furthest group centre.
+Removing any one of 145 of the 174 clusters fails the check.
+The other 29 stand on the core edge or beside a macro, where the logic that they serve also lies within 110 um of another cluster.
+
+The check was seen to fail on three copies of the placed DEF: with the cluster nearest the intake's registers removed (``reach`` failed for the intake, purge, nexus table, register block and clock divider), with a spare NAND's output added to a register's net (``spares_open`` and ``spares_scan``), and with one spare input taken off its tie net (``spares_tied``).
+
+Figures
+~~~~~~~
+
+The tables of this section come from ``make flow`` and ``make flow-final`` at eight threads on commit eaa2806 with the spare stage added, before it was committed as 35e2d67, and the trial spacings from the same placement.
+Run 050, the flow of commit 3304afc with the rebuilt clock trees, placed the same 174 clusters, and the check of its final layout passed with the intake at 100.0% within 100 um, each receive dispatcher at 99.7%, and every unit's groups within 101.4 um of a cluster.
+
+.. list-table:: Reach by unit, placed DEF
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - unit
+     - cells
+     - within 100 um
+     - 95th percentile (um)
+     - furthest group (um)
+   * - ``u_cmd_intake``
+     - 4,525
+     - 100.0%
+     - 88.5
+     - 93.9
+   * - ``u_rx_dispatch0``
+     - 2,891
+     - 99.6%
+     - 90.9
+     - 87.6
+   * - ``u_rx_dispatch1``
+     - 2,776
+     - 100.0%
+     - 88.4
+     - 94.6
+   * - ``u_resp_router``
+     - 11,740
+     - 99.5%
+     - 89.2
+     - 99.2
+   * - ``u_tag_state``
+     - 10,751
+     - 99.6%
+     - 89.9
+     - 99.5
+   * - ``u_hazard_check``
+     - 8,940
+     - 100.0%
+     - 88.3
+     - 100.8
+   * - ``u_key_hi``
+     - 138
+     - 95.7%
+     - 93.4
+     - 46.5
+   * - ``u_ctx_hi``
+     - 580
+     - 97.6%
+     - 90.3
+     - 81.0
+   * - all 33 units
+     - 77,441
+     - 99.7%
+     -
+     - 100.8
+
+The floorplan check's report lists every unit.
+On the final DEF, with 87,842 logic cells after the clock trees and repair, the check passed as well, with 99.5% of the logic within 100 um, every group within 101.5 um and the intake at 99.9% with a 95th percentile of 89.4 um.
+
+The spares cost the layout little.
+A flow of the unchanged commit to the final layout, in a build folder of its own, gave the figures without them.
+
+.. list-table:: Final layout with and without spares (flow's own figures at the end of the ECO stage)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - without spares
+     - with spares
+   * - components in the final DEF, taps and fill included
+     - 480,732
+     - 481,762
+   * - utilization
+     - 53.3%
+     - 53.3%
+   * - worst setup slack (ns)
+     - +1.08
+     - +1.04
+   * - worst hold slack (ns)
+     - +0.14
+     - +0.14
+   * - routed wire (um)
+     - 6,702,948
+     - 6,714,954
+   * - router violations
+     - 0
+     - 0
+
+No spare was resized or lost on the way, and legalization in the later stages moved spares by 12.7 um at most.
+
 Power grid
 ==========
 
@@ -919,138 +1203,327 @@ Clock trees
 ===========
 
 The three trees are built by ``flow/cts.tcl`` from the database, without the tree builder.
-The clk_link pin stands at the south edge of the die, 0.8 mm from its centre and 3.3 mm from the far corners, and every tree starts there.
+Release 2.0 rebuilt them to take less power and area than the trees of releases 1.1 and 1.2, with every clock target kept.
+The clk_link pin stands at the south edge of the die, 0.8 mm from its centre and 3.3 mm from the far corners.
 The divider of ``clk_gen`` (its counter and both gates) is placed beside the pin, so clk_cmd and clk_reg start where clk_link arrives.
-A ``sky130_fd_sc_hd__clkbuf_16`` head buffer stands in for the divider gates at the start of the clk_link tree, which keeps the load on the pin small.
 
-Every register sits six cells below its clock's source:
+Structure
+---------
+
+Every register clock pin sits seven cells below the clk_link pin:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 12 54
+   :widths: 14 26 22 38
 
    * - level
      - cell
      - group
      - placement
+   * - input buffer
+     - ``clkbuf_8``
+     - the three gates
+     - beside the pin
+   * - gate
+     - ``sdlclkp_4``: the clk_link head, or a divider gate
+     - one root
+     - beside the input buffer
    * - root
-     - ``clkinv_16``
-     - up to 8 trunks
-     - beside the source
+     - ``clkinv``, sized for its load
+     - every trunk of its clock (12 or 13 on clk_link and clk_cmd)
+     - beside its gate
    * - trunk
-     - ``clkinv_16``
-     - up to 2 branches
+     - ``clkinv``, sized
+     - up to 3 branches
      - beside the source; carries the long run into the die
    * - branch
-     - ``clkinv_16``
-     - up to 4 mids
-     - 40% of the way from its mids' centre towards the source, which splits the long run between trunk and branch
-   * - mid
-     - ``clkinv_16``
-     - up to 6 taps within 700 um
-     - centre of its taps
+     - ``clkinv``, sized
+     - up to 4 taps
+     - half way from its taps' centre towards the source
    * - tap
-     - ``clkbuf_16``
-     - up to 16 leaves and gates within 250 um
+     - ``clkinv``, sized
+     - up to 12 leaf drivers within 300 um
      - centre of its group
-   * - leaf or gate copy
-     - ``clkbuf_16`` or ``sdlclkp_4``
-     - up to 20 registers or macro clock pins within 100 um, or up to 8 registers of one gate within 60 um
-     - centre of its registers
+   * - leaf driver
+     - ``clkbuf_4`` leaf buffer, or a copy of the register's functional gate (``sdlclkp``)
+     - registers and macro clock pins up to 36 fF of estimated load within 150 um
+     - centre of its group
 
-Groups are cut in halves across their longer side until they meet the size and span of their level.
-The four inverting levels keep the clock's sense, so every tap and leaf passes a rising clock edge.
-Each functional clock gate (``sdlclkp``, 417 of them after synthesis) is copied beside every group of its registers, with the same enable and test enable.
-The two divider gates are never copied, so each generated clock keeps its one source pin, and the divider's counter registers hang on a clk_link leaf like any other.
-The gates' registers are spread by placement (one nexus-table entry's 89 registers over 1.5 mm), and a single gate driving them would need a tree of its own behind a weak cell.
-The copies take the place of leaf buffers, so gated and free registers sit at the same depth.
-An ``sdlclkp_4`` can drive about 0.047 pF before its output slew passes the 150 ps clock-pin bar at the typical corner, and eight registers within 60 um (about 19 fF of pins and 15 fF of wire) stay below that with room.
-A copy's enable is timed to the copy like any register input, and the flow's repair and sign-off's slack check hold it.
+The input buffer is the clk_link pin's only load, because every input port meets a buffer before any logic.
+Its three loads are the two divider gates and the head of clk_link, an always-enabled copy of the divider's gate cell (``sdlclkp_4`` with its enable tied high and its test enable tied low).
+Each of the three drives one root inverter beside it, so all three clocks leave the pin through the same cells with the same loads, and no clock is padded to match the divider's delay.
+The four inverting levels keep the clock's sense, so every leaf driver passes a rising clock edge.
 
-Between them the trunk and branch nets carry the clock up to 3.3 mm from the pin, so they are routed on met3 and met4 at double width and spacing, like every net above the leaves and copies.
-The transition limit of 0.75 ns at ss binds these nets before any other.
-Pulling the branches towards the pin keeps each trunk net below about 1.6 mm, and the flow's estimate of the worst branch input slew at ss below 0.4 ns.
+A leaf group is cut by halves across its longer side until its estimated load, the pins plus a Steiner estimate of the wire at 0.2 fF/um, is at most 36 fF and its span at most 150 um.
+Each cut splits the parts that the group needs as evenly as it can, and a group of a quarter of the bar or less joins its nearest neighbour, so leaf drivers carry similar loads.
+An ``sdlclkp_4`` or a ``clkbuf_4`` at 36 fF gives about 120 ps of slew at the typical corner, inside the 150 ps clock-pin bar, with room for the routed wire that the estimate misses.
+Free registers and macro clock pins hang on leaf buffers.
+The registers of each functional clock gate are grouped the same way, the gate drives its first group, and a copy of the gate, with the same enable and test enable, drives each other group.
+A copy's enable is timed to the copy like any register input.
+The upper levels group their elements by count and span, and each cell is sized for its load from ``clkinv_4``, ``clkinv_8`` and ``clkinv_16``, at bars set so that the three sizes have about the same delay.
+
+The nets above the leaf drivers are routed on met3 and met4 at double width and spacing.
+
+Choices
+-------
+
+The trees were rebuilt from the cost of release 1.2's (below), and three directions were weighed on trial layouts of this floorplan.
+
+A tree that spreads each clock from the die centre on trunks of equal length (an H-tree) was not built.
+The clk_link pin stands at the south edge, so such a tree starts 0.8 mm from the pin, and its binary levels need six inverters to reach tap regions of about 200 um over a 3.3 by 1.7 mm core.
+With the input buffer, the gate and the leaf driver that is nine cells, about 3.9 ns at ss against the 3.5 ns limit, where the tree below reaches every register in seven.
+The macro rows also stand in the way: 12 of the 16 points of the fourth H level fall inside a macro, and clock wires cannot cross a macro below met5, so the detours undo the equal lengths.
+The tree below gets the same effect from its cells instead: every register sits under the same cells, every cell is sized for its load so that one level's cells have about the same delay, and the balance closes what wire lengths leave open by choosing each cell's size again.
+
+Gating higher in the tree, with one copy of a gate for each neighbourhood of its registers driving leaf buffers, was built and routed.
+It cut the gates and copies to 1,370 (against 4,315 in release 1.2) and the flow's clock power estimate by a further 11%, but it puts a buffer level between the taps and the registers.
+Routed, it reached 3.35 ns at ss, and the input buffer that the clock port needs adds 0.25 ns to every path, so each gate copy drives its registers directly, as in release 1.2, but up to the slew bar's real room (36 fF of estimated load) where release 1.2 stopped at eight registers within 60 um.
+That cuts the gates and copies to 2,743, against 4,315 in release 1.2.
+
+Padding the near registers up to the latest arrival, as release 1.2 did with 2,970 delay cells, is replaced by the choice of cells.
+Delay cells are added only ahead of the upper levels and the taps, where one cell serves a whole subtree.
+
+Cost of the release 1.2 trees
+-----------------------------
+
+The three trees of release 1.2 take 45.3 mW of the block's 125.2 mW at the typical corner and 154,930 um² of cell area, in release 1.2's sign-off of the ECO layout (run 041).
+The figures come from ``scripts/clock_classes.py``, which walks the clock network from the clk_link pin through every buffer, inverter, clock gate and delay cell down to the register and macro clock pins, and books sign-off's per-instance power to classes.
+A cell's internal and leakage power is booked to its own class.
+The switching power that the power table books on a driver is split over the loads of its net in proportion to their capacitance, with the wire taken from sign-off's extraction and the pins from the typical Liberty.
+The wire's share goes to the clock nets' wire, the share of the register and macro pins to their own rows, and the share of a clock cell's input to that cell's class.
+The walk finds 9,048 clock cells, which are exactly the instances that sign-off counts as clock power, and the classes add up to sign-off's clock power to the microwatt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - cells
+     - area (um²)
+     - power (mW)
+     - share
+   * - head (``clkbuf_16``)
+     - 1
+     - 25
+     - 0.01
+     - 0.0%
+   * - roots (``clkinv_16``)
+     - 5
+     - 150
+     - 0.05
+     - 0.1%
+   * - trunks (``clkinv_16``)
+     - 27
+     - 811
+     - 0.32
+     - 0.7%
+   * - branches (``clkinv_16``)
+     - 44
+     - 1,321
+     - 0.51
+     - 1.1%
+   * - mids (``clkinv_16``)
+     - 144
+     - 4,324
+     - 1.59
+     - 3.5%
+   * - taps (``clkbuf_16``)
+     - 638
+     - 15,965
+     - 7.17
+     - 15.8%
+   * - leaf buffers (``clkbuf_16``)
+     - 901
+     - 22,547
+     - 10.12
+     - 22.4%
+   * - divider gates (``sdlclkp_4``)
+     - 2
+     - 45
+     - 0.01
+     - 0.0%
+   * - functional gates (``sdlclkp_4``)
+     - 417
+     - 9,392
+     - 0.92
+     - 2.0%
+   * - gate copies (``sdlclkp_4``)
+     - 3,898
+     - 87,789
+     - 9.23
+     - 20.4%
+   * - delay cells (``clkbuf_1`` and ``clkbuf_2``)
+     - 2,970
+     - 12,557
+     - 4.71
+     - 10.4%
+   * - other (one ``buf_1``)
+     - 1
+     - 4
+     - 0.00
+     - 0.0%
+   * - clock nets' wire (56.9 pF)
+     -
+     -
+     - 8.24
+     - 18.2%
+   * - register clock pins (13,737 pins, 31.6 pF)
+     -
+     -
+     - 2.35
+     - 5.2%
+   * - macro clock pins (16 pins, 0.11 pF)
+     -
+     -
+     - 0.02
+     - 0.1%
+   * - total
+     - 9,048
+     - 154,930
+     - 45.27
+     - 100%
+
+clk_link takes 30.1 mW of the total, clk_cmd 14.9 mW and clk_reg 0.3 mW.
+The released layout has the same 9,048 cells, and its own sign-off gives 45.2 mW because its clock nets carry 0.46 pF less wire.
+
+Every tap and leaf is a ``clkbuf_16``, and the two levels cost 17.3 mW, most of it inside the cells.
+A clk_link leaf spends 12.8 uW of internal power, while its mean load of 20 fF (5.1 register pins and their wire) takes 4.9 uW to switch at 75 MHz.
+A tap drives 8.2 cells on average, and a clk_link tap's mean load of 47 fF takes 11 uW to switch, against 13.2 uW of the tap's own internal power.
+Counted as the power table counts them, with the switching of the nets they drive, the 1,540 ``clkbuf_16`` cells take 24.6 mW, or 54% of clock power.
+At these loads the cell's own internal power costs more than the load it drives, and at the leaves more than twice as much.
+
+Each functional gate is copied beside every group of its registers, and each gate copy drives at most 8 registers within 60 um.
+The registers of one gate are spread by placement, so the halving meets the 60 um span long before the count of 8.
+A copy drives 1.9 registers on average, and 1,804 of the 3,898 copies drive a single register.
+A copy costs mostly the internal power of its latch and clock stage, which switch with the clock whether the copy is enabled or not (2.5 uW a copy on clk_link and 1.0 uW on clk_cmd).
+Its clock pin (4.5 fF) is about twice a register's (2.3 fF).
+The gating itself saves most of the load behind the gates.
+The 15.4 pF behind the clk_link gates switches at an average of 7.7 MHz and the 15.5 pF behind the clk_cmd gates at 0.12 MHz, so all the gated nets together cost 0.39 mW.
+The originals and copies together take 97,181 um², which is 63% of the trees' area.
+
+The delay cells pad the near registers up to the latest arrival of all three clocks, because the balance window is 0.1 ns and one target serves every clock.
+That target is a clk_cmd register behind a functional gate.
+Every clk_link and clk_reg register therefore has at least one delay cell above it (2.3 and 2.9 on average), and 41% of the clk_cmd registers have one.
+Of the 2,970 delay cells, 2,565 stand ahead of leaves and gate copies, where there are the most cells to pad, and 250 stand ahead of taps.
+They cost 3.5 mW of their own and 1.3 mW on their inputs, and the nets they drive hold 1.3 pF of wire at normal width, because they were added after the double-width rule was assigned.
+
+The 220 ``clkinv_16`` cells of the roots, trunks, branches and mids cost 2.5 mW.
+Their own internal power is small, and most of their cost is the switching of their inputs, because a ``clkinv_16`` input is 40 fF.
+The mids show this best, with 1.04 mW of their 1.59 mW on their 144 inputs.
+
+The clock nets hold 56.9 pF of wire, which costs 8.2 mW.
+The nets of the head, roots, trunks, branches, mids and taps are routed at double width and spacing on met3 and met4, and they hold 36.6 pF of the wire and 6.5 mW of its power.
+The taps' nets carry the most wire (16.5 pF in 638 nets), followed by the mids' (7.9 pF) and the branches' (7.5 pF).
+The trunks' and branches' long runs carry about 175 fF a net, and the trunks' 27 nets hold 4.7 pF.
+The leaves' nets add 7.4 pF and 1.3 mW, and the 11.5 pF behind the gates costs little because those nets rarely switch.
+
+The 13,737 register clock pins and the 16 macro clock pins cost 2.4 mW.
+This is the load that any tree must switch, and the other 42.9 mW is spent by the tree itself.
+One ``buf_1`` (``antload97``) hangs on the net of ``clk_link_trunk9`` with its output unconnected, and two antenna diodes sit on clk_cmd nets, which together take under 2 uW.
+
+The split was checked against the power table.
+On the nets that no functional gate drives, the switching power divided by C V² gives 75.00 MHz for clk_link, 37.49 MHz for clk_cmd and 18.74 MHz for clk_reg, which are the clocks' own rates.
+This holds only when each load pin is taken at the larger of its rise and fall capacitance, as the power table takes it.
+The wire must come from the extraction that the power table used, because the flow's own extraction of the same layout gives 63.4 pF of clock wire, 11% more.
+
+You can repeat the table for any layout and its sign-off folder with ``scripts/clock_classes.py``, which takes the final DEF, the typical Liberty views, sign-off's typical SPEF and its per-instance power table (``power/instances.tsv``), and fails on a clock cell that it cannot class or price.
+The name patterns that set the classes stand at the top of the script and follow the tree's cell names.
 
 Balancing
 ---------
 
-The tree is balanced by delay cells at the inputs of its cells, level by level from the trunks down to the leaves and gate copies.
-A cell gets delay cells when its latest register is clocked more than 0.1 ns before the latest register of all three clocks.
-Because the target is one figure for all three clocks, the same rounds balance the crossing pairs, and the clk_link trunks take the delay of the divider gates.
-Each round adds as many cells as fit in the deficit at a step above the cell's real delay there (0.5 ns for a ``clkbuf_2`` ahead of an inverter, 0.35 ns ahead of a buffer or gate, 0.25 ns for a ``clkbuf_1``), so the padding never makes the latest register later.
-The last two rounds use ``clkbuf_1`` at the leaves and gates, which leaves each cell's latest register at most 0.35 ns early.
+The tree is balanced by construction first.
+Every register sits under the same seven cells, the three gates carry the same cell and load, and every cell above the leaves is sized for its load, so that near and far registers see about the same delay although their wires differ.
+What wire lengths and loads leave open is closed by the choice of cells, twice.
+
+At the tree stage, on placement estimates at ss, the levels are taken from the roots down.
+At each level the latest register of all three clocks sets the target, capped at 3.25 ns.
+A cell whose latest register is more than 0.15 ns earlier takes the slower cell of its kind (a weaker inverter, a weaker buffer or clock delay buffer in place of a leaf buffer, a weaker gate copy) that brings it closest to half the window below the target, as far as its output slew allows: 0.55 ns at ss above the taps, 0.45 ns at the taps and 0.18 ns at the leaf drivers, which keeps the clock pins inside the 150 ps bar at the typical corner.
+Leaf drivers have little room: a gate copy near the bar has no weaker size within the slew limit, and below about 10 fF the weaker sizes are faster, so gate copies are not trimmed in practice, and the loads of their groups, from about 10 fF to the bar, leave about 0.1 ns of spread under one tap.
+A root, trunk, branch or tap that is still early gets up to two ``clkbuf_2`` delay cells ahead of it, one at a time, and a delay cell that would overshoot the target is taken out again.
+No leaf driver is padded.
+
+Routing moves the arrivals of weak cells on long nets most, so the ECO stage takes the levels again on the extracted wires, with a window of 0.1 ns.
+A cell within the window of the target may first take a faster cell of its kind, or lose a delay cell ahead of it, where that brings its latest register earlier.
+Branches and taps that are early may get one or two delay cells, which the ECO stage places and routes with its repair.
+As at the tree stage, a delay cell after which the subtree's latest register reads later than the target is taken out again.
+The new cell's own nets have no extracted wire in that session, so a delay cell can still land up to about 0.1 ns late: on the routed trial of run 049, one tap's delay cell put its latest register 0.11 ns above the cap.
 Macro clock pins hang on leaves with registers but do not enter the balance, and their paths are timed as they fall.
 Hold at ff in both modes is repaired by the flow after the tree, and sign-off's slack check covers it.
 
 Insertion budget
 ----------------
 
-The budget below follows the latest register of all three clocks at ss, a clk_cmd register behind a functional gate, on the routed layout of the release with sign-off's extraction (run 034 in ``runs/029_release_1_1.rst``).
-Every figure carries the constraints' 5% late derate, and the net column gives the driver's distance to its farthest load.
+The budget below follows the latest register of all three clocks at ss on the routed layout of run 050 (``runs/033_clock_tree_rebuild.rst``), with the flow's extraction, which equals sign-off's.
+Every figure carries the constraints' 5% late derate, each delay counts the wire into the next cell's input, and the arrival is of the edge that reaches the register as a rising one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 28
+   :widths: 34 14 14 38
 
    * - stage
-     - load (pF)
      - delay (ns)
      - arrival (ns)
-     - net
-   * - clk_link pin
-     - 0.029
-     - 0.08
-     - 0.08
-     - 20 um to the divider
-   * - divider gate ``sdlclkp_4``
-     - 0.083
+     - load
+   * - clk_link pin, from the port's driver
+     - 0.02
+     - 0.02
+     - the input buffer
+   * - input buffer ``clkbuf_8``
+     - 0.25
+     - 0.27
+     - three gates beside it
+   * - head gate ``sdlclkp_4``
+     - 0.46
+     - 0.73
+     - one root
+   * - root ``clkinv_16``
+     - 0.45
+     - 1.18
+     - 12 trunks beside it
+   * - trunk ``clkinv_16``
      - 0.60
-     - 0.68
-     - two roots beside it
-   * - root
-     - 0.184
+     - 1.78
+     - three branches up to 1.2 mm away
+   * - branch ``clkinv_16``
+     - 0.75
+     - 2.53
+     - four taps, the last 0.20 ns of wire away
+   * - tap ``clkinv_16``
      - 0.36
-     - 1.04
-     - five trunks beside it
-   * - trunk
-     - 0.440
-     - 0.40
-     - 1.44
-     - 1.6 mm to two branches
-   * - branch
-     - 0.335
-     - 0.60
-     - 2.04
-     - 1.1 mm to two mids
-   * - mid
-     - 0.124
-     - 0.33
-     - 2.37
-     - 0.2 mm to five taps
-   * - tap
-     - 0.156
-     - 0.44
-     - 2.81
-     - 0.1 mm to twelve gates and leaves
-   * - functional gate
-     - 0.025
-     - 0.47
-     - 3.28
+     - 2.89
+     - seven leaf drivers
+   * - gate copy ``sdlclkp_4``
+     - 0.46
+     - 3.35
      - seven registers
 
-That path holds eight cells from the pin and no delay cell, so it is the path that sets the target of the balance.
-The wire of the upper levels costs mostly through the load it puts on their cells, about 0.13 ns per mm behind an inverter, while its own resistance adds under 0.1 ns.
-Trees of buffers at the upper levels were 0.3 to 0.7 ns slower in the trials (``runs/028_scripted_clock_tree.rst``), because a ``clkbuf_16`` costs about 0.27 ns before its load and a ``clkinv_16`` about 0.12 ns.
-The divider gate and the branch are the slowest stages: the gate is a weak cell with two inverters to drive, and the branch takes the slow edge of the trunk's long net.
+The input buffer, the gate and the root take 1.18 ns before any distribution, and the trunk and branch, which carry the clock over up to 2.5 mm, take 1.35 ns.
+The latest clk_cmd register arrives at 3.37 ns through a branch that the balance slowed with a delay cell, and the latest clk_reg register at 3.26 ns, so the tree leaves 0.13 ns below the 3.5 ns limit at ss.
+At tt the latest register arrives at 1.90 ns and at ff at 1.30 ns.
+
+Skew budget and margins
+-----------------------
+
+Skew is at most 0.6 ns within each domain, and also between each clk_link register and each divided-clock register that it exchanges data with, in both modes.
+It is taken on the mean of each register's early and late arrival, so the 5% derates do not count as skew, while insertion takes the late arrival.
+The tree aims below 0.6 ns by the margins that the flow cannot see when it balances:
+
+- Routing. The first balance works on placement estimates, and on the trial layouts the spread of the routed registers came out 0.10 to 0.15 ns wider than the estimate's (runs/033). The ECO stage's trim takes most of that back on the extracted wires.
+- Corners. Skew grows with delay, so ss sets it: run 050 reads at most 0.28 ns at tt and 0.20 ns at ff where ss reads 0.42 ns.
+- Repair after the trim. The ECO stage's setup and hold repair and its routing move the clock cells' loads a little after the trim, by a few picoseconds at a register.
+- Hold across crossings. A clk_link launch into a clk_cmd or clk_reg register, or back, gets hold repair only from the flow, which repairs to a margin of 0.1 ns at ff on propagated clocks. Skew does not add to that margin, because the repair sees it.
+
+The balance therefore takes a window of 0.15 ns on the estimates and 0.1 ns on the extracted wires, and caps its target at 3.25 ns, so that a late branch cannot draw the tree past the insertion budget.
+The routed layout of run 050 reads 0.42 ns of skew within clk_cmd at ss, 0.42 ns within clk_link, 0.17 ns within clk_reg, and 0.34 and 0.33 ns across the crossings, which leaves 0.18 ns below the limit.
 
 Skew and checks
 ---------------
 
-Skew is at most 0.6 ns within each domain, and also between each clk_link register and each divided-clock register that it exchanges data with, in both modes.
-It is taken on the mean of each register's early and late arrival, so the 5% derates do not count as skew, while insertion takes the late arrival.
 Insertion delay and both kinds of skew are measured by ``scripts/clock_report.tcl`` in both modes at every corner, because sign-off checks the clock spread only at the registers on port paths.
 Clock-pin slew at the typical corner and the slew of every clock net at ss are sign-off's (the clocks and electrical checks).
-Sign-off's equivalence checks take the gate copies as enables of their registers, and passed on the first routed trial with copies (r1).
+``scripts/clock_classes.py`` gives the cost of the trees by class from sign-off's power table.
+The cell counts by class and the flow's own power estimate are printed by the tree stage, which judges trials before routing.
 
 Scan
 ====
@@ -1212,12 +1685,15 @@ Each counterexample that the models found is a testbench case.
 Functional ECOs
 ---------------
 
-From release 1.1 on, the routed database of the release is the block's base, and a change of function is made on it as an ECO.
+The routed database of a release is the block's base, and a change of function is made on it as an ECO.
 The released RTL, testbench and scripts stay as they are, so ``make`` rebuilds the released database first.
-The change itself is a set of patches in ``eco/eco1/`` (RTL, reference model and testbench), which ``make eco1-src`` applies to a copy in ``build/eco1/src``.
-The ECO has its own sign-off configuration, ``signoff/gunnera_sas_eco1.toml``, with the same limits as the block, a frozen table and its own size goals.
+ECOs are numbered over the block's life.
+Release 1.2 was the first (``eco1``) on release 1.1, and release 2.0 folds it into the sources, so the next change on release 2.0 is ``eco2``.
+The change itself is a set of patches in ``eco/eco2/`` (RTL, reference model and testbench), which ``make ECO=eco2 eco-src`` applies to a copy in ``build/eco2/src``.
+The ECO has its own sign-off configuration, ``signoff/gunnera_sas_eco2.toml``, with the same limits as the block, a frozen table and its own size goals.
+The spare cells of the base (Floorplan, Spare cells) serve a change that can be made in the metal layers alone.
 
-``make eco1`` takes these steps, each in ``build/eco1``:
+``make ECO=eco2 eco`` takes these steps, each in ``build/eco2`` (rules in ``flow/functional_eco.mk``):
 
 .. list-table::
    :header-rows: 1
@@ -1228,7 +1704,7 @@ The ECO has its own sign-off configuration, ``signoff/gunnera_sas_eco1.toml``, w
    * - synthesis
      - The patched copy is synthesized with the release's script and settings.
    * - comparison
-     - The patched netlist is compared with the released one register by register, which lists the registers and clock gates whose next state or enable changed (``build/eco1/points.txt``).
+     - The patched netlist is compared with the released one register by register, which lists the registers and clock gates whose next state or enable changed (``build/eco2/points.txt``).
    * - cones
      - ``flow/eco_cone.tcl`` walks back from each changed point through the patched netlist to registers, clock gates, macros and ports, and writes the cells of these fan-in cones with their connections.
    * - change
@@ -1236,8 +1712,8 @@ The ECO has its own sign-off configuration, ``signoff/gunnera_sas_eco1.toml``, w
    * - repair
      - ``flow/eco_repair.tcl`` repairs setup, with the same margin, and hold on the extracted wires of the change, and routes what it changed.
    * - ECO stage
-     - The release's own ``flow/eco.tcl`` repairs timing without a margin, repairs antennas, fills the rows and writes the final database, DEF, netlist and SPEF into ``build/eco1/final``, where the GDS is merged too.
+     - The release's own ``flow/eco.tcl`` repairs timing without a margin, repairs antennas, fills the rows and writes the final database, DEF, netlist and SPEF into ``build/eco2/final``, where the GDS is merged too.
 
-``make eco1-size`` measures the change on the cones without editing the layout, and the size goals of the ECO's configuration come from that measure.
-The frozen table keeps the ports, pins and their order, the outline, the clock trees and the place of every released cell, except the cells that the change removes, which ``make eco1-except`` writes into it.
-``make signoff`` signs off both layouts, each with the project's own scripts, and ``make eco1-views`` and ``make eco1-handoff`` write and check the ECO's hand-off views in ``build/eco1/views``.
+``make ECO=eco2 eco-size`` measures the change on the cones without editing the layout, and the size goals of the ECO's configuration come from that measure.
+The frozen table keeps the ports, pins and their order, the outline, the clock trees and the place of every released cell, except the cells that the change removes, which ``make ECO=eco2 eco-except`` writes into it.
+``make ECO=eco2 eco-signoff`` signs off the ECO's layout with the project's own scripts, and ``make ECO=eco2 eco-views`` and ``make ECO=eco2 eco-handoff`` write and check its hand-off views in ``build/eco2/views``.

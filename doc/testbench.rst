@@ -242,7 +242,8 @@ These mutants survive, numbered as in the mutants check's draw:
   still held from the port's last frame to reach dword 8, and after an ABORT
   TASK SET on that port it aborted the commands of the short frame's nexus.
   That is the fault that the first functional ECO removes. On the ECO's
-  patched RTL the mutant is equivalent at the ports: a TASK frame whose
+  patched RTL, which release 2.0 takes as its sources, the mutant is
+  equivalent at the ports: a TASK frame whose
   payload is short of seven dwords is answered with code ``02`` and purges
   nothing whatever the register holds, and a full frame loads the register
   from its own dword 8 before the intake reads it. The mutants check of the

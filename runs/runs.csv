@@ -52,3 +52,12 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 039,030_functional_eco_1,53623,ECO trial 7 routed; sign-off frozen equiv rtl slack (+0.559 ns setup) and electrical; own scripts,0.30,-,-,0.25,0.0,0.14,0,yes,-,equivalent
 040,031_release_1_2,53623,full sign-off of release 1.2 (released layout rebuilt and ECO 1) with hand-off views,0.30,1014028,53.8,0.559,0.0,0.135,0,yes,0,equivalent
 041,031_release_1_2,53623,full sign-off of release 1.2 again on a new machine and the ECO's release check (SIGNOFF PASS) with hand-off views,0.30,1014028,53.8,0.559,0.0,0.135,0,yes,0,equivalent
+042,032_extraction_in_openroad,53623,full flow of eaa2806 with OpenROAD's extraction; sign-off slack and electrical,0.30,-,-,1.1855,0.0,0.136,0,yes,-,not run
+043,033_clock_tree_rebuild,53623,spare-cell stage on eaa2806: flow to the final layout; floorplan check and early sign-off pass,0.30,-,53.3,1.04,0.0,0.14,0,yes,-,equivalent
+044,033_clock_tree_rebuild,53623,tree trial t5 routed (r1); sign-off power and slack pass; electrical and clocks fail,0.30,-,-,1.192,0.0,0.140,0,yes,-,not run
+045,033_clock_tree_rebuild,53623,tree trial t7 routed (r2); clock report fails clk_link skew; sign-off clocks fails,0.30,-,-,1.238,0.0,0.142,0,yes,-,not run
+046,033_clock_tree_rebuild,53623,tree trial t10 routed with the trim (r3); sign-off clocks fails,0.30,-,-,0.934,0.0,0.139,0,yes,-,not run
+047,033_clock_tree_rebuild,53623,trim of every level on r3's routing (e1); clock report fails skew,0.30,-,-,0.93,0.0,0.13,0,yes,-,not run
+048,033_clock_tree_rebuild,53623,tree trial t11 stopped in the ECO stage (trunk slew 1.21 ns),0.30,-,-,1.13,0.0,-0.07,0,yes,-,not run
+049,033_clock_tree_rebuild,53623,tree trial t12 routed (r4); clock report and sign-off power slack electrical clocks placement pass,0.30,899190,50.7,1.130,0.0,0.125,0,yes,-,not run
+050,033_clock_tree_rebuild,53623,commit 3304afc routed (r5); clock report and sign-off power slack electrical clocks placement pass; views and handoff pass,0.30,905027,51.8,1.318,0.0,0.105,0,yes,-,not run
