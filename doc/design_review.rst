@@ -381,19 +381,19 @@ The result column gives what the routed trials of ``runs/033_clock_tree_rebuild.
      - high
      - A delay cell after which the subtree reads later than the target is taken out again at both stages, which the plan now states. Still to do: trim by resizing branches and trunks before any delay cell (0.10 to 0.15 ns a step), keep delay cells for deficits of 0.35 ns or more, and leave a margin for the new cell's unextracted wire.
      - clock report at ss on every routed layout
-     - Open. Run 049 read insertion 3.23 to 3.36 ns and skew 0.50 ns at ss.
+     - Open. Run 050 read insertion 3.26 to 3.37 ns and skew 0.43 ns at ss. A margin of 0.1 ns for the delay cells (run 051, branch ``release-2.0-spare-mix``) left only 3 of them and raised the skew to 0.54 ns.
    * - S2
      - A dozen-gate change near a receive dispatcher, with multiplexers and AND-OR gates, finds about one of each larger kind and 4 or 5 NAND gates within 200 um, so it reaches out to about 330 um.
      - medium
      - Eight or nine gates a cluster on the same lattice (two NAND, one NOR, two inverters, one each of ``a21oi``, ``o21ai`` and ``mux2``, a ``buf_4`` in every second cluster), about 4,400 um² more.
      - floorplan check; a trial remake of the first ECO's change with spares
-     - Open.
+     - Open. Run 051 placed the mix (1,490 gates, 8,356 um²) and its floorplan check passed, but its layout failed sign-off's electrical check on two signal pins, so the mix is not on the main branch.
    * - S3
      - The first metal ECO that uses a spare fails ``spares_open`` and ``spares_tied`` on its final DEF, and reach still counts used spares.
      - medium
      - The ECO script writes the list of spares that it uses, and the check leaves them out, fails on an unlisted spare that is connected, and reports reach over unused spares.
      - the check on a DEF with a used spare missing from the list
-     - Open; needed before the first metal ECO.
+     - Open. The check with the list (run 051, branch ``release-2.0-spare-mix``) failed on each of six bad cases and passed the good one; it waits for the spare mix.
    * - S4
      - Gate copies near the leaf bar have no weaker size within the leaf slew limit, and below about 10 fF the weaker sizes are faster, so their loads of 10 to 36 fF leave about 0.1 ns of spread under one tap.
      - low

@@ -186,8 +186,18 @@ Sign-off's power, slack, electrical, clocks and placement checks passed on its l
      - +0.25 and +0.14, against +0.559 and +0.135
      - +1.32 and +0.10, against +1.318 and +0.105
 
+A second sign-off of run 050's layout (``--only equiv,rtl,structure,crossings,routing,antenna,grid,macros,sdc,constrained,exceptions,parasitics -j 8``) passed all twelve groups, so the always-enabled head gate, the input buffer and the spare cells pass the equivalence, structure and crossing checks.
+
 The class table of ``scripts/clock_classes.py`` on run 050's sign-off power table gives 21.46 mW: the clock nets' wire 8.0 mW (69.8 pF, against 56.9 pF in release 1.2), gate copies and gates 5.6 mW, leaf buffers 3.0 mW, register and macro clock pins 2.4 mW, the taps and everything above them 2.2 mW, and delay cells 0.35 mW.
 The wire grew because release 1.2's taps and leaves sat closer to their loads in larger numbers, while the new leaf drivers reach further with fewer cells; it is now the largest class.
+
+Run 051
+-------
+
+Run 051 is a trial on the branch ``release-2.0-spare-mix`` (commit 337bf85): eight or nine spare gates a cluster, the floorplan check's list of used spares, and a margin of 0.1 ns below the target for the ECO stage's delay cells (review rows S1 to S3).
+The floorplan check, equivalence, structure, placement, slack and power passed, and the clock report passed, but the margin left only 3 delay cells in the trim, and the skew at ss rose to 0.515 ns in clk_cmd and 0.536 ns in clk_link (insertion 3.39 ns).
+Sign-off's electrical check failed two signal pins at ss, ``antbuf41557/A`` at 0.897 ns and ``load_slew40084/X`` at 0.880 ns against 0.75 ns, on a layout whose placement the larger spare clusters had moved.
+Neither failure was diagnosed in this round, and the branch stays off the main line.
 
 Not run
 -------
