@@ -198,6 +198,7 @@ Run 051 is a trial on the branch ``release-2.0-spare-mix`` (commit 337bf85): eig
 The floorplan check, equivalence, structure, placement, slack and power passed, and the clock report passed, but the margin left only 3 delay cells in the trim, and the skew at ss rose to 0.515 ns in clk_cmd and 0.536 ns in clk_link (insertion 3.39 ns).
 Sign-off's electrical check failed two signal pins at ss, ``antbuf41557/A`` at 0.897 ns and ``load_slew40084/X`` at 0.880 ns against 0.75 ns, on a layout whose placement the larger spare clusters had moved.
 Neither failure was diagnosed in this round, and the branch stays off the main line.
+``antbuf41557`` is one of the 330 antenna buffers that every layout of this flow carries, and the ECO stage's log shows the router inserting 96 antenna jumpers on 81 nets after the stage's last slew repair; whether those jumpers lengthened the two failing nets was not checked.
 
 Not run
 -------
