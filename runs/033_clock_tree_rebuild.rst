@@ -187,8 +187,8 @@ Sign-off's power, slack, electrical, clocks and placement checks passed on its l
      - +1.32 and +0.10, against +1.318 and +0.105
 
 A second sign-off of run 050's layout (``--only equiv,rtl,structure,crossings,routing,antenna,grid,macros,sdc,constrained,exceptions,parasitics -j 8``) passed all twelve groups, so the always-enabled head gate, the input buffer and the spare cells pass the equivalence, structure and crossing checks.
-A third (``--only lvs,ir,size,corners -j 8``) passed all four, with a static IR drop of 0.38% (6.8 mV).
-DRC, the gate-level simulations and the goals group were not run on this layout.
+A third (``--only lvs,ir,size,corners -j 8``) passed all four, with a static IR drop of 0.38% (6.8 mV), and a fourth (``--only gatesim -j 8``) passed 24 of 24 items.
+DRC and the goals group were not run on this layout.
 
 The class table of ``scripts/clock_classes.py`` on run 050's sign-off power table gives 21.46 mW: the clock nets' wire 8.0 mW (69.8 pF, against 56.9 pF in release 1.2), gate copies and gates 5.6 mW, leaf buffers 3.0 mW, register and macro clock pins 2.4 mW, the taps and everything above them 2.2 mW, and delay cells 0.35 mW.
 The wire grew because release 1.2's taps and leaves sat closer to their loads in larger numbers, while the new leaf drivers reach further with fewer cells; it is now the largest class.

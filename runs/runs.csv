@@ -60,5 +60,5 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 047,033_clock_tree_rebuild,53623,trim of every level on r3's routing (e1); clock report fails skew,0.30,-,-,0.93,0.0,0.13,0,yes,-,not run
 048,033_clock_tree_rebuild,53623,tree trial t11 stopped in the ECO stage (trunk slew 1.21 ns),0.30,-,-,1.13,0.0,-0.07,0,yes,-,not run
 049,033_clock_tree_rebuild,53623,tree trial t12 routed (r4); clock report and sign-off power slack electrical clocks placement pass,0.30,899190,50.7,1.130,0.0,0.125,0,yes,-,not run
-050,033_clock_tree_rebuild,53623,commit 3304afc routed (r5); clock report and 21 sign-off groups pass (not drc gatesim goals); views and handoff pass,0.30,905027,51.8,1.318,0.0,0.105,0,yes,-,equivalent
+050,033_clock_tree_rebuild,53623,commit 3304afc routed (r5); clock report and 22 sign-off groups pass (not drc or goals); views and handoff pass,0.30,905027,51.8,1.318,0.0,0.105,0,yes,-,equivalent
 051,033_clock_tree_rebuild,53631,branch release-2.0-spare-mix routed; clock report passes; sign-off electrical fails two signal pins,0.30,-,51.8,1.12,0.0,0.09,0,yes,-,not run
