@@ -866,7 +866,7 @@ Spare cells
 -----------
 
 The block carries clusters of spare gates so that a later change of function can be made in the metal layers alone.
-Each cluster is a row of four gates beside its own tie cell, and every unit's logic has a cluster within about 100 um.
+Each cluster is a row of eight or nine gates beside its own tie cell, and every unit's logic has a cluster within about 100 um.
 The spare stage (``flow/spares.tcl``) places them after global placement, and detailed placement then legalizes them with the rest of the design.
 It reads ``4_place`` and writes ``4_spares``.
 
@@ -880,20 +880,32 @@ It reads ``4_place`` and writes ``4_spares``.
      - reason
    * - ``nand``
      - ``sky130_fd_sc_hd__nand2_1``
-     - 1
-     - with the NOR and the inverter, builds any function
+     - 2
+     - with the NOR and the inverters, builds any function
    * - ``nor``
      - ``sky130_fd_sc_hd__nor2_1``
      - 1
      - as the NAND
    * - ``inv``
      - ``sky130_fd_sc_hd__inv_2``
-     - 1
+     - 2
      - polarity and light buffering, at the width of ``inv_1``
-   * - ``aoi``, ``oai``, ``mux`` or ``buf``
-     - ``sky130_fd_sc_hd__a21oi_1``, ``o21ai_1``, ``mux2_1`` or ``buf_4``
+   * - ``aoi``
+     - ``sky130_fd_sc_hd__a21oi_1``
      - 1
-     - the four larger kinds take turns, each cluster getting the kind whose nearest copy is furthest away
+     - the AND-OR term of a changed condition
+   * - ``oai``
+     - ``sky130_fd_sc_hd__o21ai_1``
+     - 1
+     - the OR-AND term of a changed condition
+   * - ``mux``
+     - ``sky130_fd_sc_hd__mux2_1``
+     - 1
+     - a new value under a new condition
+   * - ``buf``
+     - ``sky130_fd_sc_hd__buf_4``
+     - 0 or 1
+     - a new net of a few hundred microns, in about every second cluster
    * - ``tie``
      - ``sky130_fd_sc_hd__conb_1``
      - 1
@@ -902,12 +914,14 @@ It reads ``4_place`` and writes ``4_spares``.
 The AND-OR and OR-AND spares are the inverting ``a21oi`` and ``o21ai``.
 Synthesis chose these about ten times as often as ``a21o`` and ``o21a`` in this design (4,903 against 433 in the synthesized netlist), so a change that is synthesized and mapped by hand will mostly ask for them, and they take two thirds of the area.
 The multiplexer is the usual form of a change that picks a new value under a new condition.
-The buffer is ``buf_4``, the size that the flow gives the port buffers, so that a spare can drive a new net of a few hundred microns.
+The buffer is ``buf_4``, the size that the flow gives the port buffers.
+The stage gives a cluster a buffer when the nearest cluster with one is further away than the nearest cluster without one, which spreads the buffers evenly and put one in 98 of the 174 clusters.
 
 Every spare input is on the ``LO`` net of its cluster's tie cell, ``HI`` is left open for a change that needs a one, and every spare output is left open.
 The spares, their tie cells and the tie nets are held (``dont_touch``) in the database, so that repair neither sizes, buffers nor removes them.
 Like every tie cell, the spare ones are legalized with one free site on each side (npc.2).
-Instances are named ``spare_<cluster>_<kind><n>``, for example ``spare_c042_nand0``, the tie cell ``spare_<cluster>_tie`` and its net ``spare_<cluster>_tie_lo``.
+Instances are named ``spare_<cluster>_<kind><n>``, for example ``spare_c042_nand1``, the tie cell ``spare_<cluster>_tie`` and its net ``spare_<cluster>_tie_lo``.
+The number ``<n>`` counts from 0 within the cluster.
 
 There are no spare flip-flops, so a change that adds a register cannot be made in the metal layers.
 A spare scan flip-flop could be clocked from a nearby leaf net and stitched into a chain by metal alone, but with its clock pin tied off it is a register without a clock, which the flow's checks fail as an unclocked endpoint, and on a leaf net it loads the tree and adds a register that the equivalence checks must accept.
@@ -974,48 +988,169 @@ The table gives what each spacing gave on the same placement, measured by the fl
 The worst unit counts units of 100 cells or more.
 At a placement density of 0.30 the logic covers the whole free core, and even a single unit spreads across much of it, so reach, not the cell count, sets the number of clusters.
 A 100 um circle holds about 1% of the free core, so 1% of the cells, spread evenly, leaves about five spare gates within 100 um of any point.
-The lattice is set for 100 um, which takes 174 clusters and 696 gates, or 1.3% of the synthesized cells.
-With the tie cells that is 870 cells and 3,862 um², 0.44% of the placed cell area, and the placed utilization stays at 50.3%.
+The lattice is set for 100 um, which takes 174 clusters.
+With four gates a cluster that was 696 gates, 1.3% of the synthesized cells, but a change of a dozen gates with multiplexers and AND-OR terms at one point then reached out to about 330 um (review row S2), so each cluster now holds eight or nine gates.
+That is 2.8% of the synthesized cells but 0.94% of the placed cell area, because the spares are small gates.
 A lattice set for 1% (120 um) leaves a tenth of the logic beyond 100 um and fails the check for 12 units.
 Three gates a cluster at 100 um would also come to 1%, but would take the inverter or the NOR out of most clusters.
+
+.. list-table:: Spares of the placed DEF
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - four gates a cluster
+     - eight or nine gates a cluster
+   * - clusters
+     - 174
+     - 174
+   * - spare gates
+     - 696
+     - 1,490
+   * - share of synthesized cells
+     - 1.30%
+     - 2.78%
+   * - spare cells with the tie cells
+     - 870
+     - 1,664
+   * - area with the tie cells (um²)
+     - 3,862
+     - 8,356
+   * - share of placed cell area
+     - 0.44%
+     - 0.94%
+   * - placed utilization
+     - 50.3%
+     - 50.4%
+
+The 1,490 gates are 348 NAND gates, 174 NOR gates, 348 inverters, 174 each of ``a21oi``, ``o21ai`` and ``mux2``, and 98 buffers.
+The larger mix costs 4,494 um² over the four-gate one.
 
 Reach of the changed units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL patch of the first functional ECO changed a few terms of the intake's response code and purge request and of each receive dispatcher's ``cmd_valid``, and added no register.
-The table counts the spare gates near those registers.
+The table counts the spare gates of each kind near those registers, from the centre of each changed register to the centre of each spare.
+A range runs over the intake's ten changed registers.
 
-.. list-table:: Spare gates near the units of the first ECO (placed DEF)
+.. list-table:: Spare gates near the changed registers of the first ECO (placed DEF)
    :header-rows: 1
-   :widths: 22 26 13 13 13 13
+   :widths: 18 10 9 9 9 9 9 9 9 9
 
-   * - unit
-     - changed registers
-     - within 100 um of one of the unit's registers
-     - within 100 um of a changed register
-     - within 150 um
-     - within 200 um
-   * - ``u_cmd_intake``
-     - ``reject0_code``, ``reject1_code``, ``reject*_valid`` (10)
-     - 136
+   * - unit, radius
+     - ``nand``
+     - ``nor``
+     - ``inv``
+     - ``aoi``
+     - ``oai``
+     - ``mux``
+     - ``buf``
+     - all
+     - four-gate mix
+   * - ``u_cmd_intake``, 100 um
+     - 2 to 4
+     - 1 to 2
+     - 2 to 4
+     - 1 to 2
+     - 1 to 2
+     - 1 to 2
+     - 0 to 1
+     - 8 to 17
      - 4 to 8
+   * - ``u_cmd_intake``, 150 um
+     - 2 to 6
+     - 1 to 3
+     - 2 to 6
+     - 1 to 3
+     - 1 to 3
+     - 1 to 3
+     - 0 to 2
+     - 9 to 26
      - 5 to 12
+   * - ``u_cmd_intake``, 200 um
+     - 8 to 14
+     - 4 to 7
+     - 8 to 14
+     - 4 to 7
+     - 4 to 7
+     - 4 to 7
+     - 1 to 5
+     - 34 to 61
      - 16 to 28
-   * - ``u_rx_dispatch0``
-     - ``cmd_valid``
-     - 88
-     - 4
+   * - ``u_rx_dispatch0``, 100 um
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - 1
+     - 0
      - 8
-     - 24
-   * - ``u_rx_dispatch1``
-     - ``cmd_valid``
-     - 120
      - 4
+   * - ``u_rx_dispatch0``, 150 um
+     - 4
+     - 2
+     - 4
+     - 2
+     - 2
+     - 2
+     - 0
+     - 16
+     - 8
+   * - ``u_rx_dispatch0``, 200 um
      - 12
+     - 6
+     - 12
+     - 6
+     - 6
+     - 6
+     - 2
+     - 50
+     - 24
+   * - ``u_rx_dispatch1``, 100 um
+     - 2
+     - 1
+     - 2
+     - 1
+     - 1
+     - 1
+     - 0
+     - 8
+     - 4
+   * - ``u_rx_dispatch1``, 150 um
+     - 6
+     - 3
+     - 6
+     - 3
+     - 3
+     - 3
+     - 2
+     - 26
+     - 12
+   * - ``u_rx_dispatch1``, 200 um
+     - 10
+     - 5
+     - 10
+     - 5
+     - 5
+     - 5
+     - 3
+     - 43
      - 18
 
-Every changed register has a NAND, a NOR, an inverter and one larger gate within 100 um, and at least five spare gates within 150 um.
-A change of a dozen gates at one point draws on the clusters within about 200 um.
+Every changed register has a whole cluster within 100 um, though not always one with a buffer, and within 200 um it has at least four of every kind but the buffer and at least one buffer.
+A change of a dozen gates with multiplexers and AND-OR terms near a receive dispatcher is found within 200 um.
+Within 100 um of any of its registers, the intake has 294 spare gates, ``u_rx_dispatch0`` 194 and ``u_rx_dispatch1`` 260.
+The buffers are the thinnest kind, so a change that needs more than one ``buf_4`` takes the second from up to 200 um away or uses an inverter pair.
+
+Used spares
+~~~~~~~~~~~
+
+A metal change that connects spares lists them in a plain text file, one instance name a line (``eco/<change>/used_spares.txt`` by convention), and you give the file to the floorplan check in ``FLOW_USED_SPARES``.
+Blank lines are ignored.
+Without the variable no spare is in use.
+A used spare keeps its name and place, and its inputs must leave the ``LO`` net of its tie cell.
+A used spare can take a one from the ``HI`` pin of its cluster's tie cell, while a zero must come from a tie cell of its own, because the check cannot tell an input left on ``LO`` by mistake from one put there on purpose.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -1029,17 +1164,58 @@ The floorplan check (``scripts/check_floorplan.tcl``) holds the spares on the pl
    * - item
      - fails when
    * - ``spares``
-     - there is no cluster, one of the seven gate kinds is missing, or a cluster lacks exactly one tie cell, its NAND, NOR and inverter, or a fourth gate. The line counts the spares by kind.
+     - there is no cluster, one of the seven gate kinds is missing from the block, or a cluster does not hold exactly one tie cell, two NAND gates, one NOR, two inverters and one each of ``a21oi``, ``o21ai`` and ``mux2``, at most one buffer and nothing else. Used spares count toward their cluster. The line counts the spares by kind.
    * - ``spares_open``
-     - a spare output reaches a cell or a port, or a spare tie cell feeds anything but its own cluster's spares (antenna diodes are allowed)
+     - an unused spare's output reaches a cell or a port, or a spare tie cell feeds anything but its own cluster's spares (antenna diodes are allowed)
    * - ``spares_tied``
-     - a spare input is not on a net driven by its own cluster's tie cell
+     - an unused spare's input is not on a net driven by its own cluster's tie cell
+   * - ``spares_used``
+     - the list of used spares cannot be read or holds a line that is not a spare's name, a listed spare is not in the layout, or an input of a listed spare is on the ``LO`` net of a spare tie cell
    * - ``spares_scan``
-     - a pin of a spare sits on a net of a scan chain, including the nets through the chains' buffers
+     - a pin of an unused spare, or an output of a used one, sits on a net of a scan chain, including the nets through the chains' buffers
    * - ``units``
      - fewer than 20 units were found
    * - ``reach_<unit>``
      - a group of the unit's cells has no cluster within reach, as defined below
+
+A used spare may read a register's output, and the nets of the chains include the registers' outputs, so only a used spare's outputs are held against the chains.
+Reach is measured to the unused spares alone.
+A cluster's centre is the mean of its unused cells' centres, and a cluster whose cells are all in use no longer counts.
+
+The check was run on copies of the placed DEF, edited as text.
+In the first six, the ``D`` pin of ``u_rx_dispatch0.cmd_valid`` was moved to the output of ``spare_c114_inv0``, the spare inverter nearest to it (32 um), on a net of its own.
+
+.. list-table:: Used-spare cases (placed DEF of the eight-or-nine-gate mix)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - case
+     - list
+     - result
+   * - output connected, input on the tie net
+     - none
+     - ``spares_open`` failed
+   * - output connected, input on the register's old ``D`` net
+     - ``spare_c114_inv0``
+     - passed
+   * - output connected, input on the tie net
+     - ``spare_c114_inv0``
+     - ``spares_used`` failed
+   * - output connected, input on the register's old ``D`` net
+     - ``spare_c114_inv0`` and a name not in the layout
+     - ``spares_used`` failed
+   * - output connected, input on the register's old ``D`` net
+     - none
+     - ``spares_open`` and ``spares_tied`` failed
+   * - as the second case
+     - a list file that does not exist
+     - ``spares_used``, ``spares_open`` and ``spares_tied`` failed
+   * - every gate of ``spare_c114`` taken off the tie net, none connected
+     - the eight gates of ``spare_c114``
+     - ``reach_u_rx_dispatch0`` (groups at up to 127 um) and ``reach_u_rx_dispatch1`` (112 um) failed
+   * - ``spare_c000_nand1`` taken out of the layout
+     - none
+     - ``spares`` failed, with one cluster incomplete
 
 A unit's cells are grouped by 100 um square of the core, and the centre of every square that holds ten of them or more must lie within 110 um of a cluster's centre (the mean of its cells' centres).
 A unit with no such square is held cell by cell.
@@ -1049,7 +1225,7 @@ For each unit the line also gives its share of cells within 100 um of a cluster,
 Removing any one of 145 of the 174 clusters fails the check.
 The other 29 stand on the core edge or beside a macro, where the logic that they serve also lies within 110 um of another cluster.
 
-The check was seen to fail on three copies of the placed DEF: with the cluster nearest the intake's registers removed (``reach`` failed for the intake, purge, nexus table, register block and clock divider), with a spare NAND's output added to a register's net (``spares_open`` and ``spares_scan``), and with one spare input taken off its tie net (``spares_tied``).
+The check of the four-gate mix was seen to fail on three copies of its placed DEF: with the cluster nearest the intake's registers removed (``reach`` failed for the intake, purge, nexus table, register block and clock divider), with a spare NAND's output added to a register's net (``spares_open`` and ``spares_scan``), and with one spare input taken off its tie net (``spares_tied``).
 
 Figures
 ~~~~~~~
@@ -1145,6 +1321,8 @@ A flow of the unchanged commit to the final layout, in a build folder of its own
      - 0
 
 No spare was resized or lost on the way, and legalization in the later stages moved spares by 12.7 um at most.
+
+The figures of the eight-or-nine-gate mix come from run 051, ``make flow`` at eight threads on commit 337bf85 (branch ``release-2.0-spare-mix``), whose spare stage and check are this section's, and the used-spare cases from copies of its placed DEF. The release's own placement differs from run 051's by the tie cells that the place stage now spreads (section Spare cells is otherwise unchanged), and its floorplan check is in the release's run record.
 
 Power grid
 ==========

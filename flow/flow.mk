@@ -12,7 +12,8 @@ FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_TOOL_HOOKS=$(PNR_HOOKS) \
-  $(if $(FLOW_CORE_HEIGHT),FLOW_CORE_HEIGHT=$(FLOW_CORE_HEIGHT))
+  $(if $(FLOW_CORE_HEIGHT),FLOW_CORE_HEIGHT=$(FLOW_CORE_HEIGHT)) \
+  $(if $(FLOW_USED_SPARES),FLOW_USED_SPARES=$(FLOW_USED_SPARES))
 
 # Kit views
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
@@ -198,7 +199,7 @@ $(FLOW_FINAL)/$(DESIGN).gds: $(FLOW_STAMPS)/gds.stamp
 
 # Floorplan and scan check on the final DEF
 FLOW_CHECK_FINAL_IN := $(FLOW_FINAL)/$(DESIGN).def flow/settings.tcl scripts/check_floorplan.tcl \
-  $(FLOW_REPORTS)/floorplan.txt
+  $(FLOW_REPORTS)/floorplan.txt $(FLOW_USED_SPARES)
 $(FLOW_STAMPS)/check_final.stamp: $(FLOW_CHECK_FINAL_IN) FORCE
 	$(call flow_stamp,$(FLOW_CHECK_FINAL_IN),$(shell openroad -version 2>/dev/null))
 
@@ -251,7 +252,7 @@ $(FLOW_REPORTS)/5_detail.png: $(FLOW_STAMPS)/picture.stamp
 
 # Floorplan and scan check, by OpenROAD on the placed DEF
 FLOW_CHECK_IN := $(FLOW_DB)/5_detail.def flow/settings.tcl scripts/check_floorplan.tcl \
-  $(FLOW_REPORTS)/floorplan.txt
+  $(FLOW_REPORTS)/floorplan.txt $(FLOW_USED_SPARES)
 $(FLOW_STAMPS)/check_floorplan.stamp: $(FLOW_CHECK_IN) FORCE
 	$(call flow_stamp,$(FLOW_CHECK_IN),$(shell openroad -version 2>/dev/null))
 

@@ -237,39 +237,38 @@ puts "clusters: $lattice_count on the lattice, [expr {[llength $clusters] - $lat
   $out_of_reach groups out of reach"
 
 # Choose each cluster's gates
-# A NAND, a NOR and an inverter stand in every cluster. The larger kinds take
-# turns, each cluster getting the one whose nearest copy is furthest away.
 # The AND-OR and OR-AND spares are the inverting a21oi and o21ai, which
 # synthesis picked about ten times as often as a21o and o21a in this design,
-# and which take two thirds of their area.
+# and which take two thirds of their area. A buf_4 stands in a cluster when
+# the nearest buffer is further away than the nearest cluster without one,
+# which gives one to about every second cluster.
 set spare_kinds {
+  nand sky130_fd_sc_hd__nand2_1
   nand sky130_fd_sc_hd__nand2_1
   nor sky130_fd_sc_hd__nor2_1
   inv sky130_fd_sc_hd__inv_2
-}
-set spare_turn_kinds {
+  inv sky130_fd_sc_hd__inv_2
   aoi sky130_fd_sc_hd__a21oi_1
   oai sky130_fd_sc_hd__o21ai_1
   mux sky130_fd_sc_hd__mux2_1
-  buf sky130_fd_sc_hd__buf_4
 }
-set turn_places [dict create]
+set turn_places [dict create buf {} none {}]
 set cluster_kinds {}
 foreach cluster $clusters {
-  set best ""
+  set turn buf
   set best_distance -1
-  foreach kind [dict keys $spare_turn_kinds] {
+  foreach candidate {buf none} {
     set distance 1e30
-    if {[dict exists $turn_places $kind]} {
-      set distance [lindex [nearest {*}$cluster [dict get $turn_places $kind]] 1]
+    if {[llength [dict get $turn_places $candidate]]} {
+      set distance [lindex [nearest {*}$cluster [dict get $turn_places $candidate]] 1]
     }
     if {$distance > $best_distance} {
-      set best $kind
+      set turn $candidate
       set best_distance $distance
     }
   }
-  dict lappend turn_places $best $cluster
-  lappend cluster_kinds [concat $spare_kinds $best [dict get $spare_turn_kinds $best]]
+  dict lappend turn_places $turn $cluster
+  lappend cluster_kinds [concat $spare_kinds [expr {$turn eq "buf" ? {buf sky130_fd_sc_hd__buf_4} : {}}]]
 }
 
 # Create each cluster in a row, inputs tied low
@@ -282,8 +281,10 @@ foreach cluster $clusters kinds $cluster_kinds {
   set prefix spare_[format c%03d $index]
   incr index
   set parts [list tie [$db findMaster $tie_cell]]
+  set numbers [dict create]
   foreach {kind master_name} $kinds {
-    lappend parts ${kind}0 [$db findMaster $master_name]
+    dict incr numbers $kind
+    lappend parts $kind[expr {[dict get $numbers $kind] - 1}] [$db findMaster $master_name]
   }
   set width 0.0
   foreach {name master} $parts {

@@ -385,12 +385,39 @@ foreach inst [$block getInsts] {
 }
 verdict synchronizers [expr {$first_stages > 0}] "$first_stages first stages on chains"
 
+# Read the list of used spares
+# FLOW_USED_SPARES names a file of spare instances that a metal change has
+# connected, one a line. Without it no spare is in use.
+set used [dict create]
+set list_problems {}
+if {[info exists ::env(FLOW_USED_SPARES)] && $::env(FLOW_USED_SPARES) ne ""} {
+  set list_file $::env(FLOW_USED_SPARES)
+  puts "reading the used spares from $list_file"
+  if {[catch {open $list_file} channel]} {
+    lappend list_problems "cannot read $list_file"
+  } else {
+    set line_number 0
+    foreach line [split [read $channel] \n] {
+      incr line_number
+      set name [string trim $line]
+      if {$name eq ""} continue
+      if {![regexp {^spare_[^_\s]+_[a-z]+[0-9]*$} $name]} {
+        lappend list_problems "line $line_number is not a spare's name"
+      } else {
+        dict set used $name 1
+      }
+    }
+    close $channel
+  }
+}
+
 # Check the spare cells
-# Each cluster is a tie cell and a NAND, a NOR, an inverter and one larger
-# gate, named spare_<cluster>_<kind><n>. Every spare input is on a tie cell of
-# its cluster, no output drives anything, and the tie cells feed spares only.
+# A cluster is a tie cell, two NAND gates, a NOR, two inverters, an a21oi, an
+# o21ai, a multiplexer and in some clusters a buffer, named
+# spare_<cluster>_<kind><n>. Used spares count toward their cluster.
 puts "checking the spare cells"
 set spare_kinds {nand nor inv aoi oai mux buf}
+set cluster_contents {tie 1 nand 2 nor 1 inv 2 aoi 1 oai 1 mux 1}
 set clusters [dict create]
 set cluster_kinds [dict create]
 set kind_counts [dict create]
@@ -406,8 +433,18 @@ foreach inst [$block getInsts] {
 }
 set incomplete 0
 dict for {cluster kinds} $cluster_kinds {
-  if {[llength [lsearch -all $kinds tie]] != 1 || [llength $kinds] < 5
-      || "nand" ni $kinds || "nor" ni $kinds || "inv" ni $kinds} {
+  set complete [expr {[llength [lsearch -all $kinds buf]] <= 1}]
+  foreach {kind count} $cluster_contents {
+    if {[llength [lsearch -all $kinds $kind]] != $count} {
+      set complete 0
+    }
+  }
+  foreach kind $kinds {
+    if {$kind ni [concat $spare_kinds tie]} {
+      set complete 0
+    }
+  }
+  if {!$complete} {
     incr incomplete
   }
 }
@@ -419,12 +456,13 @@ verdict spares [expr {[dict size $clusters] && ![llength $missing] && !$incomple
   }] ", "] [expr {[llength $missing] ? ", no $missing" : ""}] \
   [expr {$incomplete ? ", $incomplete clusters incomplete" : ""}]]
 
-# Check the spares' pins
+# Check the pins of the unused spares
 set driving {}
 set untied {}
 set inputs 0
 dict for {cluster insts} $clusters {
   foreach inst $insts {
+    if {[dict exists $used [$inst getName]]} continue
     set is_tie [expr {[[$inst getMaster] getName] eq $tie_cell}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -457,12 +495,41 @@ verdict spares_tied [expr {$inputs && ![llength $untied]}] [expr {[llength $unti
   ? "[llength $untied] of $inputs spare inputs not on their cluster's tie cell: [lrange $untied 0 3]"
   : "$inputs spare inputs on their cluster's tie cell"}]
 
+# Check that every used spare is in the layout and off its tie net
+# A used spare may take a one from its cluster's HI pin.
+set absent {}
+set still_tied {}
+foreach name [lsort [dict keys $used]] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend absent $name
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "NULL" && [string match spare_*_tie [[$driver getInst] getName]]
+        && [[$driver getMTerm] getName] eq "LO"} {
+      lappend still_tied $name/[[$iterm getMTerm] getName]
+    }
+  }
+}
+set problems [concat $list_problems \
+  [expr {[llength $absent] ? [list "[llength $absent] not in the layout: [lrange $absent 0 3]"] : {}}] \
+  [expr {[llength $still_tied] ? [list "[llength $still_tied] inputs still tied: [lrange $still_tied 0 3]"] : {}}]]
+verdict spares_used [expr {![llength $problems]}] [expr {[llength $problems]
+  ? "[dict size $used] spares listed in use, [join $problems {, }]"
+  : "[dict size $used] spares listed in use, all in the layout and off their tie nets"}]
+
 # Check that no spare sits on a scan chain
+# A used spare may read a register's output, which is also a chain net, so
+# only its outputs are held.
 set on_chains {}
 foreach net [lsort -unique $chain_nets] {
   foreach iterm [$net getITerms] {
-    if {[string match spare_* [[$iterm getInst] getName]]} {
-      lappend on_chains [[$iterm getInst] getName]
+    set name [[$iterm getInst] getName]
+    if {[string match spare_* $name] && (![dict exists $used $name] || [$iterm isOutputSignal])} {
+      lappend on_chains $name
     }
   }
 }
@@ -536,8 +603,11 @@ foreach inst [$block getInsts] {
 verdict units [expr {[dict size $units] >= 20}] "[dict size $units] units, $unlabelled logic cells in none"
 
 # Find the distance from a point to the nearest cluster centre
+# Used spares are left out, and a cluster whose gates are all used is gone.
 set cluster_points {}
 dict for {cluster insts} $clusters {
+  set insts [lmap inst $insts { if {[dict exists $used [$inst getName]]} continue; set inst }]
+  if {![llength [lsearch -all -not -glob [lmap inst $insts { $inst getName }] *_tie]]} continue
   set sum_x 0.0
   set sum_y 0.0
   foreach inst $insts {
