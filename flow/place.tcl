@@ -24,6 +24,13 @@ foreach port {test_mode scan_en} {
 # Place again for timing, with the chains and port buffers in
 global_placement -timing_driven -virtual_cts -density $place_density -random_seed $place_seed
 
+# Give each constant input a tie cell of its own beside it
+# Repair may otherwise keep one tie cell for loads far apart, and a constant
+# net then crosses the die behind buffers that no later repair sees whole.
+# With a separation set, repair leaves the tie cells apart.
+repair_tie_fanout -separation $tie_separation $tie_cell/LO
+repair_tie_fanout -separation $tie_separation $tie_cell/HI
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

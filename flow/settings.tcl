@@ -59,6 +59,8 @@ set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_cell sky130_fd_sc_hd__conb_1
+# Gap between a tie cell and its one load (um)
+set tie_separation 2.0
 set dont_use_cells {
   sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
   sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dlclkp_*
