@@ -81,11 +81,11 @@ proc output_slew {inst} {
 # clock delay buffer in place of a buffer) that brings it closest to half a
 # window below the target, as far as its output slew allows. A cell that is
 # still early gets up to pad_limit delay cells ahead of it, through the
-# procedure pad_proc, which makes one. A delay cell that overshoots the target
-# is taken out again, and its cell and net are listed in removed_clock_objects.
-# Returns the counts of cells changed and of delay cells added, less those
-# taken out.
-proc balance_clocks {levels window limit kinds {pad_proc ""}} {
+# procedure pad_proc, which makes one. A delay cell that brings the subtree
+# later than pad_margin below the target is taken out again, and its cell and
+# net are listed in removed_clock_objects. Returns the counts of cells changed
+# and of delay cells added, less those taken out.
+proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0}} {
   set registers_below [dict create]
   dict for {register chain} [register_chains] {
     set pin [get_pins $register/CLK]
@@ -189,7 +189,7 @@ proc balance_clocks {levels window limit kinds {pad_proc ""}} {
       for {set count 0} {$count < $pad_limit} {incr count} {
         if {$target - [latest_arrival $pins] <= $window} break
         set delay [$pad_proc $input]
-        if {[latest_arrival $pins] > $target} {
+        if {[latest_arrival $pins] > $target - $pad_margin} {
           $input disconnect
           $input connect [[$delay findITerm A] getNet]
           lappend ::removed_clock_objects $delay [output_net $delay]

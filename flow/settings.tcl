@@ -156,6 +156,10 @@ set clock_balance_limit 3.25
 set clock_balance_levels {{root 0.55 2} {trunk 0.55 2} {branch 0.55 2} {tap 0.45 2} {leaf 0.18 0}}
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
 set clock_trim_window 0.1
+set clock_trim_pad_margin 0.1
+# Rounds of trim, repair and routing in the ECO stage, until a trim changes
+# nothing
+set clock_trim_rounds 3
 set clock_trim_levels {{root 0.55 0} {trunk 0.55 0} {branch 0.55 1} {tap 0.45 2} {leaf 0.18 0}}
 set clock_balance_cells {
   {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
@@ -168,11 +172,15 @@ set clock_balance_cells {
 
 # Timing repair
 # The slew and load margins leave room for the nets that the ECO routes after
-# its repair, which no later repair sees.
+# its repair, and the ECO stage repairs again on the extracted wires where one
+# still comes out over a limit.
 set setup_margin 0.0
 set hold_margin 0.1
 set slew_margin 25
 set cap_margin 10
+# Rounds of slew and load repair on the final extracted wires, each with its
+# own incremental route, when a rerouted net comes out over a limit
+set final_repair_rounds 2
 
 # Routing layers
 # The layer adjustments keep room on met1 to met3 around the macro rows, where
