@@ -1,0 +1,88 @@
+Release 2.0 sign-off
+====================
+
+Runs 052 and 053 mended the trial of run 051 for the review rows S1 to S3, and run 054 is the whole sign-off of release 2.0, commit 62a0f22, from a clean clone.
+Every run took the flow from synthesis to the final layout at eight threads.
+Run 053's final DEF is byte for byte run 054's (MD5 ``5fb259f536230a0f2f7414a763d8dca3``), so the flow's figures of run 053 are the release layout's, and ``doc/layout.png`` is drawn from it.
+
+Run 051's slew misses
+---------------------
+
+Run 051 (branch ``release-2.0-spare-mix``, ``runs/033_clock_tree_rebuild.rst``) failed sign-off's electrical check on two signal pins at ss, ``antbuf41557/A`` at 0.897 ns and ``load_slew40084/X`` at 0.880 ns, against 0.75 ns.
+Both pins sit on one constant net.
+Sign-off's layout of run 051 was read in OpenROAD, and the net's fan-in and fan-out were walked:
+
+.. code-block:: text
+
+   _040512_   conb_1 _079979_/LO (604, 1099 um)
+              -> u_cmd_intake.free_tag[7] D, diode, load_slew40084/A (buf_6, 899 um)
+   net38043   load_slew40084/X -> antbuf41557/A (buf_12, 1496 um), 0.277 pF, 790 ohm at ss
+   antnet41556 -> load_slew40085 (buf_6) -> u_tag_state.tags_in_use[8] D (1793, 808 um)
+
+One tie cell held the constant input of two registers 1.2 mm apart, and repair had carried it across the die through two buffers and an antenna buffer.
+The placed database (``4_place``) of run 051 already had that tie cell with its two loads; it was the only tie net with more than one load apart from the spares'.
+The antenna jumpers of the ECO stage, the lead that run 051's record left open, were not the cause.
+
+Two changes went into the flow:
+
+- The place stage gives every constant input a tie cell of its own, 2 um from it, before repair (commit 509e2b9). Its log reports 56 ``LO`` and 38 ``HI`` tie cells inserted, which take the place of the tie cells that synthesis and repair had placed, and the final layout holds one tie cell more than run 051's (269 ``conb_1``, of which 174 are the spare clusters' and one the clock head's).
+- The ECO stage repairs slew and load again on the final extracted wires, with its own incremental routing, while any pin is over a limit, for two rounds at most (commit 62a0f22). No round was needed in runs 052 to 054. The round was forced once, in a copy of the stage run by hand on run 052's routed database: it resized two cells, routed four nets again, extracted the layout and counted 0 slew and 0 load violations, as the stage's log shows (``limit repair round 1``, ``extracted wires: 0 slew and 0 load violations``).
+
+Run 052
+-------
+
+Run 052 is the working tree of run 051's spare mix, used-spare list and trim margin, with the two changes above, and one round of the ECO stage's trim.
+Sign-off's placement, power, electrical, slack and clocks groups passed (``--only power,slack,electrical,clocks,placement``): clock power 21.31 mW, total 100.53 mW, cell area 908,996 um², setup +1.412 ns and hold +0.110 ns.
+The clock report failed one figure in each mode: skew within clk_link at ss 0.621 ns against 0.6, from ``u_tx_buffer1.in_frame`` at 2.80 ns to ``u_resp_router.g_port[1].u_builder.xfer_held_offset_high[8]`` at 3.43 ns.
+
+The clock paths of those two registers were reported at ss on the routed database before the ECO stage and on the final one, each with its own extraction:
+
+.. list-table:: Early arrival of the capture clock at ss (ns), before and after the ECO stage of run 052
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - register
+     - before (7_route)
+     - after (final)
+     - change
+   * - ``xfer_held_offset_high[8]``
+     - 2.736
+     - 3.102
+     - +0.366
+   * - ``u_tx_buffer1.in_frame``
+     - 2.794
+     - 2.509
+     - -0.285
+
+The trim had sped the second register's branch on purpose.
+The first register's cells kept their sizes from the root to its gate copy, yet every net on its path grew: the root's from 0.356 to 0.439 pF, its trunk's from 0.293 to 0.349 pF and its branch's from 0.334 to 0.401 pF.
+The trim had resized cells on those nets (faster trunks below the root, faster taps below the branch), so the ECO stage took their wires off and routed them again among the finished signal wires, and the new routes carried about a fifth more capacitance than the tree stage's.
+The trim's measure, taken on the old wires, could not see that.
+
+The ECO stage now trims in rounds: trim, repair, legalize, route the changed nets, write and extract the layout, and trim again on the new wires, until a trim changes nothing or three rounds have run (``clock_trim_rounds`` in ``flow/settings.tcl``).
+
+Run 053
+-------
+
+Run 053 is commit 62a0f22 in the working build.
+Its ECO stage ran three rounds, and none ended the loop early:
+
+.. code-block:: text
+
+   clock trim 1: 479 cells changed, 3 delay cells
+   cells added or resized: 1826
+   nets to route again: 3450
+   clock trim 2: 96 cells changed, 2 delay cells
+   cells added or resized: 680
+   nets to route again: 1305
+   clock trim 3: 169 cells changed, -9 delay cells
+   cells added or resized: 525
+   nets to route again: 1027
+   extracted wires: 0 slew and 0 load violations
+
+The third round changed more clock cells than the second, so the rounds had not settled when the loop ended; their result is judged by the clock report, not by the loop.
+The clock report passed in both modes at every corner, with skew at ss of 0.467 ns within clk_cmd, 0.513 ns within clk_link, 0.229 ns within clk_reg, and 0.367 and 0.232 ns across the crossings, and insertion at ss of 3.16 to 3.41 ns.
+Sign-off's placement, power, electrical, slack and clocks groups passed: clock power 21.40 mW, total 100.65 mW, cell area 912,640 um², setup +1.456 ns and hold +0.137 ns, where the flow's last report read +1.45 and +0.14 ns.
+The floorplan check passed, with 174 clusters of 1,490 gates and every unit in reach.
+
+``scripts/clock_classes.py`` on run 053's sign-off power table gives 21.395 mW, equal to sign-off's clock power: the clock nets' wire 8.12 mW (70.4 pF), gate copies and gates 5.6 mW, leaf buffers 3.0 mW, register and macro clock pins 2.4 mW, the taps and everything above them 2.2 mW, and 64 delay cells 0.12 mW.
