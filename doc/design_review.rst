@@ -379,21 +379,21 @@ The result column gives what the routed trials of ``runs/033_clock_tree_rebuild.
    * - S1
      - A delay cell of the ECO stage's trim adds 0.33 to 0.51 ns against a window of 0.1 ns. The plan's own budget register landed 0.11 ns above the 3.25 ns cap, and a tap 0.11 ns early could land at 3.47 to 3.65 ns, over the 3.5 ns limit, with skew of 0.61 to 0.79 ns.
      - high
-     - A delay cell after which the subtree reads later than the target is taken out again at both stages, which the plan now states. Still to do: trim by resizing branches and trunks before any delay cell (0.10 to 0.15 ns a step), keep delay cells for deficits of 0.35 ns or more, and leave a margin for the new cell's unextracted wire.
+     - A delay cell after which the subtree reads later than the target is taken out again at both stages. In the ECO stage a delay cell stays only where its subtree's latest register then reads at least 0.1 ns below the target, which leaves delay cells to deficits of about 0.45 ns and more, after each level has first been resized; and the stage trims in up to three rounds, each on the wires as routed and extracted after the round before (plan, Clock trees, Balancing).
      - clock report at ss on every routed layout
-     - Open. Run 050 read insertion 3.26 to 3.37 ns and skew 0.43 ns at ss. A margin of 0.1 ns for the delay cells (run 051, branch ``release-2.0-spare-mix``) left only 3 of them and raised the skew to 0.54 ns.
+     - Fixed. The margin alone (run 051) left 3 delay cells and raised the skew at ss to 0.54 ns, and with one round on run 052's layout the rerouted clock nets took clk_link's skew to 0.621 ns (``runs/034_release_2_0.rst``). With three rounds the release's layout (run 054) reads insertion 3.16 to 3.41 ns and skew at most 0.513 ns at ss, and the clock report passes in both modes at every corner.
    * - S2
      - A dozen-gate change near a receive dispatcher, with multiplexers and AND-OR gates, finds about one of each larger kind and 4 or 5 NAND gates within 200 um, so it reaches out to about 330 um.
      - medium
      - Eight or nine gates a cluster on the same lattice (two NAND, one NOR, two inverters, one each of ``a21oi``, ``o21ai`` and ``mux2``, a ``buf_4`` in every second cluster), about 4,400 um² more.
      - floorplan check; a trial remake of the first ECO's change with spares
-     - Open. Run 051 placed the mix (1,490 gates, 8,356 um²) and its floorplan check passed, but its layout failed sign-off's electrical check on two signal pins, so the mix is not on the main branch.
+     - Fixed in the release (run 054): 174 clusters of 1,490 gates, and the floorplan check passes. Run 051's electrical misses came from a tie net, not from the mix (``runs/034_release_2_0.rst``). The plan's counts by kind near the first ECO's changed registers come from run 051's placement; a remake of the first ECO's change in spare gates was not tried.
    * - S3
      - The first metal ECO that uses a spare fails ``spares_open`` and ``spares_tied`` on its final DEF, and reach still counts used spares.
      - medium
-     - The ECO script writes the list of spares that it uses, and the check leaves them out, fails on an unlisted spare that is connected, and reports reach over unused spares.
+     - A metal change lists the spares that it uses in a file that the floorplan check reads (``FLOW_USED_SPARES``, plan, Floorplan, Used spares); the check holds listed spares off the tie nets, fails on a connected spare that is not listed, and reports reach over unused spares. No ECO script writes the list yet, since no metal ECO has been made.
      - the check on a DEF with a used spare missing from the list
-     - Open. The check with the list (run 051, branch ``release-2.0-spare-mix``) failed on each of six bad cases and passed the good one; it waits for the spare mix.
+     - Fixed. The check with the list failed on each of six bad cases and passed the good one, on copies of run 051's placed DEF (plan, Floorplan, Used spares), and passes on the release's layout with no list (run 054).
    * - S4
      - Gate copies near the leaf bar have no weaker size within the leaf slew limit, and below about 10 fF the weaker sizes are faster, so their loads of 10 to 36 fF leave about 0.1 ns of spread under one tap.
      - low
@@ -415,7 +415,7 @@ The result column gives what the routed trials of ``runs/033_clock_tree_rebuild.
    * - S7
      - The spare figures came from a working tree before the spare stage was committed.
      - low
-     - Name the run: the spare stage is in commit 35e2d67, and run 050 of the plan's Spare cells figures is built from it.
-     - run 050's floorplan check
-     - See ``runs/033_clock_tree_rebuild.rst``.
+     - Name the run: the plan's Spare cells figures of the four-gate mix come from commit 35e2d67, and those of the eight-or-nine-gate mix from run 051, commit 337bf85 (branch ``release-2.0-spare-mix``).
+     - the plan's text; the floorplan check of run 054
+     - Fixed in the text. The release's own spare figures are those of its floorplan check (``runs/034_release_2_0.rst``).
 

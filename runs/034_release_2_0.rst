@@ -86,3 +86,60 @@ Sign-off's placement, power, electrical, slack and clocks groups passed: clock p
 The floorplan check passed, with 174 clusters of 1,490 gates and every unit in reach.
 
 ``scripts/clock_classes.py`` on run 053's sign-off power table gives 21.395 mW, equal to sign-off's clock power: the clock nets' wire 8.12 mW (70.4 pF), gate copies and gates 5.6 mW, leaf buffers 3.0 mW, register and macro clock pins 2.4 mW, the taps and everything above them 2.2 mW, and 64 delay cells 0.12 mW.
+
+Run 054, the release
+--------------------
+
+A fresh clone of commit 62a0f22, beside the locked limits and with an empty build folder, ran:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--record
+   signoff run signoff/gunnera_sas.toml --release --out build/signoff/release
+   make views
+   make handoff
+
+``make signoff`` took 1 hour 45 minutes: 26 minutes from the clone to the merged GDS at eight threads, 61 minutes of sign-off (DRC 3,562 s of it), and 17 minutes of the project's own scripts.
+It ended ``SIGNOFF PASS gunnera_sas: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and every own script passed:
+
+.. code-block:: text
+
+   clock report: pass
+   domain timing: pass
+   tb_scan_shift: PASS, 8 chains
+   tb_reset_x: PASS, 858 checks
+   exit 0
+
+The run wrote its 20 figures into ``runs/signoff.csv``, which is committed from that clone.
+The final DEF is run 053's byte for byte (MD5 ``5fb259f536230a0f2f7414a763d8dca3``); the merged GDS differs from run 053's in its bytes only.
+
+.. list-table:: Sign-off of run 054
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - run 054
+   * - testbench, coverage, mutants
+     - 12 of 12 runs pass (15 of 15 items); lines 99.15%, branches 98.59%; 29 of 30 and 18 of 20 caught (survivors 10, 96 and 97)
+   * - gate-level simulation
+     - 24 of 24 items pass
+   * - equivalence
+     - the final netlist equal to the synthesized netlist and to the RTL at 458 outputs, 13,739 registers and 464 macro inputs
+   * - setup at ss, func and shift (ns)
+     - +1.456 and +6.257
+   * - worst hold, every mode and corner (ns)
+     - +0.137 (ff_n40C_1v95)
+   * - clock power and total power at tt (mW)
+     - 21.395 and 100.65
+   * - cell area (um²) and utilization
+     - 912,640 and 52.0%
+   * - clock-pin slew at tt (ps)
+     - 133.0
+   * - static IR drop
+     - 0.385% (6.94 mV) on VGND, 0.381% on VPWR
+   * - DRC, LVS, routing, antennas
+     - pass (236 rules), pass (485,235 instances, 86,659 nets, 858 ports), 0 violations, 0 nets
+   * - goals
+     - 10 of 10, clock power 21.395 mW against 34 and cell area 912,640 um² against 980,000 among them
+
+The clock report's figures equal run 053's in every line.
