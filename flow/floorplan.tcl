@@ -301,6 +301,56 @@ if {[llength $others]} {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Put every signal pin where the pin plan has it
+# The plan holds the pins of the released layout, so that a new layout keeps
+# every pin at its place. The placement above stands only for a pin that the
+# plan does not hold, and the stage stops on any such pin, on a name in the
+# plan that is not a port, and on a pin that does not land on its rectangle.
+set plan [read_pin_plan $pin_plan]
+set unplanned {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {![dict exists $plan [$bterm getName]]} {
+    lappend unplanned [$bterm getName]
+  }
+}
+if {[llength $unplanned]} {
+  error "pins not in the pin plan: $unplanned"
+}
+dict for {name pin} $plan {
+  lassign $pin layer_name xmin ymin xmax ymax status
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin plan names $name, which is not a port"
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "pin plan puts $name on $layer_name, which is not a layer"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $xmin $ymin $xmax $ymax
+  # DEF's FIXED is the database's FIRM
+  $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+}
+set moved 0
+dict for {name pin} $plan {
+  lassign $pin layer_name xmin ymin xmax ymax status
+  set bpins [[$block findBTerm $name] getBPins]
+  set boxes [lmap bpin $bpins { $bpin getBoxes }]
+  set box [lindex [join $boxes] 0]
+  if {[llength $bpins] != 1 || [llength [join $boxes]] != 1 || [[$box getTechLayer] getName] ne $layer_name
+      || [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $xmin $ymin $xmax $ymax]} {
+    incr moved
+  }
+}
+if {$moved} {
+  error "$moved pins are not on their rectangles of the pin plan"
+}
+puts "pins placed from the pin plan: [dict size $plan]"
+
 # Swap every register for its scan twin
 source $flow_dir/scan_replace.tcl
 

@@ -110,7 +110,7 @@ $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_STAMPS)/synth.stamp
 	@cat $(FLOW_REPORTS)/synth_summary.txt
 
 # Floorplan, macros, pins, taps and scan replacement
-FLOW_FLOORPLAN_IN := $(FLOW_BUILD)/synth/$(DESIGN).v flow/settings.tcl flow/floorplan.tcl \
+FLOW_FLOORPLAN_IN := $(FLOW_BUILD)/synth/$(DESIGN).v flow/settings.tcl flow/floorplan.tcl flow/pin_plan.tsv \
   flow/macro_pins.tcl flow/scan_replace.tcl constraints/$(DESIGN)_func.sdc $(FLOW_RUN_LIBS) \
   $(FLOW_RUN_LEFS) $(PNR_HOOKS)
 $(FLOW_STAMPS)/floorplan.stamp: $(FLOW_FLOORPLAN_IN) FORCE
@@ -198,7 +198,7 @@ $(FLOW_FINAL)/$(DESIGN).gds: $(FLOW_STAMPS)/gds.stamp
 	@tail -4 $(FLOW_LOGS)/gds.log
 
 # Floorplan and scan check on the final DEF
-FLOW_CHECK_FINAL_IN := $(FLOW_FINAL)/$(DESIGN).def flow/settings.tcl scripts/check_floorplan.tcl \
+FLOW_CHECK_FINAL_IN := $(FLOW_FINAL)/$(DESIGN).def flow/settings.tcl flow/pin_plan.tsv scripts/check_floorplan.tcl \
   $(FLOW_REPORTS)/floorplan.txt $(FLOW_USED_SPARES)
 $(FLOW_STAMPS)/check_final.stamp: $(FLOW_CHECK_FINAL_IN) FORCE
 	$(call flow_stamp,$(FLOW_CHECK_FINAL_IN),$(shell openroad -version 2>/dev/null))
@@ -251,7 +251,7 @@ $(FLOW_REPORTS)/5_detail.png: $(FLOW_STAMPS)/picture.stamp
 	  || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 
 # Floorplan and scan check, by OpenROAD on the placed DEF
-FLOW_CHECK_IN := $(FLOW_DB)/5_detail.def flow/settings.tcl scripts/check_floorplan.tcl \
+FLOW_CHECK_IN := $(FLOW_DB)/5_detail.def flow/settings.tcl flow/pin_plan.tsv scripts/check_floorplan.tcl \
   $(FLOW_REPORTS)/floorplan.txt $(FLOW_USED_SPARES)
 $(FLOW_STAMPS)/check_floorplan.stamp: $(FLOW_CHECK_IN) FORCE
 	$(call flow_stamp,$(FLOW_CHECK_IN),$(shell openroad -version 2>/dev/null))

@@ -59,6 +59,8 @@ set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set tie_cell sky130_fd_sc_hd__conb_1
+# Pin plan: every signal pin's layer and rectangle, from the released layout
+set pin_plan $flow_dir/pin_plan.tsv
 # Gap between a tie cell and its one load (um)
 set tie_separation 2.0
 set dont_use_cells {
@@ -334,6 +336,33 @@ proc read_extracted {prefix} {
   read_corner_spefs $prefix
 }
 
+# Read the pin plan: a dictionary from each pin to its layer, rectangle in
+# database units and placement status
+proc read_pin_plan {path} {
+  set plan [dict create]
+  set file [open $path]
+  set header 0
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} continue
+    set fields [split $line "\t"]
+    if {!$header} {
+      if {$fields ne {pin layer xmin ymin xmax ymax status}} {
+        error "pin plan $path: unknown header '$line'"
+      }
+      set header 1
+      continue
+    }
+    if {[llength $fields] != 7} {
+      error "pin plan $path: cannot read '$line'"
+    }
+    dict set plan [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $file
+  if {!$header || ![dict size $plan]} {
+    error "pin plan $path: no pins"
+  }
+  return $plan
+}
 # Join the supply pins of every cell, new ones too
 proc connect_supplies {} {
   global power_net ground_net

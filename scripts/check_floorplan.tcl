@@ -251,6 +251,29 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins_pass_height [expr {!$uneven}] "$uneven pt_in bits without a pt_out bit at the same height"
 
+# Every signal pin on its rectangle of the pin plan
+set plan [read_pin_plan $pin_plan]
+set off_plan {}
+set unplanned {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![dict exists $plan $name]} {
+    lappend unplanned $name
+    continue
+  }
+  lassign [dict get $plan $name] layer_name xmin ymin xmax ymax
+  set boxes [join [lmap bpin [$bterm getBPins] { $bpin getBoxes }]]
+  set box [lindex $boxes 0]
+  if {[llength $boxes] != 1 || [[$box getTechLayer] getName] ne $layer_name
+      || [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $xmin $ymin $xmax $ymax]} {
+    lappend off_plan $name
+  }
+}
+set missing [lmap name [dict keys $plan] { expr {[$block findBTerm $name] eq "NULL" ? $name : [continue]} }]
+verdict pins_plan [expr {![llength $off_plan] && ![llength $unplanned] && ![llength $missing]}] \
+  "[dict size $plan] pins in the plan; [llength $off_plan] off their rectangle[expr {[llength $off_plan] ? " ([lrange $off_plan 0 4])" : ""}], [llength $unplanned] ports not in it, [llength $missing] names not ports"
+
 # Check the scan chains
 # Each chain runs from scan_in[k] through the scan inputs of its registers to
 # scan_out[k], through buffers where repair put them.
