@@ -381,19 +381,19 @@ The result column gives what the routed trials of ``runs/033_clock_tree_rebuild.
      - high
      - A delay cell after which the subtree reads later than the target is taken out again at both stages. In the ECO stage a delay cell stays only where its subtree's latest register then reads at least 0.1 ns below the target, which leaves delay cells to deficits of about 0.45 ns and more, after each level has first been resized; and the stage trims in up to three rounds, each on the wires as routed and extracted after the round before (plan, Clock trees, Balancing).
      - clock report at ss on every routed layout
-     - Fixed. The margin alone (run 051) left 3 delay cells and raised the skew at ss to 0.54 ns, and with one round on run 052's layout the rerouted clock nets took clk_link's skew to 0.621 ns (``runs/034_release_2_0.rst``). With three rounds the release's layout (run 054) reads insertion 3.16 to 3.41 ns and skew at most 0.513 ns at ss, and the clock report passes in both modes at every corner.
+     - Fixed. The margin alone (run 051) left 3 delay cells and raised the skew at ss to 0.54 ns, and with one round on run 052's layout the rerouted clock nets took clk_link's skew to 0.621 ns (``runs/034_release_2_0.rst``). With three rounds the layout of run 054 reads insertion 3.16 to 3.41 ns and skew at most 0.513 ns at ss, and the clock report passes in both modes at every corner.
    * - S2
      - A dozen-gate change near a receive dispatcher, with multiplexers and AND-OR gates, finds about one of each larger kind and 4 or 5 NAND gates within 200 um, so it reaches out to about 330 um.
      - medium
      - Eight or nine gates a cluster on the same lattice (two NAND, one NOR, two inverters, one each of ``a21oi``, ``o21ai`` and ``mux2``, a ``buf_4`` in every second cluster), about 4,400 um² more.
      - floorplan check; a trial remake of the first ECO's change with spares
-     - Fixed in the release (run 054): 174 clusters of 1,490 gates, and the floorplan check passes. Run 051's electrical misses came from a tie net, not from the mix (``runs/034_release_2_0.rst``). The plan's counts by kind near the first ECO's changed registers come from run 051's placement; a remake of the first ECO's change in spare gates was not tried.
+     - Fixed in run 054: 174 clusters of 1,490 gates, and the floorplan check passes. Run 051's electrical misses came from a tie net, not from the mix (``runs/034_release_2_0.rst``). The plan's counts by kind near the first ECO's changed registers come from run 051's placement; a remake of the first ECO's change in spare gates was not tried.
    * - S3
      - The first metal ECO that uses a spare fails ``spares_open`` and ``spares_tied`` on its final DEF, and reach still counts used spares.
      - medium
      - A metal change lists the spares that it uses in a file that the floorplan check reads (``FLOW_USED_SPARES``, plan, Floorplan, Used spares); the check holds listed spares off the tie nets, fails on a connected spare that is not listed, and reports reach over unused spares. No ECO script writes the list yet, since no metal ECO has been made.
      - the check on a DEF with a used spare missing from the list
-     - Fixed. The check with the list failed on each of six bad cases and passed the good one, on copies of run 051's placed DEF (plan, Floorplan, Used spares), and passes on the release's layout with no list (run 054).
+     - Fixed. The check with the list failed on each of six bad cases and passed the good one, on copies of run 051's placed DEF (plan, Floorplan, Used spares), and passes with no list on the layout of run 054.
    * - S4
      - Gate copies near the leaf bar have no weaker size within the leaf slew limit, and below about 10 fF the weaker sizes are faster, so their loads of 10 to 36 fF leave about 0.1 ns of spread under one tap.
      - low

@@ -1,7 +1,7 @@
 Release 2.0 sign-off
 ====================
 
-Runs 052 and 053 mended the trial of run 051 for the review rows S1 to S3, and run 054 is the whole sign-off of release 2.0, commit 62a0f22, from a clean clone.
+Runs 052 and 053 mended the trial of run 051 for the review rows S1 to S3, and run 054 is the whole sign-off of commit 62a0f22 from a clean clone, which passed but moved 370 pins (Pins, below), so that commit is not release 2.0.
 Every run took the flow from synthesis to the final layout at eight threads.
 Run 053's final DEF is byte for byte run 054's (MD5 ``5fb259f536230a0f2f7414a763d8dca3``), so the flow's figures of run 053 are the release layout's, and ``doc/layout.png`` is drawn from it.
 
@@ -87,8 +87,8 @@ The floorplan check passed, with 174 clusters of 1,490 gates and every unit in r
 
 ``scripts/clock_classes.py`` on run 053's sign-off power table gives 21.395 mW, equal to sign-off's clock power: the clock nets' wire 8.12 mW (70.4 pF), gate copies and gates 5.6 mW, leaf buffers 3.0 mW, register and macro clock pins 2.4 mW, the taps and everything above them 2.2 mW, and 64 delay cells 0.12 mW.
 
-Run 054, the release
---------------------
+Run 054
+-------
 
 A fresh clone of commit 62a0f22, beside the locked limits and with an empty build folder, ran:
 
@@ -143,3 +143,16 @@ The final DEF is run 053's byte for byte (MD5 ``5fb259f536230a0f2f7414a763d8dca3
      - 10 of 10, clock power 21.395 mW against 34 and cell area 912,640 um² against 980,000 among them
 
 The clock report's figures equal run 053's in every line.
+
+Pins
+----
+
+``make handoff`` of run 054 passed its own checks, which compare the views with the layout that they come from, but the views were then compared with release 1.2's.
+370 of the 856 signal pins lie elsewhere than in release 1.2's final DEF (MD5 ``9af5c931c4f6e08489751121be1894a1``, run 040): 146 of the buffer-manager group, 142 of the FTL group, 73 of the register group, the three resets and six of the test group.
+Each group stayed in its edge region, but the pin placer of the floorplan stage ordered the pins anew from the re-spin's netlist.
+The PHY, clock and pass-through pins, which the floorplan stage places by rule, did not move.
+Release 2.0 must keep every pin, so commit 62a0f22 is not released, and the integration notes' claim for run 050's views (the same pins at the same places) was wrong.
+
+The floorplan stage now puts every signal pin on its rectangle in ``flow/pin_plan.tsv``, which ``scripts/pin_plan.py`` generated from release 1.2's final DEF, and stops on any pin off the plan (commit 485f011).
+Release 1.1's final DEF gives the same plan.
+The floorplan check gained ``pins_plan``, which failed on run 054's final DEF (370 pins off their rectangles) and passed on release 1.2's.

@@ -64,4 +64,4 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 051,033_clock_tree_rebuild,53631,branch release-2.0-spare-mix routed; clock report passes; sign-off electrical fails two signal pins,0.30,-,51.8,1.12,0.0,0.09,0,yes,-,not run
 052,034_release_2_0,53623,working tree of run 051's spares and margin with a tie cell for each constant input and one trim round; sign-off power slack electrical clocks placement pass; clock report fails clk_link skew 0.621 ns at ss,0.30,908996,51.9,1.412,0.0,0.110,0,yes,-,not run
 053,034_release_2_0,53623,commit 62a0f22 with three trim rounds; clock report and sign-off power slack electrical clocks placement pass; final DEF equal to run 054's,0.30,912640,52.0,1.456,0.0,0.137,0,yes,-,not run
-054,034_release_2_0,53623,release 2.0: make signoff of a clean clone of 62a0f22; SIGNOFF PASS 29 groups and every own script passes,0.30,912640,52.0,1.456,0.0,0.137,0,yes,0,equivalent
+054,034_release_2_0,53623,make signoff of a clean clone of 62a0f22; SIGNOFF PASS 29 groups and every own script passes; 370 pins moved from release 1.2 so not released,0.30,912640,52.0,1.456,0.0,0.137,0,yes,0,equivalent
