@@ -862,6 +862,12 @@ The band is about 486 um tall, which is 486 / 0.68 = 714 met3 tracks, and the bu
 Even if the via stacks where the met4 straps meet the cell rails took half of the tracks at each strap, 357 would remain.
 The bus adds 288 clk_link sinks at the two far edges, which the clk_link tree reaches on its longer trunk.
 
+The table set the pins of release 1.1: the floorplan stage put the PHY, clock and pass-through pins by rule and let the pin placer order the other groups inside their edge regions.
+The pin placer orders pins by the netlist, so a new synthesis moves them, and the first full layout of release 2.0 (run 054) had 370 pins elsewhere than release 1.2.
+Every layout since takes its pins from the pin plan ``flow/pin_plan.tsv``, the layer and rectangle of each of the 856 signal pins in release 1.2's final DEF, which ``scripts/pin_plan.py`` wrote and which equals release 1.1's.
+The floorplan stage puts each pin on its rectangle and stops on a pin that is not in the plan or does not land on it, and the floorplan check holds the placed and final DEFs to the plan (``pins_plan``).
+A change of pins is made in a new plan, written by the script from a layout or by hand, and is a change of the block's interface for chip integration.
+
 Spare cells
 -----------
 
