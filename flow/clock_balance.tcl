@@ -81,9 +81,10 @@ proc output_slew {inst} {
 # clock delay buffer in place of a buffer) that brings it closest to half a
 # window below the target, as far as its output slew allows. A cell that is
 # still early gets up to pad_limit delay cells ahead of it, through the
-# procedure pad_proc, which makes one. A delay cell that brings the subtree
-# later than pad_margin below the target is taken out again, and its cell and
-# net are listed in removed_clock_objects. Returns the counts of cells changed
+# procedure pad_proc, which makes one. Each delay cell takes the kind of
+# clock_pad_cells that leaves the subtree latest while still pad_margin below
+# the target, and one that no kind keeps there is taken out again, and its
+# cell and net are listed in removed_clock_objects. Returns the counts of cells changed
 # and of delay cells added, less those taken out.
 proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0}} {
   set registers_below [dict create]
@@ -188,8 +189,23 @@ proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0}} {
       }
       for {set count 0} {$count < $pad_limit} {incr count} {
         if {$target - [latest_arrival $pins] <= $window} break
+        # Choose the delay cell's kind that leaves the subtree latest while
+        # still the margin below the target, within the level's slew limit
         set delay [$pad_proc $input]
-        if {[latest_arrival $pins] > $target - $pad_margin} {
+        set best_kind ""
+        set best_arrival -1e9
+        foreach kind $::clock_pad_cells {
+          $delay swapMaster [[ord::get_db] findMaster $kind]
+          set trial [latest_arrival $pins]
+          if {$trial <= $target - $pad_margin && [output_slew $delay] <= $slew_limit && $trial > $best_arrival} {
+            set best_kind $kind
+            set best_arrival $trial
+          }
+        }
+        if {$best_kind ne ""} {
+          $delay swapMaster [[ord::get_db] findMaster $best_kind]
+        }
+        if {$best_kind eq ""} {
           $input disconnect
           $input connect [[$delay findITerm A] getNet]
           lappend ::removed_clock_objects $delay [output_net $delay]

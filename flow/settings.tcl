@@ -157,6 +157,9 @@ set clock_balance_window 0.15
 set clock_balance_limit 3.25
 set clock_balance_levels {{root 0.55 2} {trunk 0.55 2} {branch 0.55 2} {tap 0.45 2} {leaf 0.18 0}}
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+# Kinds that a delay cell of the balance may take, from the shortest delay
+set clock_pad_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s25_1}
 set clock_trim_window 0.1
 set clock_trim_pad_margin 0.1
 # Rounds of trim, repair and routing in the ECO stage, until a trim changes
