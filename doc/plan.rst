@@ -1624,12 +1624,15 @@ At the tree stage, on placement estimates at ss, the levels are taken from the r
 At each level the latest register of all three clocks sets the target, capped at 3.25 ns.
 A cell whose latest register is more than 0.15 ns earlier takes the slower cell of its kind (a weaker inverter, a weaker buffer or clock delay buffer in place of a leaf buffer, a weaker gate copy) that brings it closest to half the window below the target, as far as its output slew allows: 0.55 ns at ss above the taps, 0.45 ns at the taps and 0.18 ns at the leaf drivers, which keeps the clock pins inside the 150 ps bar at the typical corner.
 Leaf drivers have little room: a gate copy near the bar has no weaker size within the slew limit, and below about 10 fF the weaker sizes are faster, so gate copies are not trimmed in practice, and the loads of their groups, from about 10 fF to the bar, leave about 0.1 ns of spread under one tap.
-A root, trunk, branch or tap that is still early gets up to two ``clkbuf_2`` delay cells ahead of it, one at a time, and a delay cell that would overshoot the target is taken out again.
-No leaf driver is padded.
+A root, trunk, branch or tap that is still early gets up to two delay cells ahead of it, one at a time.
+Each delay cell takes the kind, of ``clkbuf_1``, ``clkbuf_2``, ``clkdlybuf4s15_1`` and ``clkdlybuf4s25_1``, that leaves the subtree's latest register latest while still at or below the target, and one that no kind keeps there is taken out again.
+No leaf driver is padded at the tree stage.
 
 Routing moves the arrivals of weak cells on long nets most, so the ECO stage takes the levels again on the extracted wires, with a window of 0.1 ns.
 A cell within the window of the target may first take a faster cell of its kind, or lose a delay cell ahead of it, where that brings its latest register earlier.
-Branches and taps that are early may get one or two delay cells, which the ECO stage places and routes with its repair.
+Branches and taps that are early may get one or two delay cells, and leaf drivers one, which the ECO stage places and routes with its repair.
+A leaf driver with a few registers is fast and has no slower kind within the leaf slew limit (on run 055 ``clkdlybuf4s15_1`` in place of a ``clkbuf_4`` with three registers read 0.186 ns against 0.18), while the latest register of its tap is on time, so neither the tap nor the leaf's size can bring it later; a delay cell ahead of the leaf drives only the leaf's input, and the registers keep the leaf's slew.
+On run 055 such a leaf set clk_link's skew at 0.634 ns, and a ``clkdlybuf4s15_1`` ahead of it would have brought its registers from 2.72 to 3.03 ns.
 The new cell's own nets have no extracted wire in that session, so a delay cell stays only where the subtree's latest register then reads at least 0.1 ns below the target (review row S1); on the routed trial of run 049, one tap's delay cell without that margin put its latest register 0.11 ns above the cap.
 
 Every cell that the trim changes has its nets routed again, among the finished signal wires, and those routes come out longer than the tree stage's: on run 052 the nets of a root, trunk and branch whose cells kept their sizes gained a fifth of their capacitance, because cells below them were resized, and a register under them arrived 0.37 ns later than before the stage, which the trim, measuring on the old wires, could not foresee (``runs/034_release_2_0.rst``).
