@@ -156,3 +156,48 @@ Release 2.0 must keep every pin, so commit 62a0f22 is not released, and the inte
 The floorplan stage now puts every signal pin on its rectangle in ``flow/pin_plan.tsv``, which ``scripts/pin_plan.py`` generated from release 1.2's final DEF, and stops on any pin off the plan (commit 485f011).
 Release 1.1's final DEF gives the same plan.
 The floorplan check gained ``pins_plan``, which failed on run 054's final DEF (370 pins off their rectangles) and passed on release 1.2's.
+
+Run 055
+-------
+
+Run 055 is commit dfc8408, with the pin plan, in the working build.
+The floorplan stage put all 856 signal pins on their rectangles, and the floorplan check's ``pins_plan`` passed on the placed and the final DEF.
+The ECO stage's trim changed 447, 73 and 78 cells in its three rounds, and the flow's last report read setup +1.20 ns and hold +0.15 ns.
+The clock report failed skew within clk_link at ss in both modes, 0.634 ns against 0.6, from ``u_link1.tx_crc[25]`` at 2.72 ns to ``u_ctx_lo.read_data[13]`` at 3.39 ns; every other figure passed.
+A clean clone of the same commit (run 056) was stopped in its ECO stage once this was known.
+
+The early register hangs on ``clk_link_leaf437``, a ``clkbuf_4`` with three registers, under ``clk_link_tap117``, whose 34 registers arrive from 2.72 to 3.01 ns.
+Each case below was timed at ss on run 055's final database and extraction, with the trim's own procedures:
+
+.. list-table:: Ways to bring ``u_link1.tx_crc[25]`` later (run 055, ss)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - change
+     - latest register under the changed cell (ns)
+     - output slew of the changed cell (ns)
+   * - a delay cell ahead of the tap, ``clkbuf_1``
+     - 3.236 (tap)
+     - 0.223
+   * - the same, ``clkbuf_2``
+     - 3.212 (tap)
+     - 0.110
+   * - the leaf as ``clkdlybuf4s15_1``
+     - 2.885 (leaf)
+     - 0.186, over the leaf limit of 0.18
+   * - the leaf as ``clkdlybuf4s25_1``
+     - 3.038 (leaf)
+     - 0.203, over the limit
+   * - a delay cell ahead of the leaf, ``clkbuf_2``
+     - 2.873 (leaf)
+     - 0.048
+   * - the same, ``clkdlybuf4s15_1``
+     - 3.035 (leaf)
+     - 0.056
+   * - the same, ``clkdlybuf4s25_1``
+     - 3.185 (leaf)
+     - 0.068
+
+A delay cell at the tap leaves the tap's latest register above 3.15 ns, the target less the trim's margin, so the trim takes it out again, and no slower leaf kind keeps the leaf's slew under its limit.
+Commit 5c4336a lets a delay cell take the kind that leaves its subtree latest below the margin, and commit 3c86dde lets the ECO stage's trim put one delay cell ahead of a leaf driver; together they would give this leaf a ``clkdlybuf4s15_1`` and its registers 3.03 ns.
+The message of commit 5c4336a gives the tap as the case that its kinds mend; the table shows that they do not mend it there, and they serve the leaf's delay cell instead.
