@@ -27,7 +27,7 @@ The views below were written by ``make handoff`` of commit 293da77 from the layo
      - release 2.0 layout (run 050)
    * - LEF pins and shapes
      - 858 pins, 1,098 shapes
-     - the same, at the same places
+     - 858 pins, 1,098 shapes, but 370 of them elsewhere (see below)
    * - clock latency in the Liberty view at ss (``min_clock_tree_path`` to ``max_clock_tree_path``)
      - 1.97 to 3.48 ns
      - 2.47 to 3.55 ns
@@ -44,6 +44,9 @@ The views below were written by ``make handoff`` of commit 293da77 from the layo
 The clock pin now meets a single ``clkbuf_8`` input, where release 1.2 loaded it with a ``clkbuf_16`` and the two divider gates.
 The earliest registers of release 2.0 are clocked about 0.5 ns later at ss than release 1.2's, because the new trees balance by the choice of their cells and leave no near register far ahead of the others, so a top level that balances its own clock to the block's latency sees a narrower spread.
 The views' SPEF now equals sign-off's extraction, where release 1.2's views were extracted by the layout tool and read setup 0.31 ns low.
+The layouts of runs 050 and 054 placed 370 of the 856 signal pins elsewhere than release 1.2 (146 buffer-manager, 142 FTL, 73 register, three reset and six test pins), each inside its edge region, because the pin placer ordered them anew from the re-spin's netlist.
+From commit 485f011 on, every layout takes its pins from release 1.2's final DEF (implementation plan, Pins), and the floorplan check holds them there; run 055 kept all 856, so release 2.0 will have release 1.2's pins and the table of pins below stands.
+The other figures of the table will change with the layout of the release.
 
 Changes in release 1.2
 ======================
