@@ -144,7 +144,7 @@ The final DEF is run 053's byte for byte (MD5 ``5fb259f536230a0f2f7414a763d8dca3
 
 The clock report's figures equal run 053's in every line.
 
-``signoff run signoff/gunnera_sas.toml --release`` ran in the same clone from 00:57 to 02:02, beside the project's own scripts and the views, and ended ``SIGNOFF PASS gunnera_sas: 30 passed; not applicable: frozen, rebuilt, levels, faults``, its record check comparing 22 figures with the ``runs/signoff.csv`` that ``make signoff`` had just written.
+``signoff run signoff/gunnera_sas.toml --release`` ran in the same clone from 00:57 to 02:00, beside the project's own scripts and the views, and ended ``SIGNOFF PASS gunnera_sas: 30 passed; not applicable: frozen, rebuilt, levels, faults``, its record check comparing 22 figures with the ``runs/signoff.csv`` that ``make signoff`` had just written.
 ``make views`` and ``make handoff`` passed: the LEF's 858 pins and 1,098 shapes match the final DEF, the Liberty ports lie within 8.1 ps of the layout's timing at ss and 1.9 ps at ff, every view reads back, the views' SDC reads setup +1.455 ns and hold +0.137 ns in func, and every domain pair passes.
 
 Pins
