@@ -70,7 +70,9 @@ proc output_slew {inst} {
 }
 
 # Balance the trees by the choice of their own cells
-# Levels are {name slew_limit pad_limit}, from the roots down. At each level
+# Levels are {name slew_limit pad_limit ?pad_window?}, from the roots down. A
+# cell gets delay cells only while its latest register is more than
+# pad_window early (by default the window). At each level
 # every cell's registers are timed, and the latest register of all three
 # clocks sets the target, or the limit where that is earlier, so that one
 # late branch cannot draw the whole tree past the insertion budget. A cell whose latest register comes within a window
@@ -97,7 +99,10 @@ proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0}} {
   set resized 0
   set delays 0
   foreach level $levels {
-    lassign $level level_name slew_limit pad_limit
+    lassign $level level_name slew_limit pad_limit pad_window
+    if {$pad_window eq ""} {
+      set pad_window $window
+    }
     set arrivals [dict create]
     foreach cell [level_cells $level_name] {
       if {[dict exists $registers_below $cell]} {
@@ -188,7 +193,7 @@ proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0}} {
         set input [$cell findITerm CLK]
       }
       for {set count 0} {$count < $pad_limit} {incr count} {
-        if {$target - [latest_arrival $pins] <= $window} break
+        if {$target - [latest_arrival $pins] <= max($window, $pad_window)} break
         # Choose the delay cell's kind that leaves the subtree latest while
         # still the margin below the target, within the level's slew limit
         set delay [$pad_proc $input]

@@ -165,11 +165,15 @@ set clock_trim_pad_margin 0.1
 # Rounds of trim, repair and routing in the ECO stage, until a trim changes
 # nothing
 set clock_trim_rounds 3
-# Levels of the trim: {name slew_limit delay_cells}. A leaf driver with a few
-# registers is fast, has no slower kind within the leaf slew limit, and sits
-# under a tap whose latest register is on time, so the trim may put one delay
-# cell ahead of it, where it drives only the leaf's input.
-set clock_trim_levels {{root 0.55 0} {trunk 0.55 0} {branch 0.55 1} {tap 0.45 2} {leaf 0.18 1}}
+# Levels of the trim: {name slew_limit delay_cells ?delay_window?}. A leaf
+# driver with a few registers is fast, has no slower kind within the leaf
+# slew limit, and sits under a tap whose latest register is on time, so the
+# trim may put one delay cell ahead of it, where it drives only the leaf's
+# input. Only leaves more than 0.35 ns early get one: the 0.6 ns skew limit
+# less the 0.15 ns that routing after a trim has moved registers by and a
+# 0.1 ns margin. With the level's own window, the trials at every early leaf
+# ran over 30 minutes in one round without ending (run 057).
+set clock_trim_levels {{root 0.55 0} {trunk 0.55 0} {branch 0.55 1} {tap 0.45 2} {leaf 0.18 1 0.35}}
 set clock_balance_cells {
   {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
     sky130_fd_sc_hd__clkinv_16}
