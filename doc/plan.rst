@@ -1630,9 +1630,10 @@ No leaf driver is padded at the tree stage.
 
 Routing moves the arrivals of weak cells on long nets most, so the ECO stage takes the levels again on the extracted wires, with a window of 0.1 ns.
 A cell within the window of the target may first take a faster cell of its kind, or lose a delay cell ahead of it, where that brings its latest register earlier.
-Branches and taps that are early may get one or two delay cells, and leaf drivers one, which the ECO stage places and routes with its repair.
+Branches and taps that are early may get one or two delay cells, and leaf drivers that are more than 0.35 ns early one, which the ECO stage places and routes with its repair.
 A leaf driver with a few registers is fast and has no slower kind within the leaf slew limit (on run 055 ``clkdlybuf4s15_1`` in place of a ``clkbuf_4`` with three registers read 0.186 ns against 0.18), while the latest register of its tap is on time, so neither the tap nor the leaf's size can bring it later; a delay cell ahead of the leaf drives only the leaf's input, and the registers keep the leaf's slew.
 On run 055 such a leaf set clk_link's skew at 0.634 ns, and a ``clkdlybuf4s15_1`` ahead of it would have brought its registers from 2.72 to 3.03 ns.
+The 0.35 ns is the 0.6 ns skew limit less the 0.15 ns by which routing after a trim has moved registers and a margin of 0.1 ns; a window of 0.1 ns at the leaves, as at the other levels, made the trim try a delay cell at so many leaves that its first round had not ended after 30 minutes (run 057).
 The new cell's own nets have no extracted wire in that session, so a delay cell stays only where the subtree's latest register then reads at least 0.1 ns below the target (review row S1); on the routed trial of run 049, one tap's delay cell without that margin put its latest register 0.11 ns above the cap.
 
 Every cell that the trim changes has its nets routed again, among the finished signal wires, and those routes come out longer than the tree stage's: on run 052 the nets of a root, trunk and branch whose cells kept their sizes gained a fifth of their capacitance, because cells below them were resized, and a register under them arrived 0.37 ns later than before the stage, which the trim, measuring on the old wires, could not foresee (``runs/034_release_2_0.rst``).

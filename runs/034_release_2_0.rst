@@ -204,3 +204,10 @@ Each case below was timed at ss on run 055's final database and extraction, with
 A delay cell at the tap leaves the tap's latest register above 3.15 ns, the target less the trim's margin, so the trim takes it out again, and no slower leaf kind keeps the leaf's slew under its limit.
 Commit 5c4336a lets a delay cell take the kind that leaves its subtree latest below the margin, and commit 3c86dde lets the ECO stage's trim put one delay cell ahead of a leaf driver; together they would give this leaf a ``clkdlybuf4s15_1`` and its registers 3.03 ns.
 The message of commit 5c4336a gives the tap as the case that its kinds mend; the table shows that they do not mend it there, and they serve the leaf's delay cell instead.
+
+Runs 057 and 058
+----------------
+
+Run 057, a clean clone of commit 3c86dde, spent over 30 minutes in the leaf level of its first round of trim, trying a delay cell of each kind at every leaf driver more than the 0.1 ns window early, each trial a timing update of the whole design, and was stopped at 02:49 without ending the round.
+Commit 7d3de03 gives the leaf level a window of its own for delay cells, 0.35 ns: the 0.6 ns skew limit less the 0.15 ns by which routing after a trim has moved registers (runs 052 and 053) and a margin of 0.1 ns.
+Run 058, a clean clone of that commit, began ``make signoff SIGNOFF_FLAGS=--record`` at 02:49.
