@@ -211,3 +211,7 @@ Runs 057 and 058
 Run 057, a clean clone of commit 3c86dde, spent over 30 minutes in the leaf level of its first round of trim, trying a delay cell of each kind at every leaf driver more than the 0.1 ns window early, each trial a timing update of the whole design, and was stopped at 02:49 without ending the round.
 Commit 7d3de03 gives the leaf level a window of its own for delay cells, 0.35 ns: the 0.6 ns skew limit less the 0.15 ns by which routing after a trim has moved registers (runs 052 and 053) and a margin of 0.1 ns.
 Run 058, a clean clone of that commit, began ``make signoff SIGNOFF_FLAGS=--record`` at 02:49.
+Its flow reached the final layout at 03:17, and its floorplan check passed, ``pins_plan`` among its items (all 856 pins on their rectangles), with 176 spare clusters of 1,507 gates.
+The ECO stage's trim changed 400, 123 and 104 cells in its three rounds and added 88, 39 and 47 delay cells, 78 of the first round's ahead of leaf drivers, and the flow's last report read setup +0.93 ns and hold +0.15 ns.
+The clock report, run by hand on that final layout while sign-off ran, passed in both modes at every corner: at ss, skew 0.466 ns within clk_link, 0.389 ns within clk_cmd, 0.266 ns within clk_reg, 0.384 and 0.318 ns across the crossings, and insertion 3.25 to 3.38 ns; at tt insertion 1.73 to 1.92 ns and at ff 1.13 to 1.32 ns.
+When this record was written, sign-off's lock, design, size, structure, bench, crossings, equiv, coverage, placement, grid, parasitics, electrical, slack and corners groups had passed, and the rest, DRC among them, were still running.
