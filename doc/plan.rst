@@ -1030,6 +1030,7 @@ Three gates a cluster at 100 um would also come to 1%, but would take the invert
      - 50.4%
 
 The 1,490 gates are 348 NAND gates, 174 NOR gates, 348 inverters, 174 each of ``a21oi``, ``o21ai`` and ``mux2``, and 98 buffers.
+The release's layout (run 058), placed with the pins of the pin plan, holds 176 clusters and 1,507 gates (352 NAND, 176 NOR, 352 inverters, 176 each of ``a21oi``, ``o21ai`` and ``mux2``, and 99 buffers), and every unit has a cluster in reach.
 The larger mix costs 4,494 um² over the four-gate one.
 
 Reach of the changed units
@@ -1638,14 +1639,14 @@ The new cell's own nets have no extracted wire in that session, so a delay cell 
 
 Every cell that the trim changes has its nets routed again, among the finished signal wires, and those routes come out longer than the tree stage's: on run 052 the nets of a root, trunk and branch whose cells kept their sizes gained a fifth of their capacitance, because cells below them were resized, and a register under them arrived 0.37 ns later than before the stage, which the trim, measuring on the old wires, could not foresee (``runs/034_release_2_0.rst``).
 The ECO stage therefore trims in rounds: trim, repair, legalize, route the changed nets, extract, and trim again on the new wires, until a trim changes nothing or three rounds have run.
-Each round changes fewer nets than the first, though not always fewer than the one before it (479, 96 and 169 cells in the release's three rounds), so the clock report, not the loop, judges the result.
+Each round changes fewer nets than the first, though not always fewer than the one before it (400, 123 and 104 cells in the release's three rounds, run 058; 479, 96 and 169 in run 053), so the clock report, not the loop, judges the result.
 Macro clock pins hang on leaves with registers but do not enter the balance, and their paths are timed as they fall.
 Hold at ff in both modes is repaired by the flow after the tree, and sign-off's slack check covers it.
 
 Insertion budget
 ----------------
 
-The budget below follows the latest register of all three clocks at ss, ``u_resp_router.g_port[1].u_builder.xfer_held_offset_high[8]`` on clk_link, on the routed layout of release 2.0 (run 053, whose final DEF is run 054's, ``runs/034_release_2_0.rst``), with the flow's extraction, which equals sign-off's.
+The budget below follows the latest register of all three clocks at ss, ``u_resp_router.g_port[1].u_reject_queue.g_entry[2].code[0]`` on clk_link, on the routed layout of release 2.0 (run 058, ``runs/034_release_2_0.rst``), with the flow's extraction, which equals sign-off's.
 Every figure carries the constraints' 5% late derate, each delay counts the wire into the next cell's input, and the arrival is of the edge that reaches the register as a rising one.
 
 .. list-table::
@@ -1669,30 +1670,34 @@ Every figure carries the constraints' 5% late derate, each delay counts the wire
      - 0.73
      - one root
    * - root ``clkinv_16``
-     - 0.49
-     - 1.22
-     - 13 trunks
+     - 0.44
+     - 1.17
+     - 12 trunks
    * - trunk ``clkinv_16``
-     - 0.43
-     - 1.65
+     - 0.41
+     - 1.58
      - three branches
    * - branch ``clkinv_16``
-     - 0.74
-     - 2.38
+     - 0.60
+     - 2.18
      - four taps
-   * - tap ``clkinv_16``
-     - 0.56
-     - 2.94
+   * - trim delay cell ``clkbuf_1``
+     - 0.41
+     - 2.59
+     - the tap
+   * - tap ``clkinv_4``
+     - 0.28
+     - 2.88
      - twelve leaf drivers
    * - gate copy ``sdlclkp_4``
-     - 0.47
-     - 3.41
-     - six registers
+     - 0.50
+     - 3.38
+     - four registers
 
-The input buffer, the gate and the root take 1.22 ns before any distribution, and the trunk and branch, which carry the clock over up to 2.5 mm, take 1.17 ns.
-Its branch takes 0.74 ns because its net carries 0.48 pF: the trim gave the tap below it a larger cell, and the net was routed again after the trim.
-The latest clk_cmd register arrives at 3.36 ns through a plain leaf buffer, and the latest clk_reg register at 3.16 ns, so the tree leaves 0.09 ns below the 3.5 ns limit at ss.
-At tt the latest register arrives at 1.96 ns and at ff at 1.35 ns.
+The input buffer, the gate and the root take 1.17 ns before any distribution, and the trunk and branch, which carry the clock over up to 2.5 mm, take 1.01 ns.
+This register's tap got a delay cell from the ECO stage's trim, which then read its latest register at least 0.1 ns below the 3.25 ns target; the routing of that round and of the later ones brought it to 3.38 ns, so the margin of review row S1 did not hold here, and the insertion limit did.
+The latest clk_cmd register arrives at 3.31 ns and the latest clk_reg register at 3.25 ns, so the tree leaves 0.12 ns below the 3.5 ns limit at ss.
+At tt the latest register arrives at 1.92 ns and at ff at 1.32 ns.
 
 Skew budget and margins
 -----------------------
@@ -1702,12 +1707,12 @@ It is taken on the mean of each register's early and late arrival, so the 5% der
 The tree aims below 0.6 ns by the margins that the flow cannot see when it balances:
 
 - Routing. The first balance works on placement estimates, and on the trial layouts the spread of the routed registers came out 0.10 to 0.15 ns wider than the estimate's (runs/033). The ECO stage's trim takes most of that back on the extracted wires.
-- Corners. Skew grows with delay, so ss sets it: the release's layout reads at most 0.34 ns at tt and 0.25 ns at ff where ss reads 0.51 ns.
+- Corners. Skew grows with delay, so ss sets it: the release's layout (run 058) reads at most 0.30 ns at tt and 0.23 ns at ff where ss reads 0.47 ns.
 - Routing after the trim. Nets of changed clock cells are routed again after each trim, and a route among the finished signal wires can move a subtree by a few tenths of a nanosecond (run 052). The rounds of trim take most of it back; what the last round's routing moves stays in the result, and the last round changes the fewest nets. Setup and hold repair move the clock cells' loads by a few picoseconds at a register.
 - Hold across crossings. A clk_link launch into a clk_cmd or clk_reg register, or back, gets hold repair only from the flow, which repairs to a margin of 0.1 ns at ff on propagated clocks. Skew does not add to that margin, because the repair sees it.
 
 The balance therefore takes a window of 0.15 ns on the estimates and 0.1 ns on the extracted wires, and caps its target at 3.25 ns, so that a late branch cannot draw the tree past the insertion budget.
-The routed layout of release 2.0 reads 0.47 ns of skew within clk_cmd at ss, 0.51 ns within clk_link, 0.23 ns within clk_reg, and 0.37 and 0.23 ns across the crossings, which leaves 0.09 ns below the limit. Run 050, with one round of trim and no margin for delay cells, read 0.42 ns within clk_link; the margin of review row S1 keeps delay cells from branches that are only a little early, and the release's skew is what that costs.
+The routed layout of release 2.0 (run 058) reads 0.39 ns of skew within clk_cmd at ss, 0.47 ns within clk_link, 0.27 ns within clk_reg, and 0.38 and 0.32 ns across the crossings, which leaves 0.13 ns below the limit. Run 054, with the trim's margin but no delay cells at the leaves, read 0.51 ns within clk_link, and run 050, with one round of trim and no margin, 0.42 ns.
 
 Skew and checks
 ---------------
