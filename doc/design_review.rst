@@ -382,19 +382,19 @@ The result column gives what the routed trials of ``runs/033_clock_tree_rebuild.
      - high
      - A delay cell after which the subtree reads later than the target is taken out again at both stages. In the ECO stage a delay cell stays only where its subtree's latest register then reads at least 0.1 ns below the target, which leaves delay cells to deficits of about 0.45 ns and more, after each level has first been resized; and the stage trims in up to three rounds, each on the wires as routed and extracted after the round before (plan, Clock trees, Balancing).
      - clock report at ss on every routed layout
-     - Fixed. The margin alone (run 051) left 3 delay cells and raised the skew at ss to 0.54 ns, and with one round on run 052's layout the rerouted clock nets took clk_link's skew to 0.621 ns (``runs/034_release_2_0.rst``). With three rounds the layout of run 054 reads insertion 3.16 to 3.41 ns and skew at most 0.513 ns at ss, and the clock report passes in both modes at every corner.
+     - Fixed. The margin alone (run 051) left 3 delay cells and raised the skew at ss to 0.54 ns, and with one round on run 052's layout the rerouted clock nets took clk_link's skew to 0.621 ns (``runs/034_release_2_0.rst``). With three rounds the layout of run 054 read insertion 3.16 to 3.41 ns and skew at most 0.513 ns at ss, and with delay cells ahead of leaf drivers more than 0.35 ns early the release's layout (run 058) reads 3.25 to 3.38 ns and at most 0.466 ns, and the clock report passes in both modes at every corner. On run 058 one tap's trim delay cell still landed its latest register at 3.38 ns after the later rounds' routing, 0.13 ns above the target, inside the insertion limit.
    * - S2
      - A dozen-gate change near a receive dispatcher, with multiplexers and AND-OR gates, finds about one of each larger kind and 4 or 5 NAND gates within 200 um, so it reaches out to about 330 um.
      - medium
      - Eight or nine gates a cluster on the same lattice (two NAND, one NOR, two inverters, one each of ``a21oi``, ``o21ai`` and ``mux2``, a ``buf_4`` in every second cluster), about 4,400 um² more.
      - floorplan check; a trial remake of the first ECO's change with spares
-     - Fixed in run 054: 174 clusters of 1,490 gates, and the floorplan check passes. Run 051's electrical misses came from a tie net, not from the mix (``runs/034_release_2_0.rst``). The plan's counts by kind near the first ECO's changed registers come from run 051's placement; a remake of the first ECO's change in spare gates was not tried.
+     - Fixed in the release (run 058): 176 clusters of 1,507 gates, and the floorplan check passes. Run 051's electrical misses came from a tie net, not from the mix (``runs/034_release_2_0.rst``). The plan's counts by kind near the first ECO's changed registers come from run 051's placement; a remake of the first ECO's change in spare gates was not tried.
    * - S3
      - The first metal ECO that uses a spare fails ``spares_open`` and ``spares_tied`` on its final DEF, and reach still counts used spares.
      - medium
      - A metal change lists the spares that it uses in a file that the floorplan check reads (``FLOW_USED_SPARES``, plan, Floorplan, Used spares); the check holds listed spares off the tie nets, fails on a connected spare that is not listed, and reports reach over unused spares. No ECO script writes the list yet, since no metal ECO has been made.
      - the check on a DEF with a used spare missing from the list
-     - Fixed. The check with the list failed on each of six bad cases and passed the good one, on copies of run 051's placed DEF (plan, Floorplan, Used spares), and passes with no list on the layout of run 054.
+     - Fixed. The check with the list failed on each of six bad cases and passed the good one, on copies of run 051's placed DEF (plan, Floorplan, Used spares), and passes with no list on the release's layout (run 058).
    * - S4
      - Gate copies near the leaf bar have no weaker size within the leaf slew limit, and below about 10 fF the weaker sizes are faster, so their loads of 10 to 36 fF leave about 0.1 ns of spread under one tap.
      - low
@@ -417,12 +417,12 @@ The result column gives what the routed trials of ``runs/033_clock_tree_rebuild.
      - The spare figures came from a working tree before the spare stage was committed.
      - low
      - Name the run: the plan's Spare cells figures of the four-gate mix come from commit 35e2d67, and those of the eight-or-nine-gate mix from run 051, commit 337bf85 (branch ``release-2.0-spare-mix``).
-     - the plan's text; the floorplan check of run 054
+     - the plan's text; the floorplan check of run 058
      - Fixed in the text. The release's own spare figures are those of its floorplan check (``runs/034_release_2_0.rst``).
    * - P1
      - The re-spin keeps release 1.2's pins, but its floorplan let the pin placer order the buffer-manager, FTL, register, reset and test groups from the new netlist, and run 054 put 370 of the 856 signal pins elsewhere than release 1.2. A chip floorplanned for release 1.2 would no longer meet them, and the integration notes claimed the same places for run 050's views.
      - high
      - Pins from a pin plan: ``flow/pin_plan.tsv``, generated by ``scripts/pin_plan.py`` from release 1.2's final DEF, which the floorplan stage places from and the floorplan check holds (``pins_plan``); the integration notes corrected (plan, Pins).
      - floorplan check ``pins_plan`` on the placed and final DEF of every layout
-     - Fixed from commit 485f011: ``pins_plan`` failed on run 054's final DEF (370 pins off) and passed on release 1.2's, and run 055 kept all 856 pins. The release's own run is still to come.
+     - Fixed from commit 485f011: ``pins_plan`` failed on run 054's final DEF (370 pins off) and passed on release 1.2's, and runs 055 and 058, the release's, kept all 856 pins.
 
