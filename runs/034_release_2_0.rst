@@ -214,4 +214,41 @@ Run 058, a clean clone of that commit, began ``make signoff SIGNOFF_FLAGS=--reco
 Its flow reached the final layout at 03:17, and its floorplan check passed, ``pins_plan`` among its items (all 856 pins on their rectangles), with 176 spare clusters of 1,507 gates.
 The ECO stage's trim changed 400, 123 and 104 cells in its three rounds and added 88, 39 and 47 delay cells, 78 of the first round's ahead of leaf drivers, and the flow's last report read setup +0.93 ns and hold +0.15 ns.
 The clock report, run by hand on that final layout while sign-off ran, passed in both modes at every corner: at ss, skew 0.466 ns within clk_link, 0.389 ns within clk_cmd, 0.266 ns within clk_reg, 0.384 and 0.318 ns across the crossings, and insertion 3.25 to 3.38 ns; at tt insertion 1.73 to 1.92 ns and at ff 1.13 to 1.32 ns.
-When this record was written, sign-off's lock, design, size, structure, bench, crossings, equiv, coverage, placement, grid, parasitics, electrical, slack and corners groups had passed, and the rest, DRC among them, were still running.
+``make signoff`` took 1 hour 52 minutes: 27 minutes from the clone to the merged GDS, 68 minutes of sign-off (DRC 3,951 s of it) and 16 minutes of the project's own scripts.
+It ended ``SIGNOFF PASS gunnera_sas: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and every own script passed (``clock report: pass``, ``domain timing: pass``, ``tb_scan_shift: PASS, 8 chains``, ``tb_reset_x: PASS, 858 checks``, ``exit 0``).
+Its figures are committed in ``runs/signoff.csv``, and its final DEF's MD5 is ``a88b400b63b8d9057d13ecd48023954a``.
+Run 058 is release 2.0, commit 7d3de03.
+
+.. list-table:: Sign-off of run 058
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - run 058
+   * - testbench, coverage, mutants
+     - 12 of 12 runs pass (15 of 15 items); lines 99.15%, branches 98.59%; 29 of 30 and 18 of 20 caught (survivors 10, 96 and 97)
+   * - gate-level simulation
+     - 24 of 24 items pass
+   * - equivalence
+     - the final netlist equal to the synthesized netlist and to the RTL
+   * - setup at ss, func and shift (ns)
+     - +0.930 and +7.218
+   * - worst hold, every mode and corner (ns)
+     - +0.148 (ff_n40C_1v95)
+   * - clock power and total power at tt (mW)
+     - 21.793 and 100.86
+   * - cell area (um²) and utilization
+     - 914,612 and 52.0%
+   * - clock-pin slew at tt (ps)
+     - 125.0
+   * - static IR drop
+     - 0.382% (6.87 mV) on VGND, 0.377% on VPWR
+   * - DRC, LVS, routing, antennas
+     - pass, pass (484,454 instances, 86,222 nets, 858 ports), 0 violations, 0 nets
+   * - goals
+     - 10 of 10, clock power 21.793 mW against 34 and cell area 914,612 um² against 980,000 among them
+
+``scripts/clock_classes.py`` on run 058's sign-off power table gives 21.793 mW, equal to sign-off's clock power: 1,338 tree cells (input buffer, head, 3 roots, 26 trunks, 77 branches, 305 taps, 925 leaf buffers), 2,366 gates and copies, 348 delay cells (0.65 mW), and 69.6 pF of clock wire (7.95 mW).
+The latest register at ss passes through a tap that the trim gave a ``clkbuf_1`` delay cell; the trim had read it at least 0.1 ns below the 3.25 ns target, and after the later rounds' routing it arrives at 3.38 ns.
+The views' LEF has every pin of release 1.2's views at the same place and layer (their PIN, LAYER and RECT lines are equal).
+The release check and the views were still running when this section was written.

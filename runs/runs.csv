@@ -68,4 +68,4 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 055,034_release_2_0,53623,commit dfc8408 with the pin plan; pins_plan passes; clock report fails clk_link skew 0.634 ns at ss,0.30,-,-,1.20,0.0,0.15,0,yes,-,not run
 056,034_release_2_0,53623,clean clone of dfc8408; stopped in the ECO stage after run 055's skew miss,0.30,-,-,-,-,-,-,-,-,not run
 057,034_release_2_0,53623,clean clone of 3c86dde; stopped in the first trim round of the ECO stage after 30 minutes of leaf trials,0.30,-,-,-,-,-,-,-,-,not run
-058,034_release_2_0,53623,clean clone of 7d3de03; pins_plan and clock report pass; whole sign-off running when recorded,0.30,-,-,0.93,0.0,0.15,0,yes,-,not run
+058,034_release_2_0,53623,release 2.0: make signoff of a clean clone of 7d3de03; SIGNOFF PASS 29 groups and every own script passes; pins on release 1.2 places,0.30,914612,52.0,0.930,0.0,0.148,0,yes,0,equivalent
