@@ -8,15 +8,15 @@ A 144-bit buffer-manager bus enters on the west edge and leaves on the east edge
 The block takes one clock, ``clk_link``, and makes its two slower clocks itself.
 The port and register formats are given in the Gunnera-SAS interface specification, and the structure behind them in the Gunnera-SAS implementation plan.
 
-The figures in these notes come from the whole sign-off of release 1.1, run 034, and from the hand-off views of its layout (``runs/029_release_1_1.rst``), except where a figure of release 1.2 is given beside them, which comes from run 040 and the views of the ECO's layout (``runs/031_release_1_2.rst``).
+The figures in these notes come from the whole sign-off of release 2.0, run 058, and from the hand-off views of its layout (``runs/034_release_2_0.rst``), except where a figure of release 1.1 (run 034, ``runs/029_release_1_1.rst``) or release 1.2 (run 040, ``runs/031_release_1_2.rst``) is named.
 Pin sides and layers, port budgets, clocks and resets follow the implementation plan and do not depend on the layout.
 
 Changes in release 2.0
 ======================
 
-Release 2.0 is in progress and not yet released.
-It keeps release 1.2's function, pins, pin positions and outline, and rebuilds the layout with new clock trees and spare cells (Gunnera-SAS implementation plan, sections Clock trees and Floorplan).
-The views below were written by ``make handoff`` of commit 293da77 from the layout of run 050 (commit 3304afc, ``runs/033_clock_tree_rebuild.rst``), which has passed sign-off's power, slack, electrical, clocks and placement checks but not a whole sign-off.
+Release 2.0 is commit 7d3de03, signed off by run 058 (``runs/034_release_2_0.rst``).
+It keeps release 1.2's function, pins, pin positions and outline, and rebuilds the layout with new clock trees and spare cells (Gunnera-SAS implementation plan, sections Clock trees, Pins and Floorplan).
+The views below were written by ``make views`` and checked by ``make handoff`` in the clean clone of run 058, from its final layout.
 
 .. list-table::
    :header-rows: 1
@@ -24,29 +24,31 @@ The views below were written by ``make handoff`` of commit 293da77 from the layo
 
    * - view
      - release 1.2 (run 040)
-     - release 2.0 layout (run 050)
+     - release 2.0 (run 058)
    * - LEF pins and shapes
      - 858 pins, 1,098 shapes
-     - 858 pins, 1,098 shapes, but 370 of them elsewhere (see below)
-   * - clock latency in the Liberty view at ss (``min_clock_tree_path`` to ``max_clock_tree_path``)
+     - the same pins, layers and rectangles
+   * - clock latency in the Liberty view at ss (``min_clock_tree_path`` to ``max_clock_tree_path``, over both edges and every input slew)
      - 1.97 to 3.48 ns
-     - 2.47 to 3.55 ns
+     - 2.43 to 3.65 ns
    * - the same at ff
      - 0.78 to 1.42 ns
-     - 0.93 to 1.45 ns
+     - 0.93 to 1.48 ns
    * - Liberty arcs against the layout's own timing, ss and ff
      - within 8.6 and 5.3 ps
-     - within 9.5 and 2.0 ps
+     - within 9.8 and 2.6 ps
    * - views' SDC read on the layout, func: worst setup and hold
      - +0.252 and +0.137 ns, against sign-off's +0.559 and +0.135 ns
-     - +1.316 and +0.104 ns, against sign-off's +1.318 and +0.105 ns
+     - +0.931 and +0.148 ns, against sign-off's +0.930 and +0.148 ns
 
 The clock pin now meets a single ``clkbuf_8`` input, where release 1.2 loaded it with a ``clkbuf_16`` and the two divider gates.
 The earliest registers of release 2.0 are clocked about 0.5 ns later at ss than release 1.2's, because the new trees balance by the choice of their cells and leave no near register far ahead of the others, so a top level that balances its own clock to the block's latency sees a narrower spread.
+The latest registers are clocked later too, and the block's clock latency at ss ends at 3.65 ns in the Liberty view at the largest clock slew, where release 1.2's ended at 3.48 ns; at zero clock slew the rising arcs are 2.53 and 3.17 ns at ss and 0.96 and 1.24 ns at ff.
 The views' SPEF now equals sign-off's extraction, where release 1.2's views were extracted by the layout tool and read setup 0.31 ns low.
-The layouts of runs 050 and 054 placed 370 of the 856 signal pins elsewhere than release 1.2 (146 buffer-manager, 142 FTL, 73 register, three reset and six test pins), each inside its edge region, because the pin placer ordered them anew from the re-spin's netlist.
-From commit 485f011 on, every layout takes its pins from release 1.2's final DEF (implementation plan, Pins), and the floorplan check holds them there; run 055 kept all 856, so release 2.0 will have release 1.2's pins and the table of pins below stands.
-The other figures of the table will change with the layout of the release.
+The netlist holds 176 clusters of spare gates (``spare_c<nnn>_<kind><n>``), each with its own tie cell, which drive nothing and sit on no scan chain (implementation plan, Floorplan, Spare cells).
+
+The first whole sign-off of the re-spin (run 054, commit 62a0f22) had 370 of the 856 signal pins elsewhere than release 1.2, each inside its edge region, because the pin placer ordered them anew from the new netlist, and these notes then claimed the same places for an earlier trial's views.
+From commit 485f011 on, every layout takes its pins from release 1.2's final DEF (implementation plan, Pins), and the floorplan check holds them there.
 
 Changes in release 1.2
 ======================
@@ -166,22 +168,27 @@ The specification allows 3.5 ns at every corner, and every corner meets it in bo
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - corner
-     - to the registers, late (run 034)
-     - the Liberty view's clock-tree arc, early and late
+     - latest register of each clock, late (release 2.0, run 058)
+     - the Liberty view's clock-tree arc, early and late (release 2.0)
+     - the same arc, releases 1.1 and 1.2
    * - ss_100C_1v60
-     - 3.14 to 3.28 ns
+     - 3.25 to 3.38 ns
+     - 2.53 and 3.17 ns
      - 1.97 and 3.01 ns
    * - tt_025C_1v80
-     - 1.70 to 1.83 ns
+     - 1.73 to 1.92 ns
+     - no view
      - no view
    * - ff_n40C_1v95
-     - 1.14 to 1.24 ns
+     - 1.13 to 1.32 ns
+     - 0.96 and 1.24 ns
      - 0.78 and 1.14 ns
 
-The clock-tree arcs are those of the views of run 034's layout, at zero clock slew, and the early arc takes the earliest macro clock pin, which the tree does not balance.
+The clock-tree arcs are those of the views of each release's layout, rising, at zero clock slew, and the early arc takes the earliest macro clock pin, which the tree does not balance.
+Release 1.1's registers arrived at 3.14 to 3.28 ns at ss.
 The port budgets count from the mean of the early and late arrival at the block's registers, so balance your tree to the middle of the two arcs.
 The timer adds the arcs when your clock is propagated, and leaves them out when it is ideal.
 
@@ -322,7 +329,7 @@ Pass-through bus
 
 ``pt_out`` equals ``pt_in`` two clk_link cycles earlier.
 The bus is registered once next to each pin row, so one clk_link period covers your path to ``pt_in``, one covers the 3.2 mm run across the block, and one covers your path from ``pt_out``.
-The testbench measures the latency as 2 cycles (run 034).
+The testbench measures the latency as 2 cycles (run 058, as in runs 034 and 040).
 The two stages have no reset, and ``pt_out`` carries bus data from the second clk_link edge after the clock starts.
 The bus keeps running in every reset.
 
@@ -335,7 +342,7 @@ With ``test_mode`` high, every clk_link pulse reaches all three domains, and eac
 The tester then drives one clock at 25 MHz and controls the resets directly.
 ``scan_en`` high shifts the chains, and capture runs with ``scan_en`` low on the same clock.
 
-There are four chains on clk_link, three on clk_cmd and one on clk_reg, each balanced within its domain (run 034).
+There are four chains on clk_link, three on clk_cmd and one on clk_reg, each balanced within its domain (run 058: 1,589 registers in each clk_link chain, 2,379 in each clk_cmd chain and 244 in the clk_reg chain).
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +374,8 @@ Their pins are 1.6 by 1.6 um squares on met5 at the west and east ends of every 
 Connect every one of them on met5 at both edges, because the block is fed only there and its IR-drop figure assumes it.
 
 The specification allows a static drop of 3% of 1.60 V (48 mV) from the supply to any cell.
-The block's own grid drops 7.67 mV (0.43%) from its feed points in run 034, and 7.69 mV (0.43%) in release 1.2, which leaves 40.3 mV (2.57%) for your grid from the supply to the feed points.
-The workload draws 124.5 mW at tt in run 034, 45.2 mW of it in the clock trees, and 125.2 mW, 45.3 mW of it in the clock trees, in release 1.2.
+The block's own grid drops 6.87 mV (0.38%) from its feed points in release 2.0 (run 058), which leaves 41.1 mV (2.57%) for your grid from the supply to the feed points; release 1.2's dropped 7.69 mV (0.43%).
+The workload draws 100.9 mW at tt in release 2.0, 21.8 mW of it in the clock trees, where release 1.2 drew 125.2 mW, 45.3 mW of it in the clock trees.
 Both figures rest on the SRAMs' typical-only views and their stated power, so they are estimates.
 
 Figures that are estimates
@@ -419,7 +426,7 @@ They were written without the constraints' input drivers, so each arc counts fro
 The SDC files name each port budget's reference as the register nearest the mean clock arrival, and they need no other file.
 Read them with the netlist and SPEF when you time the block flat inside your design, and replace the port budgets, drivers and loads with your own paths.
 
-Every view is checked before it is handed over, with these results on run 034's layout:
+Every view is checked before it is handed over, with these results on release 2.0's layout (run 058):
 
 .. list-table::
    :header-rows: 1
@@ -430,15 +437,17 @@ Every view is checked before it is handed over, with these results on run 034's 
    * - LEF pins against the DEF
      - 858 pins and 1,098 shapes equal, signal pins on met2 (418) and met3 (438), both supply pins on met5
    * - Liberty arcs against the layout's timing of the same ports, with 20 fF on each output
-     - 787 ports, largest difference 8.5 ps at ss and 5.4 ps at ff, against a limit of 20 ps
+     - 787 ports, largest difference 9.8 ps at ss and 2.6 ps at ff, against a limit of 20 ps
    * - LEF and Liberty read back
      - both Liberty views agree with the LEF on all 856 signal pins
    * - SDC read back with the netlist
-     - no warning, and the same worst slack as the layout, 0.988 ns setup and 0.137 ns hold in func and 5.343 and 0.104 ns in shift
+     - no warning, and the same worst slack as the layout, 0.931 ns setup and 0.148 ns hold in func and 5.165 and 0.118 ns in shift
    * - timing per domain pair
-     - every pair passes, with the least setup slack +0.988 ns within clk_link at ss in func and the least hold slack +0.137 ns within clk_cmd at ff in both modes
+     - every pair passes, with the least setup slack +0.930 ns within clk_link at ss in func and the least hold slack +0.148 ns within clk_cmd at ff in both modes
 
-These slacks are timed on the views' own SPEF with the layout tool's timer. The sign-off command's figures of the same layout are +1.100 ns setup and +0.135 ns hold.
+These slacks are timed on the views' own SPEF with the layout tool's timer. The sign-off command's figures of the same layout are +0.930 ns setup and +0.148 ns hold.
+
+The views of release 1.1, from run 034's layout, passed the same checks: Liberty arcs within 8.5 ps at ss and 5.4 ps at ff, and the SDC read back with 0.988 ns setup and 0.137 ns hold in func and 5.343 and 0.104 ns in shift, where sign-off read +1.100 and +0.135 ns.
 
 The views of release 1.2, written from the ECO's layout in run 040 (``make eco1-handoff``), pass the same checks: the LEF's 858 pins and 1,098 shapes equal the DEF's, the Liberty arcs lie within 8.6 ps at ss and 5.3 ps at ff, both Liberty views agree with the LEF on all 856 signal pins, and the SDC reads back with the layout's worst slack, 0.252 ns setup and 0.137 ns hold in func and 5.281 and 0.103 ns in shift.
 Every domain pair passes, with the least setup slack +0.254 ns within clk_link at ss in func.
