@@ -251,4 +251,5 @@ Run 058 is release 2.0, commit 7d3de03.
 ``scripts/clock_classes.py`` on run 058's sign-off power table gives 21.793 mW, equal to sign-off's clock power: 1,338 tree cells (input buffer, head, 3 roots, 26 trunks, 77 branches, 305 taps, 925 leaf buffers), 2,366 gates and copies, 348 delay cells (0.65 mW), and 69.6 pF of clock wire (7.95 mW).
 The latest register at ss passes through a tap that the trim gave a ``clkbuf_1`` delay cell; the trim had read it at least 0.1 ns below the 3.25 ns target, and after the later rounds' routing it arrives at 3.38 ns.
 The views' LEF has every pin of release 1.2's views at the same place and layer (their PIN, LAYER and RECT lines are equal).
-The release check and the views were still running when this section was written.
+``make views`` and ``make handoff`` passed in the same clone: the LEF's 858 pins and 1,098 shapes match the final DEF, the Liberty ports lie within 9.8 ps of the layout's timing at ss and 2.6 ps at ff, every view reads back, the views' SDC reads setup +0.931 ns and hold +0.148 ns in func and +5.165 and +0.118 ns in shift, and every domain pair passes on the views' SPEF.
+The release check (``signoff run signoff/gunnera_sas.toml --release``) started at 04:25, when the sign-off verdict appeared, and was still running when this section was written.
