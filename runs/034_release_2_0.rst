@@ -252,4 +252,4 @@ Run 058 is release 2.0, commit 7d3de03.
 The latest register at ss passes through a tap that the trim gave a ``clkbuf_1`` delay cell; the trim had read it at least 0.1 ns below the 3.25 ns target, and after the later rounds' routing it arrives at 3.38 ns.
 The views' LEF has every pin of release 1.2's views at the same place and layer (their PIN, LAYER and RECT lines are equal).
 ``make views`` and ``make handoff`` passed in the same clone: the LEF's 858 pins and 1,098 shapes match the final DEF, the Liberty ports lie within 9.8 ps of the layout's timing at ss and 2.6 ps at ff, every view reads back, the views' SDC reads setup +0.931 ns and hold +0.148 ns in func and +5.165 and +0.118 ns in shift, and every domain pair passes on the views' SPEF.
-The release check (``signoff run signoff/gunnera_sas.toml --release``) started at 04:25, when the sign-off verdict appeared, and was still running when this section was written.
+The release check (``signoff run signoff/gunnera_sas.toml --release --out build/signoff/release``) ran in the same clone from 04:25, when the sign-off verdict appeared, beside the own scripts and the views, and ended ``SIGNOFF PASS gunnera_sas: 30 passed; not applicable: frozen, rebuilt, levels, faults``, its record check comparing 22 figures with the ``runs/signoff.csv`` that run 058 had written.
