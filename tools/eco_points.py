@@ -37,9 +37,14 @@ def main():
     points = []
     for entry in reasons[0].get("objects", []):
         match = re.fullmatch(r"differs (\S+):data", entry)
+        if match:
+            points.append(f"{{{match.group(1)}}}")
+            continue
+        # A macro input is named by the macro's instance and its pin
+        match = re.fullmatch(r"differs (\S+\.u_macro)\.(\w+(\[[0-9]+\])?)", entry)
         if not match:
             fail(f"unexpected point: {entry}")
-        points.append(f"{{{match.group(1)}}}")
+        points.append(f"{{{match.group(1)}}} {match.group(2)}")
     if len(points) != reasons[0].get("objects_count"):
         fail(f"{len(points)} points listed of {reasons[0].get('objects_count')}")
     print(f"# {len(points)} changed points")
