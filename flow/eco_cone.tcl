@@ -8,7 +8,8 @@ link_design $design
 set block [ord::get_db_block]
 
 # Read the changed compare points
-# Each line names a register or clock gate whose next state or enable changed.
+# Each line names a register or clock gate whose next state or enable changed,
+# or a macro and one of its inputs.
 set points {}
 set file [open $::env(ECO_POINTS)]
 while {[gets $file line] >= 0} {
@@ -20,6 +21,50 @@ if {![llength $points]} {
   error "no changed points in $::env(ECO_POINTS)"
 }
 puts "changed points: [llength $points]"
+
+# Read the registers that the patch adds, removes or replaces
+# An added or replaced register takes every input but its clock from the
+# patched netlist, so each of those pins is a point of its own.
+set added_names {}
+set removed_names {}
+set replaced_names {}
+set file [open $::env(ECO_STATE_CHANGES)]
+while {[gets $file line] >= 0} {
+  if {![regexp {^(added|removed|replaced) (\S+)$} $line -> kind name]} {
+    error "unparsed line in $::env(ECO_STATE_CHANGES): $line"
+  }
+  lappend ${kind}_names $name
+}
+close $file
+puts "state cells added: [llength $added_names], removed: [llength $removed_names], replaced: [llength $replaced_names]"
+# Drop the points of removed registers and of the released halves of
+# replaced ones, which the comparison names too
+set kept_points {}
+foreach point $points {
+  set name [lindex $point 0]
+  if {$name in $removed_names || [string match *__released $name]} continue
+  lappend kept_points $point
+}
+set points $kept_points
+set listed [dict create]
+foreach point $points {
+  dict set listed [lindex $point 0] 1
+}
+foreach name [concat $added_names $replaced_names] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "state cell $name is not in the patched netlist"
+  }
+  if {![regexp {__(s?df|sedf|edf)[a-z]*_[0-9]+$} [[$inst getMaster] getName]]} {
+    error "state cell $name ([[$inst getMaster] getName]) is not a flip-flop"
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin eq "CLK" || [$iterm getNet] eq "NULL"} continue
+    if {$pin eq "D" && [dict exists $listed $name]} continue
+    lappend points [list $name $pin]
+  }
+}
 
 # Find whether a cell ends a cone
 # Registers, latches, clock gates and macros hold state, so a cone stops at
@@ -43,7 +88,10 @@ foreach point $points {
   if {$inst eq "NULL"} {
     error "point $name is not in the netlist"
   }
-  set pin [expr {[string match $clock_gate_pattern [[$inst getMaster] getName]] ? "GATE" : "D"}]
+  set pin [lindex $point 1]
+  if {$pin eq ""} {
+    set pin [expr {[string match $clock_gate_pattern [[$inst getMaster] getName]] ? "GATE" : "D"}]
+  }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "point $name has no net on pin $pin"
@@ -95,6 +143,44 @@ puts $out "}"
 puts $out "set eco_inputs {"
 dict for {net source} $inputs {
   puts $out "  [list [list $net $source]]"
+}
+puts $out "}"
+puts $out "set eco_removed {"
+foreach name $removed_names {
+  puts $out "  [list $name]"
+}
+puts $out "}"
+
+# Record each added or replaced register with registers on its clock net
+# The new register takes its clock from the nearest of them in the layout,
+# where the clock tree has split that net.
+puts $out "set eco_state {"
+foreach name [concat $added_names $replaced_names] {
+  set inst [$block findInst $name]
+  set clock [[$inst findITerm CLK] getNet]
+  set siblings {}
+  foreach iterm [$clock getITerms] {
+    set other [string map {\\ {}} [[$iterm getInst] getName]]
+    if {[[$iterm getMTerm] getName] ne "CLK" || $other in $added_names || $other in $replaced_names
+        || ![regexp {__(s?df|sedf|edf)[a-z]*_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} continue
+    lappend siblings $other
+  }
+  if {![llength $siblings]} {
+    error "added register $name shares its clock [$clock getName] with no released register"
+  }
+  set step [expr {max(1, [llength $siblings] / 200)}]
+  set kept {}
+  for {set i 0} {$i < [llength $siblings]} {incr i $step} {
+    lappend kept [lindex $siblings $i]
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  set kind [expr {$name in $added_names ? "added" : "replaced"}]
+  puts $out "  [list [list [$inst getName] $kind [[$inst getMaster] getName] $outputs $kept]]"
 }
 puts $out "}"
 puts $out "set eco_cells {"

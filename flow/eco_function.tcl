@@ -133,6 +133,71 @@ foreach inst [$block getInsts] {
 }
 puts "cells that drove nothing before the change: [dict size $unread_before]"
 
+# Make the added registers
+# Each is the scan twin of its patched master, under its patched name, with a
+# new net on each output. Its clock and scan input are joined once it is
+# placed. A replaced register keeps its cell, place and chain position, and
+# takes the twin of its new master only where the function changed.
+proc scan_master {master_name} {
+  global db
+  if {![regexp {^(sky130_fd_sc_hd__)(df[a-z]+_[0-9]+)$} $master_name -> prefix cell]} {
+    error "register master $master_name has no scan twin"
+  }
+  set twin [$db findMaster ${prefix}s$cell]
+  if {$twin eq "NULL"} {
+    error "register master $master_name has no scan twin"
+  }
+  return $twin
+}
+set scan_enable [port_net scan_en]
+set state_cells {}
+set added_registers {}
+set state_index 0
+foreach entry $eco_state {
+  lassign $entry name kind master_name outputs siblings
+  set twin [scan_master $master_name]
+  set inst [$block findInst $name]
+  if {$kind eq "added"} {
+    if {$inst ne "NULL"} {
+      error "added register $name is already in the layout"
+    }
+    set inst [odb::dbInst_create $block $twin $name]
+    [$inst findITerm SCE] connect $scan_enable
+    lappend added_registers [list $inst $siblings]
+  } else {
+    if {$inst eq "NULL"} {
+      error "replaced register $name is not in the layout"
+    }
+    if {[function_of [[$inst getMaster] getName]] ne [function_of [$twin getName]]} {
+      set connections {}
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getNet] ne "NULL" && $pin in {CLK SCD SCE Q Q_N}} {
+          lappend connections $pin [$iterm getNet]
+        }
+      }
+      set location [$inst getLocation]
+      odb::dbInst_destroy $inst
+      set inst [odb::dbInst_create $block $twin $name]
+      foreach {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+      }
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach {pin net} $outputs {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} {
+      set layout_net [odb::dbNet_create $block ${eco_name}_state_$state_index]
+      incr state_index
+      $iterm connect $layout_net
+    }
+  }
+  lappend state_cells $inst
+}
+puts "registers added: [llength $added_registers], replaced: [expr {[llength $state_cells] - [llength $added_registers]}]"
+
 # Map the cones' inputs onto the layout
 # Register, clock gate and macro outputs keep their names. An input port maps
 # to the net behind its port buffer.
@@ -410,6 +475,102 @@ foreach change $changes {
   }
 }
 
+# Find whether a cell may stand on a chain between two registers
+# Repair puts buffers, delay cells and pairs of inverters there.
+proc is_scan_repeater {master} {
+  expr {[is_buffer $master] || [regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [$master getName]]}
+}
+
+# Find the scan input or scan_out port that follows a register on its chain
+# The chain may run through repeaters, which stay in place.
+proc chain_successor {inst} {
+  set found {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {Q Q_N} && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list pin $iterm]
+      } elseif {[is_scan_repeater [[$iterm getInst] getMaster]]} {
+        set out [net_driver_of_inst [$iterm getInst]]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "register [$inst getName] has [llength $found] successors on its chain"
+  }
+  return [lindex $found 0]
+}
+
+# Find the register whose scan input a net reaches, through buffers
+proc scan_load {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set current [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [$iterm getInst]
+      } elseif {[is_scan_repeater [[$iterm getInst] getMaster]]} {
+        set out [net_driver_of_inst [$iterm getInst]]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "net [$net getName] reaches [llength $found] scan inputs"
+  }
+  return [lindex $found 0]
+}
+
+# Join a scan input or scan_out port to another net
+# A held register is freed for the edit and held again.
+proc rejoin {successor net} {
+  lassign $successor kind term
+  set held 0
+  if {$kind eq "pin"} {
+    set held [[$term getInst] isDoNotTouch]
+    [$term getInst] setDoNotTouch 0
+  }
+  $term disconnect
+  $term connect $net
+  if {$held} {
+    [$term getInst] setDoNotTouch 1
+  }
+}
+
+# Take the removed registers out of their chains
+# The register's successor reads what the register read, and the register
+# goes. Its cone then drives nothing and is removed below.
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "removed register $name is not in the layout"
+  }
+  rejoin [chain_successor $inst] [[$inst findITerm SCD] getNet]
+  odb::dbInst_destroy $inst
+}
+puts "registers removed: [llength $eco_removed]"
+
 # Remove the cells that no longer drive anything
 # The loop repeats until no cell is left without a load, and takes the antenna
 # diodes of the emptied nets with it. Registers and cells that drove nothing
@@ -451,6 +612,14 @@ foreach net [$block getNets] {
   }
 }
 puts "cells removed: $removed"
+
+# Check that every read net has a driver
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} continue
+  if {[net_driver $net] eq "NULL"} {
+    error "net [$net getName] is read by [llength [$net getITerms]] pins and has no driver"
+  }
+}
 
 # Hold every released cell
 # Repair may then add buffers and size new cells, but never resizes, moves or
@@ -501,6 +670,9 @@ proc place_new_cells {cells rounds} {
     }
   }
 }
+foreach entry $added_registers {
+  lappend added [lindex $entry 0]
+}
 place_new_cells $added 4
 foreach inst $added {
   if {[$inst getPlacementStatus] eq "NONE"} {
@@ -540,7 +712,8 @@ foreach inst $added {
   lassign [$inst getLocation] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [string match ${eco_name}_* [$net getName]]} continue
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match ${eco_name}_* [$net getName]]
+        || [[$iterm getMTerm] getName] eq "CLK"} continue
     set best $net
     set best_distance inf
     foreach candidate [buffer_tree $net] {
@@ -561,6 +734,126 @@ foreach inst $added {
   }
 }
 puts "inputs moved to a nearer copy: $moved_inputs"
+
+# Clock each added register from the nearest released register of its clock
+# The clock tree has split the patched netlist's clock net, and the nearest
+# leaf keeps the new register's latency close to its neighbours'.
+proc distance {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] ox oy
+  expr {abs($x - $ox) + abs($y - $oy)}
+}
+foreach entry $added_registers {
+  lassign $entry inst siblings
+  set best NULL
+  foreach name $siblings {
+    set sibling [$block findInst $name]
+    if {$sibling eq "NULL"} continue
+    if {$best eq "NULL" || [distance $inst $sibling] < [distance $inst $best]} {
+      set best $sibling
+    }
+  }
+  if {$best eq "NULL"} {
+    error "added register [$inst getName] has no released register on its clock in the layout"
+  }
+  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+  dict set clock_sibling [$inst getName] $best
+}
+
+# Walk the chains from their scan_in ports
+proc walk_chains {} {
+  global chain_counts
+  set chains {}
+  set chain 0
+  foreach {domain count} $chain_counts {
+    for {set k 0} {$k < $count} {incr k} {
+      set members {}
+      set inst [scan_load [port_net scan_in\[$chain\]]]
+      while 1 {
+        lappend members $inst
+        lassign [chain_successor $inst] kind term
+        if {$kind eq "port"} {
+          if {[$term getName] ne "scan_out\[$chain\]"} {
+            error "chain $chain ends at [$term getName]"
+          }
+          break
+        }
+        set inst [$term getInst]
+        if {[llength $members] > 100000} {
+          error "chain $chain does not end"
+        }
+      }
+      lappend chains [list $domain $members]
+      incr chain
+    }
+  }
+  return $chains
+}
+
+# Put each added register on a chain of its clock's domain
+# It follows the nearest register of the domain's shortest chain, so that the
+# chains stay within one register of each other. A synchronizer's first stage
+# is passed over, since it must feed its second stage alone.
+set chains [walk_chains]
+set chain_of [dict create]
+set index 0
+foreach chain $chains {
+  foreach member [lindex $chain 1] {
+    dict set chain_of [$member getName] $index
+  }
+  incr index
+}
+foreach entry [lsort -index 0 $added_registers] {
+  set inst [lindex $entry 0]
+  set sibling [dict get $clock_sibling [$inst getName]]
+  if {![dict exists $chain_of [$sibling getName]]} {
+    error "register [$sibling getName] is on no chain"
+  }
+  set domain [lindex $chains [dict get $chain_of [$sibling getName]] 0]
+  set shortest {}
+  foreach chain $chains {
+    if {[lindex $chain 0] eq $domain} {
+      lappend shortest [llength [lindex $chain 1]]
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}$shortest]
+  set best NULL
+  set best_chain -1
+  set index 0
+  foreach chain $chains {
+    lassign $chain chain_domain members
+    if {$chain_domain eq $domain && [llength $members] == $shortest} {
+      foreach member $members {
+        if {[string match *first_stage* [$member getName]]} continue
+        if {$best eq "NULL" || [distance $inst $member] < [distance $inst $best]} {
+          set best $member
+          set best_chain $index
+        }
+      }
+    }
+    incr index
+  }
+  set successor [chain_successor $best]
+  [$inst findITerm SCD] connect [[lindex $successor 1] getNet]
+  rejoin $successor [[$inst findITerm Q] getNet]
+  lassign [lindex $chains $best_chain] chain_domain members
+  set at [expr {[lsearch -exact $members $best] + 1}]
+  lset chains $best_chain [list $chain_domain [linsert $members $at $inst]]
+  dict set chain_of [$inst getName] $best_chain
+  puts "[$inst getName] joins chain $best_chain after [$best getName]"
+}
+
+# Record the chains for the scan shift simulation
+set chain_report [open $report_dir/scan_chains.txt w]
+set index 0
+foreach chain [walk_chains] {
+  lassign $chain domain members
+  set line [format "chain %d %s %d registers, ends at %s" $index $domain [llength $members] [[lindex $members end] getName]]
+  puts $chain_report $line
+  puts $line
+  incr index
+}
+close $chain_report
 place_new_cells $added 2
 connect_supplies
 

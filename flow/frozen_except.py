@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
-"""Write the cells that a functional ECO removed into its frozen table.
+"""Write the cells that a functional ECO removed, and the registers it added, into its frozen table.
 
 The removed cells are those of the start DEF that the ECO's final DEF no
-longer holds. Fill cells and antenna diodes are left out, because the frozen
-check does not count them as placement changes (trial 7 of the first ECO:
-a removed diode in the list matched no change). They replace the except list of the [frozen]
-table in the sign-off configuration, sorted. A table without an except list
-to replace, or an ECO that removed nothing, fails.
+longer holds, and the added registers those that only the final DEF holds,
+since the clock tree check counts each as a change. Fill cells and antenna
+diodes are left out, because the frozen check does not count them as
+placement changes (trial 7 of the first ECO: a removed diode in the list
+matched no change). They replace the except list of the [frozen] table in the
+sign-off configuration, sorted. A table without an except list to replace,
+or an ECO that removed nothing, fails.
 """
 import re
 import sys
 
 
-def components(path):
+def components(path, flops_only=False):
     """Return the set of instance names in a DEF's COMPONENTS section."""
     names = set()
     inside = False
@@ -25,6 +27,8 @@ def components(path):
                 break
             if inside and line.lstrip().startswith("- "):
                 fields = line.split()
+                if flops_only and not re.match(r"sky130_fd_sc_hd__s?df", fields[2]):
+                    continue
                 if not re.match(r"sky130_fd_sc_hd__(fill|diode)_", fields[2]):
                     names.add(fields[1].replace("\\", ""))
     if not names:
@@ -36,8 +40,10 @@ def main():
     if len(sys.argv) != 4:
         sys.exit("usage: frozen_except.py CONFIG.toml START.def FINAL.def")
     config, start, final = sys.argv[1:]
-    names = sorted(components(start) - components(final))
-    if not names:
+    removed = components(start) - components(final)
+    added = components(final, flops_only=True) - components(start, flops_only=True)
+    names = sorted(removed | added)
+    if not removed:
         sys.exit("frozen-except: FAIL the ECO removed no cell")
     with open(config) as handle:
         text = handle.read()
@@ -48,7 +54,7 @@ def main():
         sys.exit(f"frozen-except: FAIL {config} has {count} except lists, not one")
     with open(config, "w") as handle:
         handle.write(text)
-    print(f"frozen-except: {len(names)} removed cells written to {config}")
+    print(f"frozen-except: {len(removed)} removed cells and {len(added)} added registers written to {config}")
 
 
 if __name__ == "__main__":

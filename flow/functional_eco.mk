@@ -60,14 +60,14 @@ ECO_RUN_LEFS := $(foreach sram,$(FLOW_SRAMS),$(ECO_BUILD)/lef/$(sram).lef)
 # Registers whose next state or enable the patch changes
 ECO_COMPARE := $(ECO_BUILD)/compare
 ECO_COMPARE_IN := $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v \
-  $(NETLIST_COMPARE_JOB) tools/eco_points.py
+  $(NETLIST_COMPARE_JOB) tools/eco_points.py flow/eco_pair.py
 $(ECO_STAMPS)/compare.stamp: $(ECO_COMPARE_IN) FORCE
 	$(call flow_stamp,$(ECO_COMPARE_IN),$(EQUIV_VERSION) $(TOOL_THREADS))
 
 $(ECO_BUILD)/points.txt: $(ECO_STAMPS)/compare.stamp
 	@rm -rf $(ECO_COMPARE) $@ && mkdir -p $(ECO_COMPARE)/in $(ECO_BUILD)/logs
-	@cp $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_COMPARE)/in/released.v
-	@cp $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_COMPARE)/in/patched.v
+	@python3 flow/eco_pair.py $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_COMPARE)/in
+	@mv $(ECO_COMPARE)/in/state_changes.txt $(ECO_BUILD)/state_changes.txt
 	@$(call EQUIV_JOB,$(NETLIST_COMPARE_JOB),$(ECO_COMPARE)/job.yaml,$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS))
 	@echo "comparing the patched netlist with the released one"
 	@($(call NETLIST_COMPARE_RUN,$(realpath $(ECO_BUILD))/compare)) > $(ECO_BUILD)/logs/compare.log 2>&1
@@ -90,7 +90,7 @@ $(ECO_STAMPS)/cone.stamp: $(ECO_CONE_IN) FORCE
 
 $(ECO_BUILD)/cone.tcl: $(ECO_STAMPS)/cone.stamp
 	@$(call eco_stage,flow/eco_cone.tcl,$(ECO_BUILD)/logs/cone.log,ECO_NETLIST=$(ECO_BUILD)/synth/$(DESIGN).v \
-	  ECO_POINTS=$(ECO_BUILD)/points.txt ECO_CONE=$@)
+	  ECO_POINTS=$(ECO_BUILD)/points.txt ECO_STATE_CHANGES=$(ECO_BUILD)/state_changes.txt ECO_CONE=$@)
 	@grep -E "^cone (cells|inputs)" $(ECO_BUILD)/logs/cone.log
 
 # Size of the change, measured on the cones without changing the layout
@@ -206,9 +206,9 @@ eco-bench: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/$(ECO)_bench
 
 # Sign-off of the ECO and the project's scripts on its layout and patched RTL
-# The ECO keeps the released scan chains, so their report comes from the
-# release.
-ECO_SCAN_SHIFT_ENV = FLOW_BUILD=$(ECO_BUILD) SCAN_SHIFT_CHAINS=$(FLOW_REPORTS)/scan_chains.txt \
+# The ECO writes its own chain report, since added and removed registers
+# change the chains' lengths.
+ECO_SCAN_SHIFT_ENV = FLOW_BUILD=$(ECO_BUILD) SCAN_SHIFT_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt \
   SCAN_SHIFT_LIST=$(OWN_SIM_BUILD)/$(ECO)_scan_shift/files.f \
   SCAN_SHIFT_SIM="$(call SIM_LIST_RUN,$(OWN_SIM_BUILD)/$(ECO)_scan_shift/files.f,tb_scan_shift) $(SIM_NETLIST_OPTIONS)"
 ECO_RESET_X_ENV = RESET_X_REPLACE="$(wildcard $(ECO_SRC)/rtl/*.sv)" RESET_X_LIST=$(OWN_SIM_BUILD)/$(ECO)_reset_x/files.f \
