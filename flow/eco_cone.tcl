@@ -37,30 +37,50 @@ while {[gets $file line] >= 0} {
 }
 close $file
 puts "state cells added: [llength $added_names], removed: [llength $removed_names], replaced: [llength $replaced_names]"
-# Drop the points of removed registers and of the released halves of
-# replaced ones, which the comparison names too
+# Drop the points of removed registers, and root a changed clear or preset
+# at the register's asynchronous pins
 set kept_points {}
 foreach point $points {
-  set name [lindex $point 0]
-  if {$name in $removed_names || [string match *__released $name]} continue
+  lassign $point name pin
+  if {$name in $removed_names} continue
+  if {$pin eq "control"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "point $name is not in the netlist"
+    }
+    foreach async {RESET_B SET_B} {
+      if {[$inst findITerm $async] ne "NULL"} {
+        lappend kept_points [list $name $async]
+      }
+    }
+    continue
+  }
   lappend kept_points $point
 }
 set points $kept_points
 set listed [dict create]
 foreach point $points {
-  dict set listed [lindex $point 0] 1
+  if {[lindex $point 1] in {"" D GATE}} {
+    dict set listed [lindex $point 0] 1
+  }
 }
 foreach name [concat $added_names $replaced_names] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "state cell $name is not in the patched netlist"
   }
-  if {![regexp {__(s?df|sedf|edf)[a-z]*_[0-9]+$} [[$inst getMaster] getName]]} {
-    error "state cell $name ([[$inst getMaster] getName]) is not a flip-flop"
+  set gate [string match $clock_gate_pattern [[$inst getMaster] getName]]
+  if {!$gate && ![regexp {__(s?df|sedf|edf)[a-z]*_[0-9]+$} [[$inst getMaster] getName]]} {
+    error "state cell $name ([[$inst getMaster] getName]) is neither a flip-flop nor a clock gate"
+  }
+  if {$gate && $name in $replaced_names} {
+    error "clock gate $name is replaced, which the ECO cannot do"
   }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![$iterm isInputSignal] || $pin eq "CLK" || [$iterm getNet] eq "NULL"} continue
+    if {$gate && $pin eq "SCE"} continue
+    if {$gate && $pin eq "GATE" && [dict exists $listed $name]} continue
     if {$pin eq "D" && [dict exists $listed $name]} continue
     lappend points [list $name $pin]
   }
@@ -165,8 +185,14 @@ foreach name [concat $added_names $replaced_names] {
         || ![regexp {__(s?df|sedf|edf)[a-z]*_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} continue
     lappend siblings $other
   }
-  if {![llength $siblings]} {
-    error "added register $name shares its clock [$clock getName] with no released register"
+  # A register under an added clock gate takes that gate's clock
+  set clock_from ""
+  set driver [net_driver $clock]
+  if {$driver ne "NULL" && [string map {\\ {}} [[$driver getInst] getName]] in $added_names} {
+    set clock_from [$clock getName]
+    set siblings {}
+  } elseif {![llength $siblings]} {
+    error "added cell $name shares its clock [$clock getName] with no released register"
   }
   set step [expr {max(1, [llength $siblings] / 200)}]
   set kept {}
@@ -180,7 +206,7 @@ foreach name [concat $added_names $replaced_names] {
     }
   }
   set kind [expr {$name in $added_names ? "added" : "replaced"}]
-  puts $out "  [list [list [$inst getName] $kind [[$inst getMaster] getName] $outputs $kept]]"
+  puts $out "  [list [list [$inst getName] $kind [[$inst getMaster] getName] $outputs $kept $clock_from]]"
 }
 puts $out "}"
 puts $out "set eco_cells {"

@@ -138,6 +138,11 @@ puts "cells that drove nothing before the change: [dict size $unread_before]"
 # new net on each output. Its clock and scan input are joined once it is
 # placed. A replaced register keeps its cell, place and chain position, and
 # takes the twin of its new master only where the function changed.
+# Order clock gates ahead of registers, so that a register finds its gate
+proc gates_first {a b} {
+  global clock_gate_pattern
+  expr {[string match $clock_gate_pattern [lindex $b 2]] - [string match $clock_gate_pattern [lindex $a 2]]}
+}
 proc scan_master {master_name} {
   global db
   if {![regexp {^(sky130_fd_sc_hd__)(df[a-z]+_[0-9]+)$} $master_name -> prefix cell]} {
@@ -153,9 +158,14 @@ set scan_enable [port_net scan_en]
 set state_cells {}
 set added_registers {}
 set state_index 0
-foreach entry $eco_state {
-  lassign $entry name kind master_name outputs siblings
-  set twin [scan_master $master_name]
+set state_nets [dict create]
+foreach entry [lsort -command gates_first $eco_state] {
+  lassign $entry name kind master_name outputs siblings clock_from
+  if {[string match $clock_gate_pattern $master_name]} {
+    set twin [$db findMaster $master_name]
+  } else {
+    set twin [scan_master $master_name]
+  }
   set inst [$block findInst $name]
   if {$kind eq "added"} {
     if {$inst ne "NULL"} {
@@ -163,7 +173,7 @@ foreach entry $eco_state {
     }
     set inst [odb::dbInst_create $block $twin $name]
     [$inst findITerm SCE] connect $scan_enable
-    lappend added_registers [list $inst $siblings]
+    lappend added_registers [list $inst $siblings $clock_from]
   } else {
     if {$inst eq "NULL"} {
       error "replaced register $name is not in the layout"
@@ -193,10 +203,11 @@ foreach entry $eco_state {
       incr state_index
       $iterm connect $layout_net
     }
+    dict set state_nets $net [$iterm getNet]
   }
   lappend state_cells $inst
 }
-puts "registers added: [llength $added_registers], replaced: [expr {[llength $state_cells] - [llength $added_registers]}]"
+puts "registers and clock gates added: [llength $added_registers], replaced: [expr {[llength $state_cells] - [llength $added_registers]}]"
 
 # Map the cones' inputs onto the layout
 # Register, clock gate and macro outputs keep their names. An input port maps
@@ -227,17 +238,63 @@ foreach input $eco_inputs {
   dict set mapped $net [source_of $layout_net]
 }
 
+# Take the nets that the released layout already computes
+# A proof found each listed patched net equal to a released net, which the
+# layout still holds under its name where its driver kept its name and
+# function. Such a net is read from the layout, and the cone cells behind it
+# are not copied.
+set premapped 0
+set file [open $::env(ECO_EQUAL_NETS)]
+while {[gets $file line] >= 0} {
+  lassign $line patched released driver function
+  set net [$block findNet $released]
+  if {$net eq "NULL"} continue
+  set source [net_driver $net]
+  if {$source eq "NULL" || [[$source getInst] getName] ne $driver
+      || [function_of [[[$source getInst] getMaster] getName]] ne $function} continue
+  dict set mapped $patched [source_of $net]
+  incr premapped
+}
+close $file
+puts "patched nets read from the layout: $premapped"
+
+# Keep the cone cells that a changed point still needs
+set cell_pins [dict create]
+set driver_cell [dict create]
+foreach cell $eco_cells {
+  lassign $cell name master pins
+  dict set cell_pins $name [list $master $pins]
+  set master [$db findMaster $master]
+  foreach {pin net} $pins {
+    if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict set driver_cell $net $name
+    }
+  }
+}
+set needed [dict create]
+set walk [lmap root $eco_roots { lindex $root 2 }]
+while {[llength $walk]} {
+  set net [lindex $walk end]
+  set walk [lrange $walk 0 end-1]
+  if {[dict exists $mapped $net] || ![dict exists $driver_cell $net]} continue
+  set name [dict get $driver_cell $net]
+  if {[dict exists $needed $name]} continue
+  dict set needed $name 1
+  lassign [dict get $cell_pins $name] master_name pins
+  set master [$db findMaster $master_name]
+  foreach {pin input} $pins {
+    if {[[$master findMTerm $pin] getIoType] ne "OUTPUT"} {
+      lappend walk $input
+    }
+  }
+}
+puts "cone cells still needed: [dict size $needed] of [llength $eco_cells]"
+
 # Match each cone cell with a layout cell of the same function and inputs
 # A cell whose inputs all map to layout nets, and which the layout already has
 # with those inputs, is reused; the others are new. Cells are taken from the
 # inputs forward.
-set cell_pins [dict create]
-set pending {}
-foreach cell $eco_cells {
-  lassign $cell name master pins
-  dict set cell_pins $name [list $master $pins]
-  lappend pending $name
-}
+set pending [dict keys $needed]
 set new_cells {}
 set new_nets [dict create]
 set reused 0
@@ -567,6 +624,11 @@ foreach name $eco_removed {
     error "removed register $name is not in the layout"
   }
   rejoin [chain_successor $inst] [[$inst findITerm SCD] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend removed_outputs [[$iterm getNet] getName]
+    }
+  }
   odb::dbInst_destroy $inst
 }
 puts "registers removed: [llength $eco_removed]"
@@ -612,6 +674,19 @@ foreach net [$block getNets] {
   }
 }
 puts "cells removed: $removed"
+
+# Tie low what still reads a removed register
+# A released net that the proof found equal to a patched one can still read
+# the register in its structure, though its value does not depend on it.
+set tied 0
+foreach name [lsort -unique [concat {} [expr {[info exists removed_outputs] ? $removed_outputs : {}}]]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [net_driver $net] ne "NULL" || ![llength [$net getITerms]]} continue
+  set tie [odb::dbInst_create $block [$db findMaster $tie_cell] ${eco_name}_tie_removed_$tied]
+  [$tie findITerm LO] connect $net
+  incr tied
+}
+puts "nets of removed registers tied low: $tied"
 
 # Check that every read net has a driver
 foreach net [$block getNets] {
@@ -744,7 +819,13 @@ proc distance {inst other} {
   expr {abs($x - $ox) + abs($y - $oy)}
 }
 foreach entry $added_registers {
-  lassign $entry inst siblings
+  lassign $entry inst siblings clock_from
+  if {$clock_from ne ""} {
+    set gate_net [dict get $state_nets $clock_from]
+    [$inst findITerm CLK] connect $gate_net
+    dict set clock_sibling [$inst getName] [dict get $clock_sibling [[[net_driver $gate_net] getInst] getName]]
+    continue
+  }
   set best NULL
   foreach name $siblings {
     set sibling [$block findInst $name]
@@ -805,6 +886,7 @@ foreach chain $chains {
 }
 foreach entry [lsort -index 0 $added_registers] {
   set inst [lindex $entry 0]
+  if {[$inst findITerm SCD] eq "NULL"} continue
   set sibling [dict get $clock_sibling [$inst getName]]
   if {![dict exists $chain_of [$sibling getName]]} {
     error "register [$sibling getName] is on no chain"
@@ -843,6 +925,67 @@ foreach entry [lsort -index 0 $added_registers] {
   puts "[$inst getName] joins chain $best_chain after [$best getName]"
 }
 
+# Even out each domain's chains
+# Removed registers can leave a chain two shorter than another of its domain.
+# The register of the longest chain that lies nearest to the shortest chain
+# then moves to it, after its nearest register. Synchronizer stages stay.
+proc movable_on_chain {inst members} {
+  set at [lsearch -exact $members $inst]
+  if {[string match *first_stage* [$inst getName]]} {
+    return 0
+  }
+  expr {$at == 0 || ![string match *first_stage* [[lindex $members [expr {$at - 1}]] getName]]}
+}
+while 1 {
+  set moved 0
+  foreach {domain count} $chain_counts {
+    set longest -1
+    set shortest -1
+    set index 0
+    foreach chain $chains {
+      if {[lindex $chain 0] eq $domain} {
+        set length [llength [lindex $chain 1]]
+        if {$longest < 0 || $length > [llength [lindex $chains $longest 1]]} {
+          set longest $index
+        }
+        if {$shortest < 0 || $length < [llength [lindex $chains $shortest 1]]} {
+          set shortest $index
+        }
+      }
+      incr index
+    }
+    set long_members [lindex $chains $longest 1]
+    set short_members [lindex $chains $shortest 1]
+    if {[llength $long_members] - [llength $short_members] <= 1} continue
+    set best {}
+    set best_distance inf
+    set step [expr {max(1, [llength $short_members] / 200)}]
+    for {set i 0} {$i < [llength $short_members]} {incr i $step} {
+      set target [lindex $short_members $i]
+      if {[string match *first_stage* [$target getName]]} continue
+      foreach member $long_members {
+        set d [distance $member $target]
+        if {$d < $best_distance && [movable_on_chain $member $long_members]} {
+          set best [list $member $target]
+          set best_distance $d
+        }
+      }
+    }
+    lassign $best member target
+    rejoin [chain_successor $member] [[$member findITerm SCD] getNet]
+    set successor [chain_successor $target]
+    rejoin [list pin [$member findITerm SCD]] [[lindex $successor 1] getNet]
+    rejoin $successor [[$member findITerm Q] getNet]
+    set long_members [lsearch -all -inline -not -exact $long_members $member]
+    set at [expr {[lsearch -exact $short_members $target] + 1}]
+    lset chains $longest [list $domain $long_members]
+    lset chains $shortest [list $domain [linsert $short_members $at $member]]
+    puts "[$member getName] moves from chain $longest to chain $shortest after [$target getName]"
+    set moved 1
+  }
+  if {!$moved} break
+}
+
 # Record the chains for the scan shift simulation
 set chain_report [open $report_dir/scan_chains.txt w]
 set index 0
@@ -855,6 +998,24 @@ foreach chain [walk_chains] {
 }
 close $chain_report
 place_new_cells $added 2
+
+# Spread the new cells by wire length
+# Every released cell is locked, so the placer moves only the new cells, from
+# the places that the pull above gave them into free sites near their nets.
+# The density is that of the released rows, which leaves a new cell beside
+# the cells that it reads.
+set eco_density 0.75
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_placement -incremental -density $eco_density -random_seed $place_seed
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
 connect_supplies
 
 # Estimate the wires of the new nets

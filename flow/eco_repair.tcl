@@ -69,7 +69,7 @@ foreach net [$block getNets] {
 }
 puts "nets to route again: $rerouted"
 
-# Route the changes and save them for the release's ECO stage
+# Route the changes and save them for the final stage
 global_route -end_incremental
 detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the cells that a functional ECO removed, and the registers it added, into its frozen table.
+"""Write the cells that a functional ECO removed, and the registers and clock gates it added, into its frozen table.
 
 The removed cells are those of the start DEF that the ECO's final DEF no
 longer holds, and the added registers those that only the final DEF holds,
@@ -27,7 +27,7 @@ def components(path, flops_only=False):
                 break
             if inside and line.lstrip().startswith("- "):
                 fields = line.split()
-                if flops_only and not re.match(r"sky130_fd_sc_hd__s?df", fields[2]):
+                if flops_only and not re.match(r"sky130_fd_sc_hd__(s?df|sdlclkp)", fields[2]):
                     continue
                 if not re.match(r"sky130_fd_sc_hd__(fill|diode)_", fields[2]):
                     names.add(fields[1].replace("\\", ""))

@@ -66,7 +66,7 @@ $(ECO_STAMPS)/compare.stamp: $(ECO_COMPARE_IN) FORCE
 
 $(ECO_BUILD)/points.txt: $(ECO_STAMPS)/compare.stamp
 	@rm -rf $(ECO_COMPARE) $@ && mkdir -p $(ECO_COMPARE)/in $(ECO_BUILD)/logs
-	@python3 flow/eco_pair.py $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_COMPARE)/in
+	@python3 flow/eco_pair.py $(FLOW_SLOW_LIB) $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_COMPARE)/in
 	@mv $(ECO_COMPARE)/in/state_changes.txt $(ECO_BUILD)/state_changes.txt
 	@$(call EQUIV_JOB,$(NETLIST_COMPARE_JOB),$(ECO_COMPARE)/job.yaml,$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS))
 	@echo "comparing the patched netlist with the released one"
@@ -75,6 +75,24 @@ $(ECO_BUILD)/points.txt: $(ECO_STAMPS)/compare.stamp
 	  || { tail -5 $(ECO_BUILD)/logs/compare.log; exit 1; }
 	@mv $@.new $@
 	@head -1 $@
+
+# Gate outputs of the patched netlist that a released net computes alike
+# Candidates come from a simulation of both netlists on random values, and
+# the register comparison proves them through an output port for each.
+ECO_MATCH := $(ECO_BUILD)/match
+ECO_MATCH_IN := $(ECO_BUILD)/points.txt flow/eco_match.py flow/eco_pair.py $(NETLIST_COMPARE_JOB) tools/eco_points.py
+$(ECO_STAMPS)/match.stamp: $(ECO_MATCH_IN) FORCE
+	$(call flow_stamp,$(ECO_MATCH_IN) $(ECO_COMPARE)/in/released.v $(ECO_COMPARE)/in/patched.v,$(EQUIV_VERSION) $(TOOL_THREADS))
+
+$(ECO_BUILD)/equal_nets.txt: $(ECO_STAMPS)/match.stamp
+	@rm -rf $(ECO_MATCH) $@ && mkdir -p $(ECO_MATCH)
+	@python3 flow/eco_match.py prepare $(FLOW_SLOW_LIB) $(ECO_COMPARE)/in/released.v $(ECO_COMPARE)/in/patched.v $(ECO_MATCH)
+	@$(call EQUIV_JOB,$(NETLIST_COMPARE_JOB),$(ECO_MATCH)/job.yaml,$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS))
+	@echo "proving the candidates equal"
+	@($(call NETLIST_COMPARE_RUN,$(realpath $(ECO_BUILD))/match)) > $(ECO_BUILD)/logs/match.log 2>&1
+	@$(NETLIST_COMPARE_POINTS) --ports eco_match_ $(ECO_MATCH)/report.json $(ECO_COMPARE)/report.json > $(ECO_MATCH)/differing.txt \
+	  || { tail -5 $(ECO_BUILD)/logs/match.log; exit 1; }
+	@python3 flow/eco_match.py finish $(ECO_MATCH) $(ECO_MATCH)/differing.txt $@
 
 # Layout stages of the ECO, with their logs
 # $(call eco_stage,script,log,variables)
@@ -94,9 +112,9 @@ $(ECO_BUILD)/cone.tcl: $(ECO_STAMPS)/cone.stamp
 	@grep -E "^cone (cells|inputs)" $(ECO_BUILD)/logs/cone.log
 
 # Size of the change, measured on the cones without changing the layout
-$(ECO_BUILD)/reports/size.txt: $(ECO_BUILD)/cone.tcl $(FLOW_FINAL)/$(DESIGN).def flow/eco_function.tcl
+$(ECO_BUILD)/reports/size.txt: $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/equal_nets.txt $(FLOW_FINAL)/$(DESIGN).def flow/eco_function.tcl
 	@$(call eco_stage,flow/eco_function.tcl,$(ECO_BUILD)/logs/eco_size.log,ECO_BASE=$(FLOW_FINAL) \
-	  ECO_NAME=$(ECO) ECO_CONE=$(ECO_BUILD)/cone.tcl ECO_DRY_RUN=1)
+	  ECO_NAME=$(ECO) ECO_CONE=$(ECO_BUILD)/cone.tcl ECO_EQUAL_NETS=$(ECO_BUILD)/equal_nets.txt ECO_DRY_RUN=1)
 	@grep "^ECO_FIGURE" $(ECO_BUILD)/logs/eco_size.log | cut -d' ' -f2- > $@
 	@cat $@
 
@@ -106,15 +124,15 @@ eco-size: $(ECO_BUILD)/reports/size.txt
 # The cones copied into the released layout, placed and routed
 # The released database is the flow's final one, which make rebuilds first.
 ECO_BASE_FILES := $(addprefix $(FLOW_FINAL)/$(DESIGN),.odb .def $(foreach corner,$(FLOW_VIEW_CORNERS),_$(corner).spef))
-ECO_FUNCTION_IN := $(ECO_BUILD)/cone.tcl flow/settings.tcl flow/eco_function.tcl flow/extract.tcl \
+ECO_FUNCTION_IN := $(ECO_BUILD)/cone.tcl $(ECO_BUILD)/equal_nets.txt flow/settings.tcl flow/eco_function.tcl flow/extract.tcl \
   constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
 $(ECO_STAMPS)/function.stamp: $(FLOW_FINAL)/$(DESIGN).def $(ECO_FUNCTION_IN) FORCE
 	$(call flow_stamp,$(ECO_BASE_FILES) $(ECO_FUNCTION_IN),$(PNR_VERSION) $(TOOL_THREADS) $(FLOW_EXTRACT_VERSION))
 
 $(ECO_BUILD)/db/7_change.odb: $(ECO_STAMPS)/function.stamp
 	@$(call eco_stage,flow/eco_function.tcl,$(ECO_BUILD)/logs/7_eco_function.log,ECO_BASE=$(FLOW_FINAL) \
-	  ECO_NAME=$(ECO) ECO_CONE=$(ECO_BUILD)/cone.tcl)
-	@grep -E "^(cone cells|cells removed|cells added|nets to route)" $(ECO_BUILD)/logs/7_eco_function.log
+	  ECO_NAME=$(ECO) ECO_CONE=$(ECO_BUILD)/cone.tcl ECO_EQUAL_NETS=$(ECO_BUILD)/equal_nets.txt)
+	@grep -E "^(cone cells|patched nets|cells removed|cells added|nets to route)" $(ECO_BUILD)/logs/7_eco_function.log
 
 # Setup and hold repair on the routed change, with a margin
 ECO_REPAIR_IN := $(ECO_BUILD)/db/7_change.odb flow/settings.tcl flow/eco_repair.tcl flow/extract.tcl \
@@ -126,14 +144,15 @@ $(ECO_BUILD)/db/7_route.odb: $(ECO_STAMPS)/repair.stamp
 	@$(call eco_stage,flow/eco_repair.tcl,$(ECO_BUILD)/logs/7_eco_repair.log)
 	@grep -E "^nets to route" $(ECO_BUILD)/logs/7_eco_repair.log
 
-# Timing repair, antennas and fill, by the release's own ECO stage
-ECO_TIMING_IN := $(ECO_BUILD)/db/7_route.odb flow/settings.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl \
+# Antennas, fill and the final layout
+# The release's ECO stage would trim the clock trees, which the ECO keeps.
+ECO_TIMING_IN := $(ECO_BUILD)/db/7_route.odb flow/settings.tcl flow/eco_final.tcl flow/extract.tcl \
   constraints/$(DESIGN)_func.sdc $(PNR_HOOKS)
 $(ECO_STAMPS)/eco.stamp: $(ECO_TIMING_IN) FORCE
 	$(call flow_stamp,$(ECO_TIMING_IN),$(PNR_VERSION) $(TOOL_THREADS) $(FLOW_EXTRACT_VERSION))
 
 $(ECO_BUILD)/final/$(DESIGN).def: $(ECO_STAMPS)/eco.stamp
-	@$(call eco_stage,flow/eco.tcl,$(ECO_BUILD)/logs/8_eco.log)
+	@$(call eco_stage,flow/eco_final.tcl,$(ECO_BUILD)/logs/8_eco.log)
 
 # GDS of the ECO's layout
 ECO_GDS_IN := $(ECO_BUILD)/final/$(DESIGN).def flow/gds.py $(ECO_RUN_LEFS)
