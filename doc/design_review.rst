@@ -50,7 +50,7 @@ Row P1 comes from comparing the views of run 054, the first whole sign-off of re
      - high
      - Cut-through DATA payload once the header matches an open XFER_RDY, and R_RDY about 20 dwords into the current frame. A CRC error gives NAK and an abort with the data-error cause (Data paths).
      - ``test=workload`` (``stall_cycles`` 0) and ``test=crc_error``
-     - Partly met. ``test=crc_error`` passed in run 023. ``stall_cycles`` is 116, all of it the first WRITE's wait for its XFER_RDY on each port (``signoff/pending``).
+     - Partly met. ``test=crc_error`` passed in run 023. ``stall_cycles`` is 116, all of it the first WRITE's wait for its XFER_RDY on each port (then in the list of open items).
    * - R6
      - Cut-through transmit ran dry when ``bm_rd`` fed the other port back to back or a transmit buffer was full, leaving about 250 cycles without a dword inside an open frame.
      - high
@@ -134,7 +134,7 @@ Row P1 comes from comparing the views of run 054, the first whole sign-off of re
      - high
      - A region for the clk_cmd and clk_reg logic at the die centre, a box for each gate's registers, designed trunks with local leaves, and a budget per stage (Clock trees).
      - ``scripts/clock_report.tcl`` at every corner in both modes, sign-off timing and routing
-     - Not met. The redesign came to 3.6 to 3.8 ns at the clock stage but overflowed global routing in every form tried, and without the region its trees were slower than the tree builder's (``runs/022_clock_redesign.rst``). The flow keeps the stock tree, and insertion at ss stays open in ``signoff/pending`` with the figure of run 026.
+     - Not met. The redesign came to 3.6 to 3.8 ns at the clock stage but overflowed global routing in every form tried, and without the region its trees were slower than the tree builder's (``runs/022_clock_redesign.rst``). The flow keeps the stock tree, and insertion at ss stayed open in the list of open items with the figure of run 026.
    * - C2
      - The stall figure counted the wait for the first WRITE's XFER_RDY (52 and 64 cycles), which is command latency, so its goal of 0 could not be met and it said nothing of the sustained rate.
      - medium
@@ -349,9 +349,9 @@ Rows F5 and F6 were found by reasoning and by that reader's runs, outside the ch
    * - F5
      - A COMMAND frame that ends before dword 4 is still answered with invalid field in CDB and the initiator tag that the port's last frame to reach dword 4 left behind, as in release 1.1.
      - low
-     - None in this ECO, which changes TASK frames only. It stays open for the next change of the command path.
-     - none
-     - Open.
+     - None in the first ECO, which changes TASK frames only. The second ECO drops a COMMAND frame that ends before dword 4 without an answer (interface specification, Frames that the block receives).
+     - the ``short_command`` case of the run ``registers``, frames ending at dwords 0 to 5 on both ports
+     - Met on the second ECO's patched RTL: no answer for dwords 0 to 3, and invalid field in CDB with the frame's own tag for dwords 4 and 5, in the four-state simulator and under sign-off's bench (``make ECO=eco2 eco-bench``). The case fails on release 2.0 for dwords 1 to 3.
    * - F6
      - The released testbench leaves a TASK frame's LUN unset, which reads X in a four-state simulation, so the ACK of such a frame is X there. Sign-off runs the testbench in two states, where it reads 0.
      - low

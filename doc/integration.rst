@@ -373,8 +373,8 @@ The supply nets are ``VPWR`` and ``VGND`` at 1.60 V (ss) to 1.95 V (ff).
 Their pins are 1.6 by 1.6 um squares on met5 at the west and east ends of every met5 strap of the block's grid, which are 1.6 um wide and 27.2 um apart for each net.
 Connect every one of them on met5 at both edges, because the block is fed only there and its IR-drop figure assumes it.
 
-The specification allows a static drop of 3% of 1.60 V (48 mV) from the supply to any cell.
-The block's own grid drops 6.87 mV (0.38%) from its feed points in release 2.0 (run 058), which leaves 41.1 mV (2.57%) for your grid from the supply to the feed points; release 1.2's dropped 7.69 mV (0.43%).
+The specification allows a static drop of 3% of 1.60 V (48 mV) from the supply to any cell, and the percentages below are of 1.60 V as well.
+The block's own grid drops 6.87 mV (0.43%) from its feed points in release 2.0 (run 058), which leaves 41.1 mV (2.57%) for your grid from the supply to the feed points; release 1.2's dropped 7.69 mV (0.48%).
 The workload draws 100.9 mW at tt in release 2.0, 21.8 mW of it in the clock trees, where release 1.2 drew 125.2 mW, 45.3 mW of it in the clock trees.
 Both figures rest on the SRAMs' typical-only views and their stated power, so they are estimates.
 

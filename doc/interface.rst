@@ -248,10 +248,12 @@ Transmit rules
 ~~~~~~~~~~~~~~
 
 A port sends one dword every cycle. Outside a frame, with nothing to send, it
-sends IDLE. It sends two ALIGNs in a row at least once in every 2048 dwords it
-sends, inside frames too. ACK, NAK and R_RDY are sent as soon as they are due,
-and may stand between two data dwords of a frame being sent. A frame that the
-block sends never has an IDLE inside it.
+sends IDLE. Any 2048 consecutive dwords that it sends hold two ALIGNs in a row,
+inside frames too. ACK, NAK and R_RDY are sent as soon as they are due, and may
+stand between two data dwords of an SSP frame being sent. OPEN_ACCEPT and
+OPEN_REJECT never stand inside a frame being sent, and R_RDY never stands
+inside an address frame. A frame that the block sends never has an IDLE inside
+it.
 
 Address frames and connections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,19 +276,24 @@ An OPEN address frame is SOAF, seven data dwords, the CRC dword and EOAF:
    * - 5, 6
      - ignored (sent as 0)
 
-A port answers a good OPEN with OPEN_ACCEPT within 16 cycles of EOAF when the
-port is enabled, the protocol is SSP and the destination equals the port's SAS
-address register. It answers OPEN_REJECT otherwise. An address frame with a bad
-CRC or another frame type gets no answer. The connection is open from the
-OPEN_ACCEPT.
+A port answers a good OPEN with OPEN_ACCEPT when the port is enabled, the
+protocol is SSP and the destination equals the port's SAS address register, and
+with OPEN_REJECT otherwise. Either answer is sent within 16 cycles of EOAF. An
+address frame with a bad CRC or another frame type gets no answer. The
+connection is open from the OPEN_ACCEPT.
 
 A port with a frame to send and no connection to that frame's initiator opens
 one with an OPEN address frame whose destination is the initiator's SAS address
 from the nexus table and whose source is the port's SAS address. It waits up to
 1024 cycles for OPEN_ACCEPT. On OPEN_REJECT or no answer it tries again 256
-cycles later. When an OPEN arrives while its own OPEN is waiting, the port
-drops its own, handles the arriving one as above, and tries again after that
-connection closes.
+cycles later. The 1024 cycles run from the EOAF at the PHY output to the
+OPEN_ACCEPT at the PHY input. When an OPEN arrives while the port's own OPEN is
+being sent or is waiting for its answer, the port drops its own, handles the
+arriving one as above, and tries again after that connection closes. An OPEN
+address frame that the port has started is always finished with its CRC dword
+and EOAF before the answer, so the answer goes out 3 cycles after the arriving
+EOAF or in the cycle after the port's own EOAF, whichever is later, and no
+dword of the dropped OPEN is sent inside the connection.
 
 Inside a connection both sides start with no credit. The block sends R_RDY
 when its receive buffer has room for a maximum-size frame beyond what the frame
@@ -311,16 +318,30 @@ DONE, a frame for another initiator is waiting, or no frame has started in
 either direction for 1024 cycles. It keeps an idle connection open that long
 because the initiator's next command, and the XFER_RDY and read data that
 follow it, would otherwise wait for a new connection. It sends no frame after
-DONE. When it has sent
-DONE and received DONE it sends CLOSE, and the connection is closed when CLOSE
-has been sent and received. A received BREAK closes the connection at once: the
-block answers BREAK if it has not sent one, drops a frame being received, and
-sends its unacknowledged frames again in a later connection. Frames that were
-acknowledged are not sent again, so a frame sent again can reach the initiator
-after later frames of the same command, and the initiator places read data by
-their data offset. If a sent frame is
-not answered within 8192 cycles, the block sends BREAK and closes in the same
-way.
+DONE. After the block's DONE, the initiator may send frames until its own
+DONE, and the block gives credit for them, even if its DONE went out before
+any R_RDY. When the block has sent DONE and received DONE it sends CLOSE, and
+the connection is closed when CLOSE has been sent and received.
+
+A received BREAK closes the connection at once. The block drops a frame being
+received and sends its unacknowledged frames again in a later connection.
+Frames that were acknowledged are not sent again, so a frame sent again can
+reach the initiator after later frames of the same command, and the initiator
+places read data by their data offset. If a sent frame waits 8192 cycles for
+its ACK or NAK, the block sends BREAK and closes in the same way. These cycles
+are counted from the frame's EOF at the PHY output, or from the previous ACK or
+NAK at the PHY input if that came later, to the ACK or NAK at the PHY input.
+
+A received BREAK is answered with BREAK, in a connection or not, unless it
+answers one that the block sent on its answer time-out. The first BREAK
+received after the block's own, before another connection opens, is taken as
+that answer.
+
+A DATA frame that a BREAK, received or sent, cuts short after its six-dword
+header ends its write as a CRC error does (Buffer manager, Write data). One cut
+before the end of its header ends nothing, and its write still waits for that
+data. A HARD_RESET that cuts a DATA frame aborts its write with the port's
+other commands, so the write gets no RESPONSE (Hard reset and loss).
 
 Hard reset and loss
 ~~~~~~~~~~~~~~~~~~~
@@ -329,11 +350,23 @@ A HARD_RESET received on a port, or ``phyN_ready`` falling, resets that port:
 its connection ends without a primitive, its frame buffers and rejection queue
 are emptied, and every tag that the port holds is aborted with cause host reset.
 
+The reset acts on the port's link layer 2 cycles after the HARD_RESET, or the
+low ``phyN_ready``, is at the pins, and empties the port's transmit buffer one
+cycle later. Up to 2 cycles after the pins the port may still send a dword
+that it chose before the reset, such as an OPEN_ACCEPT, an OPEN_REJECT or a
+BREAK. After a HARD_RESET it may also send, 3 cycles after the pins, the SOAF
+of an OPEN for a frame that the reset removes. A connection that such an OPEN
+opens carries no frame from before the reset.
+
 When a port has not managed to open a connection to one initiator for
-``NEXUS_LOSS_TIME`` units of 1024 clk_link cycles, counted from the first
-failed OPEN, that initiator's nexus is lost: every frame queued for it is
-dropped, its rejection entries are dropped, and its tags are aborted with cause
-host reset. The nexus entry is then freed.
+``NEXUS_LOSS_TIME`` units of 1024 clk_link cycles, that initiator's nexus is
+lost. The time counts from the end of the port's first failed OPEN to that
+initiator, which is its OPEN_REJECT, a BREAK, or the end of its 1024-cycle
+wait. The loss is declared only between OPEN attempts and outside a
+connection, and a ``NEXUS_LOSS_TIME`` of 0 declares it right after the first
+failed OPEN. Every frame queued for the initiator is then dropped, its
+rejection entries are dropped, and its tags are aborted with cause host reset.
+The nexus entry is freed once its tags are aborted.
 
 SSP frames
 ----------
@@ -372,9 +405,11 @@ Frames that the block receives
 
 A COMMAND frame has a seven-dword payload. The LUN is byte 1 of the payload
 (dword 6, bits 23:16). The CDB is payload bytes 12 to 27 (dwords 9 to 12, byte
-12 in bits 31:24 of dword 9). A shorter COMMAND frame, and one whose
-additional CDB length (payload byte 11, bits 7:2) is not 0, is answered with
-CHECK CONDITION, invalid field in CDB.
+12 in bits 31:24 of dword 9). A COMMAND frame that ends at dword 4 to 11, and
+one whose additional CDB length (payload byte 11, bits 7:2) is not 0, is
+answered with CHECK CONDITION, invalid field in CDB. A COMMAND frame that ends
+before dword 4 is dropped without an answer, as a TASK frame of that length is,
+because it has not carried an initiator tag.
 
 .. list-table:: CDB decoding
    :header-rows: 1
@@ -408,6 +443,38 @@ A command whose last block lies beyond block ``2**40 - 1`` is answered with
 CHECK CONDITION, LBA out of range, and one with a transfer length above
 ``2**24 - 2`` with invalid field in CDB. None of these uses a tag.
 
+When a command fails more than one check, the first check that it fails in
+this order decides its answer:
+
+.. list-table:: Order of the command checks
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Order
+     - Check
+     - Answer
+   * - 1
+     - no nexus entry for the initiator and none free
+     - TASK SET FULL
+   * - 2
+     - frame ends at dword 4 to 11, or additional CDB length not 0
+     - invalid field in CDB
+   * - 3
+     - opcode not in the table above
+     - invalid command operation code
+   * - 4
+     - transfer length 0
+     - GOOD
+   * - 5
+     - transfer length above ``2**24 - 2``
+     - invalid field in CDB
+   * - 6
+     - last block beyond ``2**40 - 1``
+     - LBA out of range
+   * - 7
+     - no tag free
+     - TASK SET FULL
+
 A TASK frame has a seven-dword payload with the task management function in
 payload byte 10 (dword 8, bits 15:8) and the tag of the task to be managed in
 payload bytes 12 and 13 (dword 9, bits 31:16).
@@ -429,6 +496,11 @@ payload bytes 12 and 13 (dword 9, bits 31:16).
 
 ABORT TASK is not supported, because the command domain keeps no initiator
 tag for each tag. An initiator can abort the task set instead.
+
+The response to ABORT TASK SET, CLEAR TASK SET or I_T NEXUS RESET is queued
+once every command of the nexus has been aborted. Answers already queued for
+the port ahead of it may still go out before it, but no RESPONSE of a command
+that it aborted follows it.
 
 A TASK frame that reached dword 4 but whose payload is shorter than seven
 dwords (28 bytes) is answered with a task management response whose response
@@ -589,33 +661,46 @@ COMMAND frame that an initiator sends again after a BREAK becomes a second
 command. When both
 ports present a command in the same clk_cmd cycle, the order is free (the
 block alternates). Each accepted READ or WRITE takes the lowest-numbered free
-tag of 128. When no tag is free, the command is answered with TASK SET FULL. An
-initiator is identified by its SAS address and port, and the nexus table holds
-16. A command from a seventeenth initiator is answered with TASK SET FULL in
-the connection that carried it, and that answer is dropped if the connection
-has closed before it is sent, because the block keeps no address to open a
-connection with.
+tag of 128. When no tag is free, the command is answered with TASK SET FULL. A
+tag that an abort frees while its command still waits in arrival order is
+given to a new command only once that command has left the order.
+
+An initiator is identified by its SAS address and port, and the nexus table
+holds 16. A COMMAND or TASK frame from an initiator without an entry takes a
+free one, whether its command gets a tag or not (a rejection, a transfer
+length of 0, a task management request). The entry stays until that
+initiator's nexus is lost. A command from a seventeenth initiator is answered
+with TASK SET FULL in the connection that carried it, and that answer is
+dropped if the connection has closed before it is sent, because the block
+keeps no address to open a connection with.
 
 A command is held back while any earlier command whose LBA range overlaps its
 own, where either of the two is a WRITE, is still outstanding. A command is
 outstanding from the arrival of its COMMAND frame until its FTL completion, or
 its ABORT_DONE if it was aborted after issue. A later command that overlaps
-nothing outstanding is issued at once, ahead of held ones. Two READs never hold
-each other. The check takes at most one clk_cmd cycle for each outstanding tag
-plus 8.
+nothing outstanding is issued at once, ahead of held ones. At most four
+commands are held. While four are held, a command that overlaps an outstanding
+one waits at the head of the arrival order, and every later command waits
+behind it. Two READs never hold each other. The check takes at most one
+clk_cmd cycle for each outstanding tag plus 8.
 
-A READ or WRITE is issued by sending its descriptor to the FTL. For a WRITE, the
-first XFER_RDY is sent at the same time. The RESPONSE is sent after the FTL's
-completion, and for a READ after the tag's last DATA frame. The tag is then
-free.
+A READ or WRITE is issued by sending its descriptor to the FTL. For a WRITE,
+the first XFER_RDY is queued when the FTL takes the descriptor. A port has at
+most four WRITEs open for data, so the first XFER_RDY of a further WRITE waits
+until one of them has all its data or is aborted, and XFER_RDYs of different
+commands leave in any order. The RESPONSE is sent after the FTL's completion,
+and for a READ after the tag's last DATA frame. The tag is free once its
+RESPONSE frame has started on the line, or once an abort has dropped that
+frame.
 
 Aborts
 ~~~~~~
 
 A tag is aborted with one of three causes. An aborted tag that was issued
 stays outstanding, and gets an ABORT descriptor, until the FTL answers
-ABORT_DONE. One that was never issued is freed at once. A normal completion of
-an aborted tag sends no RESPONSE.
+ABORT_DONE. One that was never issued is freed at once, and its tag is given
+again as Commands and tags says. A normal completion of an aborted tag sends
+no RESPONSE.
 
 .. list-table::
    :header-rows: 1
@@ -676,9 +761,10 @@ Write data
 Write payload leaves on ``bm_wr`` in order for each tag, two dwords a beat
 with the lower offset in ``bm_wr_data[63:32]``. Beats of the two ports
 interleave. A tag's last beat holds the transfer's last dword, and a transfer
-is a whole number of blocks, so every beat is full. When a DATA frame turns out
-to have a CRC error, the beats already sent stay sent, and the command ends with
-the CRC-error response.
+is a whole number of blocks, so every beat is full. When an accepted DATA
+frame is NAKed, or is cut short by BREAK after its header (Address frames and
+connections), the beats already sent stay sent, and the command ends with the
+CRC-error response.
 
 Read data
 ~~~~~~~~~
@@ -773,7 +859,8 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 cycle. Read data are valid with ``reg_ack``. The host may start the next
 request in the cycle after the acknowledge. Addresses are byte addresses of
 32-bit registers, bits 1:0 are ignored, an address not listed reads 0, and a
-write to it is acknowledged and dropped.
+write to it is acknowledged and dropped. Bits that a register does not list
+read 0, and writes to them are dropped.
 
 Registers
 ~~~~~~~~~
@@ -796,7 +883,9 @@ Registers
      - ``CONTROL``
      - RW
      - ``0000_0003``
-     - ``[0]`` port 0 enable, ``[1]`` port 1 enable
+     - ``[0]`` port 0 enable, ``[1]`` port 1 enable. A disabled port
+       answers every good OPEN with OPEN_REJECT and opens no connection,
+       and the frames that it has to send wait until it is enabled again.
    * - ``0008``
      - ``STATUS``
      - RO
@@ -828,7 +917,8 @@ Registers
      - RW1C
      - 0
      - ``[0]``, ``[1]`` port 0, 1 hard reset or loss; ``[2]`` nexus loss;
-       ``[3]`` CRC error; ``[4]`` TASK SET FULL sent; ``[5]`` FLUSH_DONE
+       ``[3]`` SSP frame NAKed, as ``CRC_ERRORS`` counts; ``[4]`` TASK SET
+       FULL sent; ``[5]`` FLUSH_DONE
    * - ``0034``
      - ``IRQ_ENABLE``
      - RW
@@ -838,7 +928,9 @@ Registers
      - ``PORT0_FRAMES_RX``, ``PORT0_FRAMES_TX``
      - RO
      - 0
-     - frames received with a good CRC, frames acknowledged (wrap at 2**32)
+     - SSP frames received and ACKed by the port, SSP frames sent and ACKed
+       by the initiator (wrap at 2**32). Address frames, and frames cut by
+       BREAK or HARD_RESET, count nowhere.
    * - ``0048``, ``004C``
      - ``PORT1_FRAMES_RX``, ``PORT1_FRAMES_TX``
      - RO
@@ -848,7 +940,8 @@ Registers
      - ``CRC_ERRORS``
      - RO
      - 0
-     - ``[15:0]`` port 0, ``[31:16]`` port 1 frames NAKed, saturating
+     - ``[15:0]`` port 0, ``[31:16]`` port 1 SSP frames NAKed for any
+       reason, a frame that ran past its length limit included, saturating
    * - ``0054``
      - ``COMMANDS``
      - RO

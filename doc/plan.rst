@@ -165,9 +165,11 @@ A frame therefore never has a gap, and a late beat costs one frame's overhead in
 Read data to SOF
 ----------------
 
-With a connection open and credit held, a read-data beat reaches its frame's SOF at the PHY port in 6 clk_link cycles, which is the specification's limit with no cycle to spare.
-The plan had 5 cycles, with the tag taken straight from the ``bm_rd`` pins to the context read port.
-At placement that left about 5.5 ns after the 6.7 ns input budget for the tag's port lookup and the room arithmetic, and clk_link missed by 7.2 ns, so the beat is now registered at the pins before any logic (``runs/016_read_input_register.rst``).
+With a connection open and credit held, a read-data beat that is on ``bm_rd`` in cycle t puts its frame's SOF on the PHY port in cycle t + 7.
+That is 7 clk_link cycles, one for each register from the ``bm_rd`` input register to the PHY output register, counted as the pass-through's two cycles are.
+The target is at most 6 cycles, so it is missed by one cycle, and the block is not signed off on it.
+The beat is registered at the pins before any logic, because with the tag taken straight from the ``bm_rd`` pins to the context read port only about 5.5 ns remained after the 6.7 ns input budget for the tag's port lookup and the room arithmetic, and clk_link missed by 7.2 ns at placement (``runs/016_read_input_register.rst``).
+Each step below takes one cycle from cycle t on and ends in a register.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +192,7 @@ At placement that left about 5.5 ns after the 6.7 ns input budget for the tag's 
    * - 6
      - SOF is in the PHY output register
 
-The testbench measures this path as ``FIGURE sof_latency_cycles``, which reads 6.
+The testbench measures this path as ``FIGURE sof_latency_cycles``, which reads 7 against its goal of 6.
 
 Memories
 ========
@@ -1806,9 +1808,9 @@ These rules came out of writing the models and are part of this specification.
    * - L1
      - Early R_RDY is sent when the buffered data, the rest of the current frame and one maximum-size frame fit. None is sent after DONE is received.
    * - L2
-     - A DATA frame cut short by BREAK or HARD_RESET ends its write as a CRC error does (for HARD_RESET the host-reset cause wins). A cut-off COMMAND frame is removed from the buffer.
+     - A DATA frame cut short by BREAK or HARD_RESET after its six-dword header ends its write as a CRC error does (for HARD_RESET the host-reset cause wins). A DATA frame cut before the end of its header cannot be matched to a write, so it ends nothing, and its write still waits for that data. A cut-off COMMAND frame is removed from the buffer.
    * - L4
-     - In an OPEN collision the block drops its own OPEN and answers the partner's. A BREAK received while closed is answered with BREAK.
+     - In an OPEN collision the block drops its own OPEN and answers the partner's. A received BREAK is answered with BREAK, in a connection or not, unless it answers one that the block sent on its answer time-out.
 
 Open points
 -----------
@@ -1901,16 +1903,18 @@ The spare cells of the base (Floorplan, Spare cells) serve a change that can be 
    * - synthesis
      - The patched copy is synthesized with the release's script and settings.
    * - comparison
-     - The patched netlist is compared with the released one register by register, which lists the registers and clock gates whose next state or enable changed (``build/eco2/points.txt``).
+     - ``flow/eco_pair.py`` pairs the registers and clock gates of both netlists by name and lists those that the patch adds, removes or replaces (same name, with another function, clock, reset or set source, found by simulating both netlists together on random values). Each netlist gets a stand-in for every cell that only the other one has, and the patched netlist is then compared with the released one register by register, which lists the registers, clock gates and macro inputs whose next state, enable, clear or preset changed (``build/eco2/points.txt``).
    * - cones
-     - ``flow/eco_cone.tcl`` walks back from each changed point through the patched netlist to registers, clock gates, macros and ports, and writes the cells of these fan-in cones with their connections.
+     - ``flow/eco_cone.tcl`` walks back from each changed point, and from every input but the clock of an added or replaced register, through the patched netlist to registers, clock gates, macros and ports, and writes the cells of these fan-in cones with their connections.
+   * - match
+     - Synthesis restructures the whole netlist for a small change, so most of a cone is logic that the released layout already has under other names. ``flow/eco_match.py`` simulates both netlists on random values and pairs each patched gate output with a released one that reads the same on every pattern, and the register comparison proves each pair through an output port for it (``build/eco2/equal_nets.txt``).
    * - change
-     - ``flow/eco_function.tcl`` maps the cones' inputs onto the released database by register, macro and port name. A cone cell whose function and inputs the database already has, through buffers, is reused, and the others are made new. Each changed register's D pin, and the enable of each changed clock gate and of every copy of it, is connected to its new driver, and the released cells left without a load are removed with their diodes. Every released cell is then held (``dont_touch``), so that repair may add buffers and size new cells but never moves, sizes or removes a released one. New cells are pulled between their drivers and loads, and each reads a released signal from the nearest net of its buffer tree. After repair with a 0.3 ns setup margin, the new cells are legalized with every other cell locked, and only the nets whose pins changed lose their wires and are routed again.
+     - ``flow/eco_function.tcl`` makes each added register as its scan twin, and each added clock gate, and maps the cones' inputs onto the released database by register, macro and port name. A patched net proved equal to a released one is read from that net where the layout still has it with the same driver, and the cone cells behind it are not copied. Of the rest, a cell whose function and inputs the database already has, through buffers, is reused, and the others are made new. Each changed pin is connected to its new driver, removed registers leave their chains, and the released cells left without a load are removed with their diodes. Every released cell is then held (``dont_touch``), so that repair may add buffers and size new cells but never moves, sizes or removes a released one. New cells are pulled between their drivers and loads, read a released signal from the nearest net of its buffer tree, and are then spread by the placer with every released cell locked. An added register takes its clock from the nearest released register on the same clock net, or from its added clock gate, and joins the shortest chain of its domain after the nearest register; the chains are then evened out to within one register, and their lengths are written for the scan shift run. After repair with a 0.3 ns setup margin, the new cells are legalized with every other cell locked, and only the nets whose pins changed lose their wires and are routed again.
    * - repair
      - ``flow/eco_repair.tcl`` repairs setup, with the same margin, and hold on the extracted wires of the change, and routes what it changed.
-   * - ECO stage
-     - The release's own ``flow/eco.tcl`` repairs timing without a margin, repairs antennas, fills the rows and writes the final database, DEF, netlist and SPEF into ``build/eco2/final``, where the GDS is merged too.
+   * - final
+     - ``flow/eco_final.tcl`` repairs antennas, fills the rows, writes the final database, DEF, netlist and SPEF into ``build/eco2/final``, where the GDS is merged too, and repairs slew and load on the extracted wires. The release's own ECO stage is not used, because its clock trim would change the clock trees that the ECO keeps.
 
 ``make ECO=eco2 eco-size`` measures the change on the cones without editing the layout, and the size goals of the ECO's configuration come from that measure.
-The frozen table keeps the ports, pins and their order, the outline, the clock trees and the place of every released cell, except the cells that the change removes, which ``make ECO=eco2 eco-except`` writes into it.
+The frozen table keeps the ports, pins and their order, the outline, the clock trees and the place of every released cell, except the cells that the change removes and the registers and clock gates that it adds, which ``make ECO=eco2 eco-except`` writes into it.
 ``make ECO=eco2 eco-signoff`` signs off the ECO's layout with the project's own scripts, and ``make ECO=eco2 eco-views`` and ``make ECO=eco2 eco-handoff`` write and check its hand-off views in ``build/eco2/views``.
