@@ -464,10 +464,8 @@ if {$dry_run} {
   exit 0
 }
 
-# Open the routing for changes
-# The released wires are timed from the release's own parasitics.
+# Take the fill out for the new cells
 remove_fillers
-global_route -start_incremental
 
 # Make the new nets and cells
 set name_index 0
@@ -1002,9 +1000,10 @@ place_new_cells $added 2
 # Spread the new cells by wire length
 # Every released cell is locked, so the placer moves only the new cells, from
 # the places that the pull above gave them into free sites near their nets.
-# The density is that of the released rows, which leaves a new cell beside
-# the cells that it reads.
-set eco_density 0.75
+# A density a little above the released rows' keeps a new cell near the
+# cells that it reads; a trial at 0.75 left an overflow of 40,934 when only
+# the changed nets were routed again.
+set eco_density 0.6
 set fixed {}
 foreach inst [$block getInsts] {
   if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -1068,21 +1067,26 @@ foreach inst [$block getInsts] {
 }
 puts "cells added or resized: $changed"
 
-# Take the wires off every net whose pins changed or moved
+# Route every signal net again
+# Routing only the changed nets left an overflow of 40,934 and a detailed
+# route that rested at 16,768 violations, because the change replaces a
+# quarter of the logic. The whole block is routed again as the flow's routing
+# stage does, with the clock nets, whose cells stay as released.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_signature $net]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   incr rerouted
 }
 puts "nets to route again: $rerouted"
-
-# Route the changes
-global_route -end_incremental
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_change_congestion.rpt -verbose
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
 detailed_route -output_drc $report_dir/7_change_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 
