@@ -129,6 +129,83 @@ complete and the initiator tag of the other initiator's ABORT TASK SET before
 it, and a frame that ends at dword 1 after a held READ is answered with the
 READ's initiator tag.
 
+Directed cases of the second ECO
+--------------------------------
+
+The second functional ECO's testbench patch lets ``+case`` name several cases,
+separated by commas, which run in turn after the run's own sequence. It adds
+one case for each fault that the ECO mends. Each failed on release 2.0 in the
+four-state simulator, and each passes on the patched RTL there and under
+sign-off's bench (``make ECO=eco2 eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Case
+     - Run
+     - What it checks
+   * - ``read_response_order``
+     - read_stall
+     - Two READs of two initiators on port 0 with their beats offered mixed
+       and credit held until the FTL completes the first. Each RESPONSE comes
+       after all of its READ's data.
+   * - ``data_at_slot_release``
+     - read_stall
+     - A WRITE's first DATA frame arrives 4 to 16 cycles after the port's
+       previous one, so that its dword 4 meets the release of that frame's
+       burst slot. Its payload reaches ``bm_wr`` and the WRITE completes.
+   * - ``open_collision``
+     - reset_link
+     - The initiator's OPEN crosses the block's, with an ALIGN pair 1, 4 or
+       8 dwords into the block's OPEN. No dword of the block's OPEN follows
+       its OPEN_ACCEPT, and no OPEN answer or R_RDY stands inside a frame.
+   * - ``late_ack``
+     - reset_link
+     - Each frame of a READ is ACKed d cycles after its EOF at the pins, d
+       from 8184 to 8198. No BREAK for d up to 8192, and no frame again after
+       its ACK reached the block.
+   * - ``tag_release``
+     - reset_cmd
+     - A tag is not given to a new command before its RESPONSE starts (READ
+       and WRITE, with credit withheld), no RESPONSE of an aborted READ
+       follows the task management response, and a completion whose
+       RESPONSE waits across ``rst_cmd_n`` is answered CHECK CONDITION B/44/00.
+   * - ``purge_cut_by_reset``
+     - reset_cmd
+     - A HARD_RESET of port 1 whose walk ``rst_cmd_n`` cuts leaves its
+       commands unanswered, and a WRITE completed during the reset's walk is
+       answered CHECK CONDITION B/44/00.
+   * - ``break_answer``
+     - registers
+     - Seven BREAKs while closed are each answered, a BREAK while closed after
+       one in a connection is answered, and the initiator's BREAK that
+       answers the block's time-out BREAK is not.
+   * - ``short_command``
+     - registers
+     - COMMAND frames ending at dword 0 to 3 get no answer, and ones ending at
+       dword 4 or 5 get invalid field in CDB with their own initiator tag.
+   * - ``data_frame_break``
+     - purge
+     - A DATA frame cut by BREAK after its six header dwords and 0 to 4
+       payload dwords ends its WRITE with CHECK CONDITION B/47/03.
+   * - ``abort_into_held_slot``
+     - purge
+     - ABORT TASK SET, HARD_RESET or PHY loss timed so that the purge walk
+       reaches a WRITE's tag as it moves into a held slot. The WRITE is never
+       issued under a freed tag.
+   * - ``abort_done_at_reset``
+     - reset_reg
+     - ``rst_cmd_n`` falls 1 to 4 cycles before an ABORT_DONE handshake. The
+       tag is freed and gets exactly one ABORT.
+
+What these cases leave out: the FTL waiting for data that never comes and the
+freed tag given to a new command in ``abort_into_held_slot``, which a block
+reset ends first; a frame ending at dword 0 in
+``short_command``, which release 2.0 already answered correctly; a cut before
+the header is complete in ``data_frame_break``; and a missing BREAK for d above
+8192 in ``late_ack``, which is logged but not failed.
+
 Link checks
 -----------
 
