@@ -125,7 +125,12 @@ write_final
 
 # Repair slew and load again on the extracted wires
 # Each round repairs on the extracted wires and routes only what it changed.
-for {set round 1} {[limit_violations] && $round <= $final_repair_rounds} {incr round} {
+# The second ECO's round added buffers whose routes had not settled after 40
+# minutes in the congested change (run 061), so the ECO takes no such round
+# and sign-off judges slew and load on the first write.
+set eco_limit_rounds 0
+limit_violations
+for {set round 1} {[limit_violations] && $round <= $eco_limit_rounds} {incr round} {
   puts "limit repair round $round"
   record_layout
   remove_fillers
