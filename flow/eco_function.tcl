@@ -816,6 +816,12 @@ proc distance {inst other} {
   lassign [$other getLocation] ox oy
   expr {abs($x - $ox) + abs($y - $oy)}
 }
+# A leaf takes at most two added registers, because in run 062 the nearest
+# clk_cmd leaves took 58 and 54 of the added registers, and they
+# read 548 and 496 fF against a limit of 330 fF, which made one released
+# register 1.45 ns late.
+set leaf_added_limit 2
+set leaf_added [dict create]
 foreach entry $added_registers {
   lassign $entry inst siblings clock_from
   if {$clock_from ne ""} {
@@ -825,17 +831,23 @@ foreach entry $added_registers {
     continue
   }
   set best NULL
-  foreach name $siblings {
-    set sibling [$block findInst $name]
-    if {$sibling eq "NULL"} continue
-    if {$best eq "NULL" || [distance $inst $sibling] < [distance $inst $best]} {
-      set best $sibling
+  foreach limit [list $leaf_added_limit inf] {
+    foreach name $siblings {
+      set sibling [$block findInst $name]
+      if {$sibling eq "NULL"} continue
+      set leaf [[[$sibling findITerm CLK] getNet] getName]
+      if {[dict exists $leaf_added $leaf] && [dict get $leaf_added $leaf] >= $limit} continue
+      if {$best eq "NULL" || [distance $inst $sibling] < [distance $inst $best]} {
+        set best $sibling
+      }
     }
+    if {$best ne "NULL"} break
   }
   if {$best eq "NULL"} {
     error "added register [$inst getName] has no released register on its clock in the layout"
   }
   [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+  dict incr leaf_added [[[$best findITerm CLK] getNet] getName]
   dict set clock_sibling [$inst getName] $best
 }
 
@@ -1015,6 +1027,26 @@ global_placement -incremental -density $eco_density -random_seed $place_seed
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
+
+# Put each added clock gate amid the registers that it clocks
+# The placer leaves the gate where its enable logic pulls it, and in run 062
+# its unbuffered clock net to registers far off read a slew of 3.1 ns.
+foreach entry $added_registers {
+  set gate [lindex $entry 0]
+  if {![string match $clock_gate_pattern [[$gate getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs]} {
+    $gate setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  }
+}
 connect_supplies
 
 # Estimate the wires of the new nets
@@ -1085,6 +1117,33 @@ foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_change_congestion.rpt -verbose
+
+# Repair slew, load, setup and hold on the global routes
+# The routes of the whole block run longer than the placement estimates, and
+# run 061 left this to the repair stage, which added 2,133 buffers after the
+# detailed route and took 27 minutes to route them. The steps are the routing
+# stage's, with the released cells held and locked.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $report_dir/7_change_congestion_repair.rpt
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 detailed_route -output_drc $report_dir/7_change_drc.rpt -bottom_routing_layer $bottom_layer \

@@ -11,7 +11,7 @@ then proved by the register comparison: both netlists get an output port for
 each candidate, and the proof lists the ports that differ.
 
 usage:
-  eco_match.py prepare LIBERTY RELEASED.v PATCHED.v OUT_DIR
+  eco_match.py prepare LIBERTY RELEASED.v PATCHED.v LAYOUT.v OUT_DIR
       writes OUT_DIR/in/released.v, OUT_DIR/in/patched.v with the candidate
       ports, and OUT_DIR/candidates.txt
   eco_match.py finish OUT_DIR DIFFERING.txt EQUAL.txt
@@ -46,14 +46,16 @@ def add_ports(text, ports):
         + text[body_start:end] + assigns + text[end:]
 
 
-def prepare(liberty, released_path, patched_path, out_dir):
+def prepare(liberty, released_path, patched_path, layout_path, out_dir):
     random.seed(1)
     functions = read_functions(liberty)
     released = Netlist(released_path)
     patched = Netlist(patched_path)
-    values = {}
+    layout = Netlist(layout_path)
+    values = {("port", "scan_en"): 0, ("port", "test_mode"): 0}
     released_sim = Simulation(released, functions, values)
     patched_sim = Simulation(patched, functions, values)
+    layout_sim = Simulation(layout, functions, values)
 
     # Index the released gate outputs by their values
     # A net driven by a buffer is left out when its value has a gate of its own.
@@ -67,12 +69,24 @@ def prepare(liberty, released_path, patched_path, out_dir):
             by_value[value] = (net, name, master)
 
     # Pair each patched gate output with a released one of the same value
+    # The layout reads the released net by its name, which repair can give to
+    # a net of another value, for instance when it turns a pair of inverters
+    # around. A pair is kept only where the layout's net of that name reads the
+    # same as the released one, with the same driver.
     candidates = []
+    renamed = 0
     for net, _, _ in gate_outputs(patched):
         found = by_value.get(patched_sim.value(net))
-        if found:
-            candidates.append((net, *found))
-    print(f"eco-match: {len(candidates)} candidates among {len(patched.driver)} patched nets")
+        if not found:
+            continue
+        released_net, driver, _ = found
+        if (layout.driver.get(released_net, (None,))[0] != driver
+                or layout_sim.value(released_net) != released_sim.value(released_net)):
+            renamed += 1
+            continue
+        candidates.append((net, *found))
+    print(f"eco-match: {len(candidates)} candidates among {len(patched.driver)} patched nets, "
+          f"{renamed} more left out where the layout's net of that name reads otherwise")
 
     # Write both netlists with a port for each candidate
     os.makedirs(os.path.join(out_dir, "in"), exist_ok=True)
@@ -109,7 +123,7 @@ def finish(out_dir, differing_path, equal_path):
 
 
 def main():
-    if len(sys.argv) == 6 and sys.argv[1] == "prepare":
+    if len(sys.argv) == 7 and sys.argv[1] == "prepare":
         prepare(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "finish":
         finish(*sys.argv[2:])

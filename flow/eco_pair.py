@@ -26,7 +26,7 @@ import sys
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 STATE = re.compile(r"^sky130_fd_sc_hd__(s?df[a-z]*|s?dl[a-z]*|sedf[a-z]*|edf[a-z]*)_[0-9]+$")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$")
-INSTANCE = re.compile(r"^  (sky130_\S+) (\\\S+ |\S+)\s*\((.*?)\);\n", re.S | re.M)
+INSTANCE = re.compile(r"^ +(sky130_\S+) (\\\S+ |\S+)\s*\((.*?)\);\n", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*((?:\\\S+ )|[^()\s]*)\s*\)")
 DATA_PINS = {"D", "GATE"}
 PATTERN_BITS = 1024
@@ -117,7 +117,7 @@ class Simulation:
         self.nets = {}
         self.by_value = None
         self.macro_outputs = {}
-        instance = re.compile(r"^  (sky130_sram_\S+) (\\\S+ |\S+)\s*\((.*?)\);\n", re.S | re.M)
+        instance = re.compile(r"^ +(sky130_sram_\S+) (\\\S+ |\S+)\s*\((.*?)\);\n", re.S | re.M)
         for match in instance.finditer(netlist.text):
             name = match.group(2).strip()
             for pin, bits in re.findall(r"\.(dout\d+)\(\{(.*?)\}\)", match.group(3), re.S):

@@ -80,13 +80,15 @@ $(ECO_BUILD)/points.txt: $(ECO_STAMPS)/compare.stamp
 # Candidates come from a simulation of both netlists on random values, and
 # the register comparison proves them through an output port for each.
 ECO_MATCH := $(ECO_BUILD)/match
-ECO_MATCH_IN := $(ECO_BUILD)/points.txt flow/eco_match.py flow/eco_pair.py $(NETLIST_COMPARE_JOB) tools/eco_points.py
+ECO_MATCH_IN := $(ECO_BUILD)/points.txt flow/eco_match.py flow/eco_pair.py $(NETLIST_COMPARE_JOB) tools/eco_points.py \
+  $(FLOW_FINAL)/$(DESIGN).v
 $(ECO_STAMPS)/match.stamp: $(ECO_MATCH_IN) FORCE
 	$(call flow_stamp,$(ECO_MATCH_IN) $(ECO_COMPARE)/in/released.v $(ECO_COMPARE)/in/patched.v,$(EQUIV_VERSION) $(TOOL_THREADS))
 
 $(ECO_BUILD)/equal_nets.txt: $(ECO_STAMPS)/match.stamp
 	@rm -rf $(ECO_MATCH) $@ && mkdir -p $(ECO_MATCH)
-	@python3 flow/eco_match.py prepare $(FLOW_SLOW_LIB) $(ECO_COMPARE)/in/released.v $(ECO_COMPARE)/in/patched.v $(ECO_MATCH)
+	@python3 flow/eco_match.py prepare $(FLOW_SLOW_LIB) $(ECO_COMPARE)/in/released.v $(ECO_COMPARE)/in/patched.v \
+	  $(FLOW_FINAL)/$(DESIGN).v $(ECO_MATCH)
 	@$(call EQUIV_JOB,$(NETLIST_COMPARE_JOB),$(ECO_MATCH)/job.yaml,$(FLOW_SLOW_LIB) $(FLOW_SRAM_LIBS))
 	@echo "proving the candidates equal"
 	@($(call NETLIST_COMPARE_RUN,$(realpath $(ECO_BUILD))/match)) > $(ECO_BUILD)/logs/match.log 2>&1
