@@ -71,3 +71,4 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 058,034_release_2_0,53623,release 2.0: make signoff of a clean clone of 7d3de03; SIGNOFF PASS 29 groups and every own script passes; pins on release 1.2 places,0.30,914612,52.0,0.930,0.0,0.148,0,yes,0,equivalent
 059,035_functional_eco_2,-,ECO 2 trial without the tag release (new cells pulled between drivers and loads; changed nets routed again); floorplan check failed on clk_link chain lengths,-,-,-,-2.530,-426.370,0.15,-,yes,0,not run
 060,035_functional_eco_2,55942,ECO 2: new cells placed at density 0.75; incremental route rested at 16768 violations; stopped,0.75,-,-,0.010,0.0,0.15,40934,no,16768,not run
+061,035_functional_eco_2,55942,ECO 2: density 0.6 and every signal net routed again; repair stage +0.23 ns; stopped in the final stage's slew and load round after 40 minutes,0.6,-,53.0,0.230,0.0,0.15,-,yes,0,not run
