@@ -394,6 +394,28 @@ These mutants survive, numbered as in the mutants check's draw:
 Known misses
 ------------
 
+Found while the second ECO's mends and cases were written, and not yet
+tested or mended:
+
+- With read data still flowing on port 0 across a HARD_RESET of port 1 and
+  ``rst_cmd_n``, one exploratory run of the release reported ``DATA of cmd 74
+  READ port 0 ... tag 5 wrong at offset 32``. It was not chased, and the
+  directed cases hold read data back to stay clear of it.
+- A CRC-error abort that a dispatcher hands over just before ``rst_cmd_n``
+  is still forgotten on the patched RTL, so the tag answers CHECK CONDITION
+  with the command-domain reset's sense in place of the CRC error's.
+- A READ aborted by a host reset while it is with the FTL is freed at
+  ABORT_DONE, and DATA frames of it that have not started by then are still
+  sent.
+- The reference model expects a tag's release at ABORT_DONE when a TASK
+  frame arrives before the completion and the walk comes after it, and then
+  reports a reused tag as still held; the ``tag_release`` case frees the tag
+  in the model itself. Its 96-cycle allowance for a command reset before
+  issue gives the same false report.
+- The unit bench of the command domain (``tests/unit/cmd``) does not drive
+  the ports that the second ECO adds to ``tag_state`` and ``ftl_port``, so it
+  serves the released RTL only.
+
 What the testbench does not check yet: R_RDY timing against the dwords that
 have actually left the receive buffer (only the partner's dword index is
 checked), scan and ``test_mode``.
