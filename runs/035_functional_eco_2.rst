@@ -57,7 +57,7 @@ Trials
      - The final stage wrote the layout in 4 minutes, with the same 230 slew and 4 load violations, setup +0.23 ns and hold +0.15 ns in the layout tool. The floorplan check passed all 107 items: 53.0% placed, the chains at 1614/1615 on clk_link, 2422/2423 on clk_cmd and 244 on clk_reg, every pin in place. ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` started on it at 04:10 and was stopped in DRC at 04:39, once equivalence had failed (below).
    * - 063
      - Candidates kept only where the released layout's net of that name reads as the released netlist's (1,027 left out), at most two added registers on a clock leaf, each added clock gate amid its registers, repair on the global routes before the detailed route
-     - See below.
+     - 14,005 new cells and 12,471 removed. The function stage's detailed route ended at 1,034 violations after 34 minutes, with setup +0.32 ns and hold +0.05 ns, and its routed change (``build/eco2/db/7_change``) passed sign-off's equivalence with the patched netlist: ``signoff run signoff/gunnera_sas_eco2.toml --only equiv -D layout=`` a folder with that DEF and its netlist written from it by OpenROAD's ``write_verilog``, 6 of 6 items. The repair stage was still routing at hand-off, at about 1,000 violations.
 
 The repair stage's route and the final stage's slew round show what the change costs: the new tag-state and link-engine logic sits where the removed logic was, around (1000 to 1200, 600 to 1000) um, and the detailed routes there take tens of minutes for each round of buffers.
 A smaller change would need the patch to touch fewer registers' next state, or the placer to be given the whole region to spread, which a functional ECO with its frozen placement does not allow.
