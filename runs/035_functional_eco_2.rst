@@ -57,7 +57,7 @@ Trials
      - The final stage wrote the layout in 4 minutes, with the same 230 slew and 4 load violations, setup +0.23 ns and hold +0.15 ns in the layout tool. The floorplan check passed all 107 items: 53.0% placed, the chains at 1614/1615 on clk_link, 2422/2423 on clk_cmd and 244 on clk_reg, every pin in place. ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` started on it at 04:10 and was stopped in DRC at 04:39, once equivalence had failed (below).
    * - 063
      - Candidates kept only where the released layout's net of that name reads as the released netlist's (1,027 left out), at most two added registers on a clock leaf, each added clock gate amid its registers, repair on the global routes before the detailed route
-     - 14,005 new cells and 12,471 removed. The function stage's detailed route ended at 1,034 violations after 34 minutes, with setup +0.32 ns and hold +0.05 ns, and its routed change (``build/eco2/db/7_change``) passed sign-off's equivalence with the patched netlist: ``signoff run signoff/gunnera_sas_eco2.toml --only equiv -D layout=`` a folder with that DEF and its netlist written from it by OpenROAD's ``write_verilog``, 6 of 6 items. The repair stage was still routing at hand-off, at about 1,000 violations.
+     - 14,005 new cells and 12,471 removed. The function stage's detailed route ended at 1,034 violations after 34 minutes, with setup +0.32 ns and hold +0.05 ns, and its routed change (``build/eco2/db/7_change``) passed sign-off's equivalence with the patched netlist: ``signoff run signoff/gunnera_sas_eco2.toml --only equiv -D layout=`` a folder with that DEF and its netlist written from it by OpenROAD's ``write_verilog``, 6 of 6 items. On the same folder ``--only rtl,gatesim,frozen`` gave rtl 6 of 6 (the netlist against the patched RTL), gatesim 22 of 24 (only ``credit_hold`` on both netlists, the listed beat-to-SOF miss), and frozen 5 of 7: 1,796 released cells had moved by a few um (``_040568_`` was at 2194.2 1411.68, is at 2191.44 1411.68), and 30 names of the except list, written from run 062, matched no change. The repair stage was still routing at hand-off, at 178 violations.
 
 The repair stage's route and the final stage's slew round show what the change costs: the new tag-state and link-engine logic sits where the removed logic was, around (1000 to 1200, 600 to 1000) um, and the detailed routes there take tens of minutes for each round of buffers.
 A smaller change would need the patch to touch fewer registers' next state, or the placer to be given the whole region to spread, which a functional ECO with its frozen placement does not allow.
@@ -89,3 +89,9 @@ A simulation of the ECO's final netlist and the patched netlist on shared random
 The new logic that reads them is therefore wrong.
 Run 063 checks each pair on the released layout's own netlist as well.
 The clock misses come from the clock connection: two clk_cmd leaves took 58 and 54 added registers, and the added clock gate ``u_tx_buffer1.u_release_gate`` drove its nine registers over a long unbuffered net.
+
+Next steps
+----------
+
+- Find which legalization of the layout stage moves released cells in run 063 (the new repair on the global routes, or the incremental placement, which locks the released cells but may not hold them), and hold them as the other stages do.
+- Let the repair and final stages of run 063 finish, write the except list from its final DEF, and run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record``.

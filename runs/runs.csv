@@ -73,4 +73,4 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 060,035_functional_eco_2,55942,ECO 2: new cells placed at density 0.75; incremental route rested at 16768 violations; stopped,0.75,-,-,0.010,0.0,0.15,40934,no,16768,not run
 061,035_functional_eco_2,55942,ECO 2: density 0.6 and every signal net routed again; repair stage +0.23 ns; stopped in the final stage's slew and load round after 40 minutes,0.6,-,53.0,0.230,0.0,0.15,-,yes,0,not run
 062,035_functional_eco_2,55942,ECO 2 layout of commit 9fd6a9d; sign-off stopped in DRC: equiv fails 2103 registers; gatesim 11 of 24; electrical 230 slew and 4 load pins; port skew 1.447 ns; slack passes,0.6,-,53.0,0.230,0.0,0.15,-,yes,0,not equivalent
-063,035_functional_eco_2,55942,ECO 2 with proved nets checked on the layout; routed change passes sign-off equiv (6 of 6); repair stage still routing at about 1000 violations at hand-off,0.6,-,-,0.320,0.0,0.05,-,no,1034,equivalent (routed change)
+063,035_functional_eco_2,55942,ECO 2 with proved nets checked on the layout; routed change passes sign-off equiv and rtl (6 of 6 each) and gatesim but credit_hold; frozen fails on 1796 moved cells; repair stage still routing at hand-off,0.6,-,-,0.320,0.0,0.05,-,no,1034,equivalent (routed change)
