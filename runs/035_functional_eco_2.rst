@@ -93,5 +93,5 @@ The clock misses come from the clock connection: two clk_cmd leaves took 58 and 
 Next steps
 ----------
 
-- Find which legalization of the layout stage moves released cells in run 063 (the new repair on the global routes, or the incremental placement, which locks the released cells but may not hold them), and hold them as the other stages do.
+- Find why released cells move in run 063. ``_040568_`` stands at 2194.2 1411.68 in the release and in run 062's final layout, and at 2191.44 1411.68 in run 063's routed change, so the move comes from the step that run 063 added, the repair on the global routes with its legalization, although that legalization locks the released cells as the other stages do.
 - Let the repair and final stages of run 063 finish, write the except list from its final DEF, and run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record``.
