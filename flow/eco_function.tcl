@@ -162,7 +162,9 @@ set state_nets [dict create]
 foreach entry [lsort -command gates_first $eco_state] {
   lassign $entry name kind master_name outputs siblings clock_from
   if {[string match $clock_gate_pattern $master_name]} {
-    set twin [$db findMaster $master_name]
+    # Added gates drive at strength 4, as the release's own gates do, because
+    # the placer may spread their registers
+    set twin [$db findMaster $clock_gate_cell]
   } else {
     set twin [scan_master $master_name]
   }
@@ -1028,25 +1030,173 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 
-# Put each added clock gate amid the registers that it clocks
-# The placer leaves the gate where its enable logic pulls it, and in run 062
-# its unbuffered clock net to registers far off read a slew of 3.1 ns.
-foreach entry $added_registers {
-  set gate [lindex $entry 0]
-  if {![string match $clock_gate_pattern [[$gate getMaster] getName]]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm getInst] eq $gate} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+# Clock each added register and gate again from a leaf near its new place
+# The leaves above were chosen before the placer spread the new cells, and in
+# run 063 it put registers 270 to 1,180 um from their leaves: 263 of the 388
+# pins over the slew limit on its routed change were clock pins, and the
+# clock divider's leaf, loaded with one of them, made clk_link's skew 4.66 ns.
+# A register now takes the leaf of its clock whose driver is nearest, among
+# those with fewer than two added registers. An added gate takes the net that
+# feeds the nearest buffer leaf, so that it stands in the tree as a leaf does.
+# The divider's leaf is never taken, because its registers set the phase of
+# clk_cmd and clk_reg.
+set leaf_cache [dict create]
+proc sibling_leaves {siblings} {
+  global block leaf_cache
+  if {[dict exists $leaf_cache $siblings]} {
+    return [dict get $leaf_cache $siblings]
   }
-  if {[llength $xs]} {
-    $gate setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  set leaves [dict create]
+  foreach name $siblings {
+    set sibling [$block findInst $name]
+    if {$sibling eq "NULL"} continue
+    set net [[$sibling findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set divider 0
+    foreach iterm [$net getITerms] {
+      if {[string match u_clk_gen.* [[$iterm getInst] getName]]} {
+        set divider 1
+        break
+      }
+    }
+    if {$divider} continue
+    dict set leaves [$net getName] [list $net [$driver getInst]]
+  }
+  dict set leaf_cache $siblings $leaves
+  return $leaves
+}
+proc leaf_feed {driver} {
+  if {![is_buffer [$driver getMaster]]} {
+    return NULL
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Split each added gate's registers into groups of a leaf's span
+# In run 062 an added gate's unbuffered clock net to registers far off read a
+# slew of 3.1 ns, and in run 063, with the gate amid its registers, 2.25 ns
+# over 560 um. A group whose pins span more than clock_leaf_span is halved across its
+# longer side until each fits. The gate keeps the first group from its centre,
+# and a copy with the same enable and test enable drives each other group, as
+# the release's clock tree does with its gates.
+proc pin_span {items} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc split_pins {items limit} {
+  lassign [pin_span $items] width height
+  if {$width + $height <= $limit || [llength $items] < 2} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set items [lsort -integer -index $index $items]
+  set half [expr {[llength $items] / 2}]
+  concat [split_pins [lrange $items 0 [expr {$half - 1}]] $limit] \
+    [split_pins [lrange $items $half end] $limit]
+}
+proc group_centre {items} {
+  set n [llength $items]
+  list [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / double($n))}] \
+    [expr {round([tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / double($n))}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set reclock {}
+set gate_copy_count 0
+foreach entry $added_registers {
+  lassign $entry inst siblings clock_from
+  if {$clock_from ne ""} continue
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    lappend reclock [list $inst $siblings 0]
+    continue
+  }
+  set items {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $iterm $x $y]
+  }
+  set groups [split_pins $items [expr {round($clock_leaf_span * $dbu)}]]
+  $inst setLocation {*}[group_centre [lindex $groups 0]]
+  lappend reclock [list $inst $siblings 1]
+  set copy_index 0
+  foreach group [lrange $groups 1 end] {
+    incr copy_index
+    set name "[$inst getName]_copy$copy_index"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[group_centre $group]
+    $copy setPlacementStatus PLACED
+    lappend reclock [list $copy $siblings 1]
+    incr gate_copy_count
   }
 }
+puts "copies of added clock gates: $gate_copy_count"
+
+set leaf_added [dict create]
+set leaf_distances {}
+set gate_feeds 0
+foreach entry $reclock {
+  lassign $entry inst siblings is_gate
+  lassign [$inst getLocation] x y
+  set leaves [sibling_leaves $siblings]
+  set best ""
+  foreach limit [list $leaf_added_limit inf] {
+    set best_distance inf
+    dict for {name leaf} $leaves {
+      lassign $leaf net driver
+      if {$is_gate && [leaf_feed $driver] eq "NULL"} continue
+      if {!$is_gate && [dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $limit} continue
+      lassign [$driver getLocation] lx ly
+      set d [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$d < $best_distance} {
+        set best $name
+        set best_distance $d
+      }
+    }
+    if {$best ne ""} break
+  }
+  set clk [$inst findITerm CLK]
+  if {$best eq ""} {
+    if {$is_gate} {
+      puts "added clock gate [$inst getName] keeps its leaf: no buffer leaf of its clock"
+      continue
+    }
+    error "added register [$inst getName] has no leaf of its clock"
+  }
+  lassign [dict get $leaves $best] net driver
+  $clk disconnect
+  if {$is_gate} {
+    $clk connect [leaf_feed $driver]
+    incr gate_feeds
+  } else {
+    $clk connect $net
+    dict incr leaf_added $best
+  }
+  lappend leaf_distances [expr {$best_distance / double($dbu)}]
+}
+set leaf_distances [lsort -real $leaf_distances]
+puts "added registers and gates clocked again: [llength $leaf_distances], gates on a leaf's feed: $gate_feeds,\
+  leaf distance median [lindex $leaf_distances [expr {[llength $leaf_distances] / 2}]] um,\
+  largest [lindex $leaf_distances end] um"
 connect_supplies
 
 # Estimate the wires of the new nets
@@ -1144,8 +1294,23 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -congestion_report_file $report_dir/7_change_congestion_repair.rpt
+
+# Repair antennas with the released cells locked
+# Antenna repair places its diodes and repeaters and legalizes them, moving
+# the cells around them: in run 063 it inserted 109 diodes and 45 repeaters
+# here and moved 1,756 released cells by a few um.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 detailed_route -output_drc $report_dir/7_change_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 
