@@ -1092,16 +1092,16 @@ proc pin_span {items} {
   list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
     [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
-proc split_pins {items limit} {
+proc split_pins {items limit {most 1000000}} {
   lassign [pin_span $items] width height
-  if {$width + $height <= $limit || [llength $items] < 2} {
+  if {($width + $height <= $limit && [llength $items] <= $most) || [llength $items] < 2} {
     return [list $items]
   }
   set index [expr {$width >= $height ? 1 : 2}]
   set items [lsort -integer -index $index $items]
   set half [expr {[llength $items] / 2}]
-  concat [split_pins [lrange $items 0 [expr {$half - 1}]] $limit] \
-    [split_pins [lrange $items $half end] $limit]
+  concat [split_pins [lrange $items 0 [expr {$half - 1}]] $limit $most] \
+    [split_pins [lrange $items $half end] $limit $most]
 }
 proc group_centre {items} {
   set n [llength $items]
@@ -1151,52 +1151,130 @@ foreach entry $added_registers {
 }
 puts "copies of added clock gates: $gate_copy_count"
 
+# Find the leaf of a clock whose driver is nearest to a point
+# With gates set, only buffer leaves count; with a limit, only leaves with
+# fewer added registers than the limit.
+proc nearest_leaf {leaves x y gates limit} {
+  global leaf_added
+  set best ""
+  set best_distance inf
+  dict for {name leaf} $leaves {
+    lassign $leaf net driver
+    if {$gates && [leaf_feed $driver] eq "NULL"} continue
+    if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $limit} continue
+    lassign [$driver getLocation] lx ly
+    set d [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$d < $best_distance} {
+      set best $name
+      set best_distance $d
+    }
+  }
+  list $best $best_distance
+}
+
+# A register takes a leaf whose driver stands within half a leaf's span.
+# Added registers that the placer put in a cluster outgrow the leaves nearby
+# (the first try of this stage, with no bound, clocked them over a median of
+# 139 um and up to 575 um), so the rest get new leaf buffers of their own, in
+# groups of a leaf's span and at most 16 registers, each fed from the net
+# that feeds the nearest buffer leaf of its clock, as an added gate is. Where
+# the nearest leaf is a released clock gate or its copy, another copy of
+# that gate drives the group instead.
 set leaf_added [dict create]
+set leaf_reach [expr {round($clock_leaf_span / 2.0 * $dbu)}]
 set leaf_distances {}
 set gate_feeds 0
+set unplaced [dict create]
 foreach entry $reclock {
   lassign $entry inst siblings is_gate
   lassign [$inst getLocation] x y
   set leaves [sibling_leaves $siblings]
-  set best ""
-  foreach limit [list $leaf_added_limit inf] {
-    set best_distance inf
-    dict for {name leaf} $leaves {
-      lassign $leaf net driver
-      if {$is_gate && [leaf_feed $driver] eq "NULL"} continue
-      if {!$is_gate && [dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $limit} continue
-      lassign [$driver getLocation] lx ly
-      set d [expr {abs($x - $lx) + abs($y - $ly)}]
-      if {$d < $best_distance} {
-        set best $name
-        set best_distance $d
-      }
-    }
-    if {$best ne ""} break
-  }
   set clk [$inst findITerm CLK]
-  if {$best eq ""} {
-    if {$is_gate} {
+  if {$is_gate} {
+    lassign [nearest_leaf $leaves $x $y 1 inf] best best_distance
+    if {$best eq ""} {
       puts "added clock gate [$inst getName] keeps its leaf: no buffer leaf of its clock"
       continue
     }
-    error "added register [$inst getName] has no leaf of its clock"
-  }
-  lassign [dict get $leaves $best] net driver
-  $clk disconnect
-  if {$is_gate} {
-    $clk connect [leaf_feed $driver]
+    $clk disconnect
+    $clk connect [leaf_feed [lindex [dict get $leaves $best] 1]]
     incr gate_feeds
-  } else {
-    $clk connect $net
-    dict incr leaf_added $best
+    lappend leaf_distances [expr {$best_distance / double($dbu)}]
+    continue
   }
+  lassign [nearest_leaf $leaves $x $y 0 $leaf_added_limit] best best_distance
+  if {$best eq "" || $best_distance > $leaf_reach} {
+    dict lappend unplaced $siblings [list $clk $x $y]
+    continue
+  }
+  $clk disconnect
+  $clk connect [lindex [dict get $leaves $best] 0]
+  dict incr leaf_added $best
   lappend leaf_distances [expr {$best_distance / double($dbu)}]
 }
+set new_leaves 0
+set leaf_master [$db findMaster [lindex $clock_leaf_sizes 0 0]]
+set new_gate_copies 0
+dict for {siblings items} $unplaced {
+  set leaves [sibling_leaves $siblings]
+  foreach group [split_pins $items [expr {round($clock_leaf_span * $dbu)}] 16] {
+    lassign [group_centre $group] x y
+    lassign [nearest_leaf $leaves $x $y 0 inf] best best_distance
+    if {$best eq ""} {
+      error "added register [[[lindex $group 0 0] getInst] getName] has no leaf of its clock"
+    }
+    set driver [lindex [dict get $leaves $best] 1]
+    if {[string match $clock_gate_pattern [[$driver getMaster] getName]]} {
+      # A gated clock's leaves are the gate and its copies: another copy
+      # drives the group, with the gate's clock, enable and test enable
+      regsub {_copy[0-9]+$} [$driver getName] {} gate_name
+      set k 1
+      while {[$block findInst ${gate_name}_copy$k] ne "NULL"} {
+        incr k
+      }
+      set name ${gate_name}_copy$k
+      set leaf [odb::dbInst_create $block [$driver getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        [$leaf findITerm $pin] connect [[$driver findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_clock]
+      $net setSigType CLOCK
+      [$leaf findITerm GCLK] connect $net
+      incr new_gate_copies
+    } else {
+      lassign [nearest_leaf $leaves $x $y 1 inf] best best_distance
+      if {$best eq ""} {
+        error "added register [[[lindex $group 0 0] getInst] getName] has no buffer leaf of its clock"
+      }
+      set name ${eco_name}_clock_leaf$new_leaves
+      set leaf [odb::dbInst_create $block $leaf_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect [leaf_feed [lindex [dict get $leaves $best] 1]]
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $net
+        }
+      }
+    }
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    lappend added $leaf
+    incr new_leaves
+    lappend leaf_distances [expr {$best_distance / double($dbu)}]
+  }
+}
 set leaf_distances [lsort -real $leaf_distances]
-puts "added registers and gates clocked again: [llength $leaf_distances], gates on a leaf's feed: $gate_feeds,\
-  leaf distance median [lindex $leaf_distances [expr {[llength $leaf_distances] / 2}]] um,\
-  largest [lindex $leaf_distances end] um"
+puts "added registers on released leaves: [dict size $leaf_added] leaves, new leaves: $new_leaves\
+  (of which copies of released gates: $new_gate_copies),\
+  gates on a leaf's feed: $gate_feeds, feed or leaf distance median\
+  [lindex $leaf_distances [expr {[llength $leaf_distances] / 2}]] um, largest [lindex $leaf_distances end] um"
 connect_supplies
 
 # Estimate the wires of the new nets
