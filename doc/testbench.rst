@@ -416,6 +416,20 @@ tested or mended:
   the ports that the second ECO adds to ``tag_state`` and ``ftl_port``, so it
   serves the released RTL only.
 
+Found while the ``aborted_read_data`` case was written, on ECO 2's patched
+RTL, and not mended. The case keeps clear of both timings:
+
+- When the FTL answers the ABORT at once (``+abort_wait=0``), read beats that
+  were staged before the abort are written as a new DATA frame after the tag
+  is freed, so the transmit buffer no longer sees the tag as aborted, and the
+  frame leaves about 84 cycles after the ABORT_DONE.
+- The transmit buffer looks up only the record at its send position. DATA
+  frames of an aborted READ queued behind another unsent frame reach the send
+  position after the ABORT_DONE and are sent.
+- In the same trial the reference model expected no RESPONSE for a READ of
+  transfer length 0 queued ahead of the task management response, which the
+  interface specification allows to go out.
+
 What the testbench does not check yet: R_RDY timing against the dwords that
 have actually left the receive buffer (only the partner's dword index is
 checked), scan and ``test_mode``.

@@ -67,8 +67,17 @@ proc legalize_and_unroute {} {
 # Route the changes and repair antennas
 # Rerouted long nets can break the ratio again, so the check and repair are
 # repeated.
+# The cells placed before the stage stay locked, because antenna repair and
+# the detailed route's own legalize their diodes around them.
 proc route_changes {} {
   global report_dir bottom_layer top_layer diode_cell antenna_iterations antenna_margin before_cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   global_route -end_incremental
   detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
@@ -76,21 +85,12 @@ proc route_changes {} {
     set violations [check_antennas -report_file $report_dir/8_eco_antennas.rpt]
     puts "antenna round $round: $violations violations"
     if {!$violations} break
-    # The cells placed before the round stay where they are, and only the
-    # diodes and repeaters of the repair are legalized.
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
     detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
       -top_routing_layer $top_layer -verbose 1
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
 

@@ -1373,10 +1373,12 @@ foreach inst $locked {
 }
 global_route -end_incremental -congestion_report_file $report_dir/7_change_congestion_repair.rpt
 
-# Repair antennas with the released cells locked
-# Antenna repair places its diodes and repeaters and legalizes them, moving
-# the cells around them: in run 063 it inserted 109 diodes and 45 repeaters
-# here and moved 1,756 released cells by a few um.
+# Repair antennas and route with the released cells locked
+# Antenna repair, and the detailed route's own, place diodes and repeaters and
+# legalize them, moving the cells around them: in run 063 repair inserted 109
+# diodes and 45 repeaters here, and 1,756 released cells moved by a few um.
+# With repair locked, run 065's detailed route inserted 111 diodes and still
+# moved 2,641.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -1386,11 +1388,11 @@ foreach inst [$block getInsts] {
 }
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
+detailed_route -output_drc $report_dir/7_change_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-detailed_route -output_drc $report_dir/7_change_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1
 
 # Save the routed change for timing repair
 # The next stages repair setup and hold on these wires, and the release's ECO

@@ -52,9 +52,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # Take the wires off every net whose pins changed or moved
 set rerouted 0
@@ -70,9 +67,14 @@ foreach net [$block getNets] {
 puts "nets to route again: $rerouted"
 
 # Route the changes and save them for the final stage
+# The cells stay locked through the route, whose own antenna repair
+# legalizes its diodes.
 global_route -end_incremental
 detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 connect_supplies
 save_stage 7_route
 extract_corners $db_dir/7_route
