@@ -1155,13 +1155,18 @@ puts "copies of added clock gates: $gate_copy_count"
 # With gates set, only buffer leaves count; with a limit, only leaves with
 # fewer added registers than the limit.
 proc nearest_leaf {leaves x y gates limit} {
-  global leaf_added
+  global leaf_added feed_added divider_feeds
   set best ""
   set best_distance inf
   dict for {name leaf} $leaves {
     lassign $leaf net driver
-    if {$gates && [leaf_feed $driver] eq "NULL"} continue
-    if {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $limit} continue
+    if {$gates} {
+      set feed [leaf_feed $driver]
+      if {$feed eq "NULL" || [$feed getName] in $divider_feeds} continue
+      if {[dict exists $feed_added [$feed getName]] && [dict get $feed_added [$feed getName]] >= $limit} continue
+    } elseif {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $limit} {
+      continue
+    }
     lassign [$driver getLocation] lx ly
     set d [expr {abs($x - $lx) + abs($y - $ly)}]
     if {$d < $best_distance} {
@@ -1171,6 +1176,40 @@ proc nearest_leaf {leaves x y gates limit} {
   }
   list $best $best_distance
 }
+
+# Find the feed for a new leaf or gate
+# A feed takes one new cell while another feed is free, because several new
+# leaves on one net slowed it: in run 065 a leaf's input read 1.37 ns of slew.
+proc nearest_feed {leaves x y} {
+  global feed_added
+  foreach limit {1 2 inf} {
+    lassign [nearest_leaf $leaves $x $y 1 $limit] best best_distance
+    if {$best ne ""} break
+  }
+  if {$best ne ""} {
+    dict incr feed_added [[leaf_feed [lindex [dict get $leaves $best] 1]] getName]
+  }
+  list $best $best_distance
+}
+
+# Keep the clock divider's feeds free
+# The divider's registers set the phase of clk_cmd and clk_reg, and in run
+# 065 a new leaf on the net that feeds the divider's leaf made them 0.29 ns
+# later.
+set feed_added [dict create]
+set divider_feeds {}
+foreach inst [$block getInsts] {
+  if {![string match u_clk_gen.* [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set driver [net_driver [$clock getNet]]
+  if {$driver eq "NULL"} continue
+  set feed [leaf_feed [$driver getInst]]
+  if {$feed ne "NULL"} {
+    lappend divider_feeds [$feed getName]
+  }
+}
+puts "feeds of the clock divider's leaves: [lsort -unique $divider_feeds]"
 
 # A register takes a leaf whose driver stands within half a leaf's span.
 # Added registers that the placer put in a cluster outgrow the leaves nearby
@@ -1191,7 +1230,7 @@ foreach entry $reclock {
   set leaves [sibling_leaves $siblings]
   set clk [$inst findITerm CLK]
   if {$is_gate} {
-    lassign [nearest_leaf $leaves $x $y 1 inf] best best_distance
+    lassign [nearest_feed $leaves $x $y] best best_distance
     if {$best eq ""} {
       puts "added clock gate [$inst getName] keeps its leaf: no buffer leaf of its clock"
       continue
@@ -1242,7 +1281,7 @@ dict for {siblings items} $unplaced {
       [$leaf findITerm GCLK] connect $net
       incr new_gate_copies
     } else {
-      lassign [nearest_leaf $leaves $x $y 1 inf] best best_distance
+      lassign [nearest_feed $leaves $x $y] best best_distance
       if {$best eq ""} {
         error "added register [[[lindex $group 0 0] getInst] getName] has no buffer leaf of its clock"
       }
