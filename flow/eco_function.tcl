@@ -1155,14 +1155,14 @@ puts "copies of added clock gates: $gate_copy_count"
 # With gates set, only buffer leaves count; with a limit, only leaves with
 # fewer added registers than the limit.
 proc nearest_leaf {leaves x y gates limit} {
-  global leaf_added feed_added divider_feeds
+  global leaf_added feed_added
   set best ""
   set best_distance inf
   dict for {name leaf} $leaves {
     lassign $leaf net driver
     if {$gates} {
       set feed [leaf_feed $driver]
-      if {$feed eq "NULL" || [$feed getName] in $divider_feeds} continue
+      if {$feed eq "NULL"} continue
       if {[dict exists $feed_added [$feed getName]] && [dict get $feed_added [$feed getName]] >= $limit} continue
     } elseif {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $limit} {
       continue
@@ -1179,7 +1179,10 @@ proc nearest_leaf {leaves x y gates limit} {
 
 # Find the feed for a new leaf or gate
 # A feed takes one new cell while another feed is free, because several new
-# leaves on one net slowed it: in run 065 a leaf's input read 1.37 ns of slew.
+# leaves on one net slowed it: in run 065 a leaf's input read 1.37 ns of slew,
+# and the clock divider's registers, on a leaf of such a net, came 0.29 ns
+# later. Keeping the divider's feeds free sent groups up to 900 um away,
+# because one feed serves a whole region.
 proc nearest_feed {leaves x y} {
   global feed_added
   foreach limit {1 2 inf} {
@@ -1192,24 +1195,7 @@ proc nearest_feed {leaves x y} {
   list $best $best_distance
 }
 
-# Keep the clock divider's feeds free
-# The divider's registers set the phase of clk_cmd and clk_reg, and in run
-# 065 a new leaf on the net that feeds the divider's leaf made them 0.29 ns
-# later.
 set feed_added [dict create]
-set divider_feeds {}
-foreach inst [$block getInsts] {
-  if {![string match u_clk_gen.* [$inst getName]]} continue
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-  set driver [net_driver [$clock getNet]]
-  if {$driver eq "NULL"} continue
-  set feed [leaf_feed [$driver getInst]]
-  if {$feed ne "NULL"} {
-    lappend divider_feeds [$feed getName]
-  }
-}
-puts "feeds of the clock divider's leaves: [lsort -unique $divider_feeds]"
 
 # A register takes a leaf whose driver stands within half a leaf's span.
 # Added registers that the placer put in a cluster outgrow the leaves nearby
