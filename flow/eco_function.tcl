@@ -1178,16 +1178,17 @@ proc nearest_leaf {leaves x y gates limit} {
 }
 
 # Find the feed for a new leaf or gate
-# A feed takes one new cell while another feed is free, because several new
+# A feed takes one new cell while another feed within a leaf's span is free,
+# and two while another such feed has one, because several new
 # leaves on one net slowed it: in run 065 a leaf's input read 1.37 ns of slew,
 # and the clock divider's registers, on a leaf of such a net, came 0.29 ns
-# later. Keeping the divider's feeds free sent groups up to 900 um away,
-# because one feed serves a whole region.
+# later. Keeping the divider's feeds free, or the limit without the reach,
+# sent groups up to 900 um away.
 proc nearest_feed {leaves x y} {
-  global feed_added
+  global feed_added clock_leaf_span dbu
   foreach limit {1 2 inf} {
     lassign [nearest_leaf $leaves $x $y 1 $limit] best best_distance
-    if {$best ne ""} break
+    if {$best ne "" && ($best_distance <= $clock_leaf_span * $dbu || $limit eq "inf")} break
   }
   if {$best ne ""} {
     dict incr feed_added [[leaf_feed [lindex [dict get $leaves $best] 1]] getName]
