@@ -165,9 +165,9 @@ A frame therefore never has a gap, and a late beat costs one frame's overhead in
 Read data to SOF
 ----------------
 
-With a connection open and credit held, a read-data beat that is on ``bm_rd`` in cycle t puts its frame's SOF on the PHY port in cycle t + 7.
-That is 7 clk_link cycles, one for each register from the ``bm_rd`` input register to the PHY output register, counted as the pass-through's two cycles are.
-The target is at most 6 cycles, so it is missed by one cycle, and the block is not signed off on it.
+With a connection open and credit held, a read-data beat that is on ``bm_rd`` in cycle t puts its frame's SOF on the PHY port in cycle t + 6 with ECO 2's RTL, and in cycle t + 7 in release 2.0.
+The count is the pass-through's: a cycle for each register from the ``bm_rd`` input register to the PHY output register.
+The target is at most 6 cycles, which ECO 2 meets with no cycle to spare and release 2.0 misses by one.
 The beat is registered at the pins before any logic, because with the tag taken straight from the ``bm_rd`` pins to the context read port only about 5.5 ns remained after the 6.7 ns input budget for the tag's port lookup and the room arithmetic, and clk_link missed by 7.2 ns at placement (``runs/016_read_input_register.rst``).
 Each step below takes one cycle from cycle t on and ends in a register.
 
@@ -176,7 +176,7 @@ Each step below takes one cycle from cycle t on and ends in a register.
    :widths: 10 90
 
    * - cycle
-     - step
+     - step in ECO 2
    * - 0
      - the beat is taken into the ``bm_rd`` input register
    * - 1
@@ -186,13 +186,15 @@ Each step below takes one cycle from cycle t on and ends in a register.
    * - 3
      - the context is valid at the wrapper's read register, and the router checks the port, the aborted bit and the open connection
    * - 4
-     - the router writes the frame's first header dword into the transmit buffer
+     - the router writes the frame's first header dword into the transmit buffer, whose read stages take the same dword beside the SRAM, and the link engine's nexus select takes the frame's nexus
    * - 5
-     - the link engine sees the new frame and selects SOF
-   * - 6
-     - SOF is in the PHY output register
+     - the link engine sees the new frame with its first dword under way and selects SOF, which enters the PHY output register
 
-The testbench measures this path as ``FIGURE sof_latency_cycles``, which reads 7 against its goal of 6.
+In release 2.0 the transmit buffer reads the first dword from the SRAM in the cycle after its write, and the link engine selects the frame's nexus in the cycle after its record appears, so SOF is selected in cycle 6.
+ECO 2's transmit buffer forwards each dword that the router writes to its read stages while the reader has caught up with the writer, and reads the SRAM otherwise, as after a rewind; the rest of the frame then follows its SOF a dword a cycle, as before.
+The forwarding adds two 32-bit registers and a word multiplexer behind the wrapper's read register in each transmit buffer.
+
+The testbench measures this path as ``FIGURE sof_latency_cycles`` against its goal of 6: it reads 6 on ECO 2's patched RTL and 7 on release 2.0's.
 
 Memories
 ========
@@ -1888,7 +1890,7 @@ The routed database of a release is the block's base, and a change of function i
 The released RTL, testbench and scripts stay as they are, so ``make`` rebuilds the released database first.
 ECOs are numbered over the block's life.
 Release 1.2 was the first (``eco1``) on release 1.1, and release 2.0 folds it into the sources, so the next change on release 2.0 is ``eco2``.
-The change itself is a set of patches in ``eco/eco2/`` (RTL, reference model and testbench), which ``make ECO=eco2 eco-src`` applies to a copy in ``build/eco2/src``.
+The change itself is a set of patches in ``eco/eco2/`` (RTL, reference model and testbench), which ``make ECO=eco2 eco-src`` applies in name order to a copy in ``build/eco2/src``: ``01_rtl.patch`` and ``02_testbench.patch`` mend the eleven faults at the ports of release 2.0 with a directed case for each, and ``03_sof_latency.patch`` takes the read beat to SOF from 7 cycles to 6 (Read data to SOF).
 The ECO has its own sign-off configuration, ``signoff/gunnera_sas_eco2.toml``, with the same limits as the block, a frozen table and its own size goals.
 The spare cells of the base (Floorplan, Spare cells) serve a change that can be made in the metal layers alone.
 
@@ -1909,11 +1911,11 @@ The spare cells of the base (Floorplan, Spare cells) serve a change that can be 
    * - match
      - Synthesis restructures the whole netlist for a small change, so most of a cone is logic that the released layout already has under other names. ``flow/eco_match.py`` simulates both netlists on random values and pairs each patched gate output with a released one that reads the same on every pattern, and the register comparison proves each pair through an output port for it (``build/eco2/equal_nets.txt``).
    * - change
-     - ``flow/eco_function.tcl`` makes each added register as its scan twin, and each added clock gate, and maps the cones' inputs onto the released database by register, macro and port name. A patched net proved equal to a released one is read from that net where the layout still has it with the same driver, and the cone cells behind it are not copied. Of the rest, a cell whose function and inputs the database already has, through buffers, is reused, and the others are made new. Each changed pin is connected to its new driver, removed registers leave their chains, and the released cells left without a load are removed with their diodes. Every released cell is then held (``dont_touch``), so that repair may add buffers and size new cells but never moves, sizes or removes a released one. New cells are pulled between their drivers and loads, read a released signal from the nearest net of its buffer tree, and are then spread by the placer with every released cell locked. An added register takes its clock from the nearest released register on the same clock net, or from its added clock gate, and joins the shortest chain of its domain after the nearest register; the chains are then evened out to within one register, and their lengths are written for the scan shift run. After repair with a 0.3 ns setup margin, the new cells are legalized with every other cell locked, and only the nets whose pins changed lose their wires and are routed again.
+     - ``flow/eco_function.tcl`` makes each added register as its scan twin, and each added clock gate, and maps the cones' inputs onto the released database by register, macro and port name. A patched net proved equal to a released one is read from that net where the layout still has it with the same driver, and the cone cells behind it are not copied. Of the rest, a cell whose function and inputs the database already has, through buffers, is reused, and the others are made new. Each changed pin is connected to its new driver, removed registers leave their chains, and the released cells left without a load are removed with their diodes. Every released cell is then held (``dont_touch``), so that repair may add buffers and size new cells but never moves, sizes or removes a released one. New cells are pulled between their drivers and loads, read a released signal from the nearest net of its buffer tree, and are then spread by the placer with every released cell locked. An added register joins the shortest chain of its domain after the nearest register of its clock; the chains are then evened out to within one register, and their lengths are written for the scan shift run. Once the new cells are placed, each added register takes the leaf of its clock whose driver stands nearest, within half a leaf's span and with at most two added registers on a leaf, and the others get new leaf buffers, or copies of their released clock gate, in groups of a leaf's span; an added clock gate drives at strength 4, is copied for each group of its registers that a leaf's span holds, and is fed, as a new leaf is, from the net that feeds the nearest buffer leaf of its clock, where a feed takes a second new cell only when no free feed stands within a leaf's span. The clock divider's leaf takes no added register. After repair with a 0.3 ns setup margin, the new cells are legalized with every other cell locked, every signal net is routed again, slew, load, setup and hold are repaired on the global routes, and antennas are repaired with every released cell locked before the detailed route.
    * - repair
      - ``flow/eco_repair.tcl`` repairs setup, with the same margin, and hold on the extracted wires of the change, and routes what it changed.
    * - final
-     - ``flow/eco_final.tcl`` repairs antennas, fills the rows, writes the final database, DEF, netlist and SPEF into ``build/eco2/final``, where the GDS is merged too, and repairs slew and load on the extracted wires. The release's own ECO stage is not used, because its clock trim would change the clock trees that the ECO keeps.
+     - ``flow/eco_final.tcl`` repairs antennas with the cells of the repair stage locked, fills the rows and writes the final database, DEF, netlist and SPEF into ``build/eco2/final``, where the GDS is merged too. It takes no round of slew and load repair on the extracted wires, because in the congested change such a round's routes had not settled after 40 minutes (run record). The release's own ECO stage is not used, because its clock trim would change the clock trees that the ECO keeps.
 
 ``make ECO=eco2 eco-size`` measures the change on the cones without editing the layout, and the size goals of the ECO's configuration come from that measure.
 The frozen table keeps the ports, pins and their order, the outline, the clock trees and the place of every released cell, except the cells that the change removes and the registers and clock gates that it adds, which ``make ECO=eco2 eco-except`` writes into it.
