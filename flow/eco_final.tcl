@@ -67,17 +67,10 @@ proc legalize_and_unroute {} {
 # Route the changes and repair antennas
 # Rerouted long nets can break the ratio again, so the check and repair are
 # repeated.
-# The cells placed before the stage stay locked, because antenna repair and
-# the detailed route's own legalize their diodes around them.
+# The cells are not locked here: with every cell locked the first route of
+# run 066 swung between 1 and 89 violations for 25 minutes.
 proc route_changes {} {
-  global report_dir bottom_layer top_layer diode_cell antenna_iterations antenna_margin before_cells
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
+  global report_dir bottom_layer top_layer diode_cell antenna_iterations antenna_margin
   global_route -end_incremental
   detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
@@ -88,9 +81,6 @@ proc route_changes {} {
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
     detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
       -top_routing_layer $top_layer -verbose 1
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
   }
 }
 
