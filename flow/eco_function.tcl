@@ -1376,7 +1376,18 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/7_cha
 # The routes of the whole block run longer than the placement estimates, and
 # run 061 left this to the repair stage, which added 2,133 buffers after the
 # detailed route and took 27 minutes to route them. The steps are the routing
-# stage's, with the released cells held and locked.
+# stage's, with the released cells held and locked until the detailed route
+# ends. Repair on the global routes legalizes the buffers that it inserts,
+# and in run 066 it moved 1,834 released cells by a few um while they were
+# only held. Antenna repair and the detailed route's own legalize their diodes
+# in the same way.
+set released_locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend released_locked $inst
+  }
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
@@ -1398,25 +1409,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -congestion_report_file $report_dir/7_change_congestion_repair.rpt
-
-# Repair antennas and route with the released cells locked
-# Antenna repair, and the detailed route's own, place diodes and repeaters and
-# legalize them, moving the cells around them: in run 063 repair inserted 109
-# diodes and 45 repeaters here, and 1,756 released cells moved by a few um.
-# With repair locked, run 065's detailed route inserted 111 diodes and still
-# moved 2,641.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 detailed_route -output_drc $report_dir/7_change_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
-foreach inst $locked {
+foreach inst $released_locked {
   $inst setPlacementStatus PLACED
 }
 

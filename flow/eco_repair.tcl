@@ -33,7 +33,17 @@ foreach inst [$block getInsts] {
 # Repair setup and hold with a margin
 # The release's ECO stage follows without a setup margin, and sign-off's
 # extraction reads some paths slower than the layout tool's.
+# The released cells, which the change stage held, stay locked through the
+# repair and the route, because repair on the global routes legalizes its
+# buffers around them.
 set eco_setup_margin 0.3
+set released_locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend released_locked $inst
+  }
+}
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -72,7 +82,7 @@ puts "nets to route again: $rerouted"
 global_route -end_incremental
 detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
-foreach inst $locked {
+foreach inst [concat $locked $released_locked] {
   $inst setPlacementStatus PLACED
 }
 connect_supplies
