@@ -3,8 +3,9 @@ Second functional ECO
 
 The second ECO mends eleven faults at the ports of release 2.0 on its routed database (``eco/eco2/``).
 The RTL patch touches ten files and the testbench patch adds a directed case for each fault, which failed on release 2.0 in the four-state simulator and passes on the patched copy.
-Under sign-off's bench on the patched copy (``make ECO=eco2 eco-bench``), 11 of the 12 runs pass with the new cases, and ``credit_hold`` fails its beat-to-SOF check with 7 cycles, the listed miss of release 2.0.
-The patched copy synthesizes to 55,942 cells against 53,623.
+With those two patches alone, 11 of the 12 runs of sign-off's bench pass on the patched copy (``make ECO=eco2 eco-bench``), and ``credit_hold`` fails its beat-to-SOF check with 7 cycles, the listed miss of release 2.0.
+The third patch takes the read beat to SOF to 6 cycles (implementation plan, Read data to SOF), and the fourth adds the ``aborted_read_data`` case, which catches a mutant that survived the mutants check on the patched RTL.
+The patched copy synthesizes to 56,330 cells against 53,623 (55,942 without the third patch).
 
 Every trial ran at eight threads on the released database, which the working build rebuilt from commit 5022c19 (release 2.0's sources) in 15.6 minutes.
 
@@ -59,6 +60,16 @@ Trials
      - Candidates kept only where the released layout's net of that name reads as the released netlist's (1,027 left out), at most two added registers on a clock leaf, each added clock gate amid its registers, repair on the global routes before the detailed route
      - 14,005 new cells and 12,471 removed. The function stage's detailed route ended at 1,034 violations after 34 minutes, with setup +0.32 ns and hold +0.05 ns, and its routed change (``build/eco2/db/7_change``) passed sign-off's equivalence with the patched netlist: ``signoff run signoff/gunnera_sas_eco2.toml --only equiv -D layout=`` a folder with that DEF and its netlist written from it by OpenROAD's ``write_verilog``, 6 of 6 items. On the same folder ``--only rtl,gatesim,frozen`` gave rtl 6 of 6 (the netlist against the patched RTL), gatesim 22 of 24 (only ``credit_hold`` on both netlists, the listed beat-to-SOF miss), and frozen 5 of 7: 1,796 released cells had moved by a few um (``_040568_`` was at 2194.2 1411.68, is at 2191.44 1411.68), and 30 names of the except list, written from run 062, matched no change. The repair stage was still routing at hand-off, at 178 violations.
 
+   * - 064
+     - The added registers clocked again after the placer's spread, from the leaf nearest their place (commit d2edcd2), then with new leaf buffers and copies of released gates where no leaf with room stands within half a leaf's span (commit 4d7def8)
+     - The first try clocked the registers over a median of 139 um and up to 575 um, and the second stopped on a register under a released gate, whose leaves are gate copies. The third put added registers on 42 released leaves and 38 new ones (8 gate copies) and was stopped in its route for run 065.
+   * - 065
+     - The third patch, the forwarding of the transmit buffer (commit 7f2abb7): 368 registers and clock gates added, 2,959 changed points
+     - The change stage routed with 0 violations, 51 released leaves and 66 new ones took the added registers. On the routed change 102 pins were over the slew or load limit before repair, two of them clock pins, a released leaf's input and a new leaf's at 1.37 ns, whose feed net held several new leaves, and the clock divider's registers came 0.29 ns later than in the release (3.45 against 3.16 ns at ss). 2,641 released cells had moved by a few um, since the detailed route's own antenna repair legalized its 111 diodes. Stopped in the repair stage.
+   * - 066
+     - The released cells locked through the detailed routes, and a clock feed given a second new cell only where no free feed stands within a leaf's span (commits ac7e252 to 3de6b92)
+     - The change stage routed with 0 violations, setup +0.55 ns and hold +0.07 ns, and still 1,838 released cells had moved. A trace of the stage, with the moved cells counted after each step, found every move in the repair on the global routes, which legalizes the buffers that it inserts around cells that are only held: none had moved before it, 1,834 after it. The repair stage ended at setup +0.55 ns and hold +0.15 ns, with 6 shorts left where more nets than tracks meet at (1047 to 1068, 811 to 839) um. The final stage's first route, with every cell locked, swung between 1 and 89 violations for 25 minutes and was stopped; without the lock (commit 7e7019c) it swung between 2 and 27 for 50 minutes and was stopped too. Sign-off's function and equivalence groups passed on the routed change (below).
+
 The repair stage's route and the final stage's slew round show what the change costs: the new tag-state and link-engine logic sits where the removed logic was, around (1000 to 1200, 600 to 1000) um, and the detailed routes there take tens of minutes for each round of buffers.
 A smaller change would need the patch to touch fewer registers' next state, or the placer to be given the whole region to spread, which a functional ECO with its frozen placement does not allow.
 
@@ -90,8 +101,37 @@ The new logic that reads them is therefore wrong.
 Run 063 checks each pair on the released layout's own netlist as well.
 The clock misses come from the clock connection: two clk_cmd leaves took 58 and 54 added registers, and the added clock gate ``u_tx_buffer1.u_release_gate`` drove its nine registers over a long unbuffered net.
 
+Sign-off of run 066's routed change
+-----------------------------------
+
+The routed change (``build/eco2/db/7_route``) was written as DEF and netlist into a folder and judged with ``signoff run signoff/gunnera_sas_eco2.toml -j 4 --only design,bench,coverage,mutants,equiv,rtl,gatesim -D layout=FOLDER``:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  coverage     6 of 6 items passed (lines 99.373 %, branches 98.767 %)
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed (29 of 30 and 18 of 20 caught; survivors 10, 98, 99)
+   figures: bench_stall_cycles=0 bench_first_xfer_rdy_cycles=63 bench_sof_latency_cycles=6
+            bench_pt_latency_cycles=2 bench_cycles=37610 bench_credit_hold_stall_cycles=1242
+
+The frozen, layout and timing groups were not run, because the layout was not finished and its released cells had moved.
+
+A trace of the change stage, a copy of ``flow/eco_function.tcl`` with the moved released cells counted after each step and run at four threads, gave:
+
+.. code-block:: text
+
+   MOVES after place_new_cells, global_placement, detailed_placement, the first repair: 0
+   MOVES after the repair on the global routes: 1834  _040547_ 2145440 1365440 -> 2144980 1365440
+   with the released cells locked from that repair on (commit 578a142):
+   MOVES global_route_repair: 0
+   MOVES antennas: 0
+
 Next steps
 ----------
 
-- Find why released cells move in run 063. ``_040568_`` stands at 2194.2 1411.68 in the release and in run 062's final layout, and at 2191.44 1411.68 in run 063's routed change, so the move comes from the step that run 063 added, the repair on the global routes with its legalization, although that legalization locks the released cells as the other stages do.
-- Let the repair and final stages of run 063 finish, write the except list from its final DEF, and run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record``.
+- Build the layout with commit 578a142 (run 067 was started at hand-off), write the except list from its final DEF (``make ECO=eco2 eco-except``), and run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record``.
+- If the final stage's route again does not close, give the knot at (1047 to 1068, 811 to 839) um room: the change's logic there is dense, and the repair stage's buffers land in it.

@@ -74,3 +74,6 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 061,035_functional_eco_2,55942,ECO 2: density 0.6 and every signal net routed again; repair stage +0.23 ns; stopped in the final stage's slew and load round after 40 minutes,0.6,-,53.0,0.230,0.0,0.15,-,yes,0,not run
 062,035_functional_eco_2,55942,ECO 2 layout of commit 9fd6a9d; sign-off stopped in DRC: equiv fails 2103 registers; gatesim 11 of 24; electrical 230 slew and 4 load pins; port skew 1.447 ns; slack passes,0.6,-,53.0,0.230,0.0,0.15,-,yes,0,not equivalent
 063,035_functional_eco_2,55942,ECO 2 with proved nets checked on the layout; routed change passes sign-off equiv and rtl (6 of 6 each) and gatesim but credit_hold; frozen fails on 1796 moved cells; repair stage still routing at hand-off,0.6,-,-,0.320,0.0,0.05,-,no,1034,equivalent (routed change)
+064,035_functional_eco_2,55942,ECO 2: added registers clocked again after the placer's spread (three tries of the leaf choice); stopped in the change stage,0.6,-,-,-,-,-,-,no,-,not run
+065,035_functional_eco_2,56330,ECO 2 with the SOF patch: change stage routed with 0 violations; 2641 released cells moved by the route's antenna repair; stopped in the repair stage,0.6,-,-,0.750,0.0,0.10,-,yes,0,not run
+066,035_functional_eco_2,56330,ECO 2: 1838 released cells moved in the repair on the global routes; repair stage left 6 shorts; final stage's route did not close in 50 minutes; stopped; routed change passes sign-off's function and equivalence groups,0.6,-,-,0.550,0.0,0.15,-,yes,6,equivalent (routed change)
