@@ -136,7 +136,8 @@ The second functional ECO's testbench patch lets ``+case`` name several cases,
 separated by commas, which run in turn after the run's own sequence. It adds
 one case for each fault that the ECO mends. Each failed on release 2.0 in the
 four-state simulator, and each passes on the patched RTL there and under
-sign-off's bench (``make ECO=eco2 eco-bench``).
+sign-off's bench (``make ECO=eco2 eco-bench``). ``aborted_read_data`` was not
+run on release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +199,15 @@ sign-off's bench (``make ECO=eco2 eco-bench``).
      - reset_reg
      - ``rst_cmd_n`` falls 1 to 4 cycles before an ABORT_DONE handshake. The
        tag is freed and gets exactly one ABORT.
+   * - ``aborted_read_data``
+     - reset_reg
+     - An 8-block READ whose DATA frames wait in the transmit buffer for
+       credit is aborted by ABORT TASK SET once the buffer is full, after 16
+       beats, or after 40 beats, and the FTL answers the ABORT 200 cycles
+       later. No DATA frame of the READ reaches the initiator after its
+       ABORT_DONE, and the READ gets no RESPONSE. This case came later than
+       the others, from a mutant that survived sign-off's mutants check on the
+       patched RTL, and it failed 16 checks with that mutant.
 
 What these cases leave out: the FTL waiting for data that never comes and the
 freed tag given to a new command in ``abort_into_held_slot``, which a block
