@@ -101,6 +101,29 @@ The new logic that reads them is therefore wrong.
 Run 063 checks each pair on the released layout's own netlist as well.
 The clock misses come from the clock connection: two clk_cmd leaves took 58 and 54 added registers, and the added clock gate ``u_tx_buffer1.u_release_gate`` drove its nine registers over a long unbuffered net.
 
+Run 067
+-------
+
+Run 067 built the layout with commit 578a142. The change stage routed with 0 violations in 23 minutes, setup +0.54 ns and hold +0.08 ns, and a comparison of its DEF with the release's found no released cell moved but antenna diodes. The repair stage ended at setup +0.47 ns and hold +0.15 ns with one short left on met3, which the final stage's route closed: 0 violations, 0 antenna faults in the first round. The floorplan check passed all 107 items. ``make ECO=eco2 eco-except`` wrote 13,676 removed cells and 379 added registers and gates into the frozen table (commit 06971a6).
+
+A partial sign-off (``signoff run signoff/gunnera_sas_eco2.toml -j 8 --only lock,design,size,structure,frozen,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,equiv``) gave:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, grid, equiv (6 of 6), placement, antenna,
+         macros, parasitics, slack (45 of 45), corners, routing
+   FAIL  electrical   13 of 19 items passed
+         slew/func/ss_100C_1v60: 12 pins over; worst load_slew58187/A 1.611 ns (at most 0.75)
+         capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew42163/X 87.86 fF (at most 81.49)
+   FAIL  frozen       6 of 7 items passed
+         clock_tree: 58 changes: eco2_clock_leaf0 (added), eco2_clock_leaf1 (added), ... and 53 more
+   FAIL  clocks       14 of 16 items passed
+         slew/func/tt_025C_1v80: 290.33 ps (at most 150), u_tx_buffer1.stage1_data[13]$_DFFE_PP0P_/CLK; 154 of 14101 pins over
+   PASS  exceptions, constrained, sdc
+   figures: setup_slack_ns=0.46695 hold_slack_ns=0.14623 cell_area_um2=9.936e+05 synth_cells=56322
+
+The clock-tree item counts the new leaf buffers and gate copies of the added registers, which ``flow/frozen_except.py`` does not write into the except list. The slew misses are on buffers that repair added in the change.
+
 Sign-off of run 066's routed change
 -----------------------------------
 
@@ -133,5 +156,6 @@ A trace of the change stage, a copy of ``flow/eco_function.tcl`` with the moved 
 Next steps
 ----------
 
-- Build the layout with commit 578a142 (run 067 was started at hand-off), write the except list from its final DEF (``make ECO=eco2 eco-except``), and run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record``.
-- If the final stage's route again does not close, give the knot at (1047 to 1068, 811 to 839) um room: the change's logic there is dense, and the repair stage's buffers land in it.
+- Let ``flow/frozen_except.py`` write the ECO's new clock cells (``eco2_clock_leaf*`` and the new gate copies) into the except list, as it does for added registers.
+- Size and group the new clock leaves by load as the release's tree does (``clock_leaf_load``), so that their clock pins meet the 150 ps slew bar at tt.
+- Mend the 12 slew and 1 load misses of run 067, in the final stage or by an ECO step on its routed database, and run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record``.
