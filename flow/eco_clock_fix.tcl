@@ -122,6 +122,10 @@ proc step_clock_cell {inst input_bar} {
     }
   }
   set kept [$inst isDoNotTouch]
+  if {$kept && ![fits_in_place $inst $to]} {
+    puts "clock fix: [$inst getName] kept as $from: $to does not fit in its place"
+    return 0
+  }
   $inst setDoNotTouch 0
   $inst swapMaster [[ord::get_db] findMaster $to]
   set input [clock_input_iterm $inst]
@@ -134,6 +138,37 @@ proc step_clock_cell {inst input_bar} {
   }
   $inst setDoNotTouch $kept
   puts "clock fix: [$inst getName] $from -> $to"
+  return 1
+}
+
+# Whether a cell of another kind fits at a cell's place
+# A released cell keeps its place, because the ECO moves no released cell:
+# in run 068 the legalizer moved 7 of the 20 released clock cells that took
+# a larger kind. The wider kind must end within the row and clear every other
+# cell, with a site's room beside a tie cell for its padding.
+proc fits_in_place {inst master_name} {
+  global tie_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [$inst getLocation] x y
+  set x_end [expr {$x + [$master getWidth]}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set in_row 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x_end <= [$box xMax]} {
+      set in_row 1
+      break
+    }
+  }
+  if {!$in_row} { return 0 }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    if {[$box yMin] >= $y + [$master getHeight] || [$box yMax] <= $y} continue
+    set pad [expr {[[$other getMaster] getName] eq $tie_cell ? $site_width : 0}]
+    if {[$box xMin] - $pad < $x_end && [$box xMax] + $pad > $x} { return 0 }
+  }
   return 1
 }
 
@@ -163,7 +198,9 @@ proc input_over {inst bar} {
 # then reads over the input bar); a larger released driver; a larger feed. On
 # the first try new drivers came after the released ones, and a released tap
 # took a larger kind for new gate copies that a split later mended alone. A
-# cell takes one step a round. Returns the number of cells that changed kind.
+# released driver steps only where the larger kind fits in its place, and
+# otherwise hands its new loads to a copy. A cell takes one step a round.
+# Returns the number of cells that changed kind.
 proc fix_clock_pin_slews {bar feed_bar input_bar rounds} {
   global eco_name
   set block [ord::get_db_block]
@@ -224,6 +261,20 @@ proc fix_clock_pin_slews {bar feed_bar input_bar rounds} {
         incr changes
         continue
       }
+      if {[$driver isDoNotTouch] && ![dict exists $stepped $name]} {
+        # A released driver that cannot step in place hands the ECO's loads
+        # to a copy of itself
+        set copy [split_new_leaf $driver 1]
+        if {$copy ne ""} {
+          dict set stepped $name 1
+          incr changes
+          if {[input_over $copy $input_bar] && $feed_free && [step_clock_cell $feed $input_bar]} {
+            dict set stepped [$feed getName] 1
+            dict set resized [$feed getName] 1
+          }
+          continue
+        }
+      }
       if {$feed_free && $in_slew <= $feed_bar && [step_clock_cell $feed $input_bar]} {
         dict set stepped [$feed getName] 1
         dict set resized [$feed getName] 1
@@ -238,6 +289,43 @@ proc fix_clock_pin_slews {bar feed_bar input_bar rounds} {
   }
   puts "clock fix: [dict size $resized] clock cells resized"
   return [dict size $resized]
+}
+
+# Hand the new loads of overloaded released clock nets to copies
+# A released tap whose net the change stage gave many new leaves and gates
+# can read over the slew limit at its loads, where no register clock pin is
+# over the typical bar: in run 072 clk_link_tap4, which took 14 new cells and
+# cannot take a larger kind in its place, read 0.86 ns at 31 leaf and gate
+# inputs at ss, and slew repair leaves clock nets alone. Where such a net's
+# worst load is over the input bar and its driver cannot step up (a released
+# one only in place), a copy of the driver on the same input takes the ECO's
+# loads, or half the loads of a new driver.
+proc fix_clock_net_slews {input_bar} {
+  global clock_divider_cells
+  set block [ord::get_db_block]
+  set changes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver_inst $net]
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+    if {[string match $clock_divider_cells [$driver getName]]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne ""} { set worst [expr {max($worst, $slew)}] }
+    }
+    if {$worst <= $input_bar} continue
+    puts "clock fix: [$net getName] reads [format %.3f $worst] ns at its loads"
+    if {[resizable_clock_cell $driver] && [step_clock_cell $driver $input_bar]} {
+      incr changes
+      continue
+    }
+    if {[split_new_leaf $driver [$driver isDoNotTouch]] ne ""} {
+      incr changes
+    }
+  }
+  return $changes
 }
 
 # Count the register clock pins over a bar at the typical corner
@@ -256,24 +344,32 @@ proc clock_pin_slews_over {bar} {
 # Split the registers of a new leaf driver that is at its largest kind
 # The registers are halved across the longer side of their box, and a copy of
 # the driver, on the same inputs, clocks the second half from its centre.
-# Returns the copy, or "" where there is nothing to split.
-proc split_new_leaf {driver} {
+# With only_new, the copy takes every load that the ECO added to a released
+# driver, which then drives its released loads alone. Returns the copy, or ""
+# where there is nothing to split.
+proc split_new_leaf {driver {only_new 0}} {
   global eco_name clock_gate_pattern
   set block [ord::get_db_block]
   set output [clock_output_iterm $driver]
   set items {}
   foreach iterm [[$output getNet] getITerms] {
     if {[$iterm getInst] eq $driver} continue
+    if {$only_new && [[$iterm getInst] isDoNotTouch]} continue
     lassign [[$iterm getInst] getLocation] x y
     lappend items [list $iterm $x $y]
   }
-  if {[llength $items] < 2} { return "" }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set items [lsort -integer -index $index $items]
-  set half [lrange $items [expr {[llength $items] / 2}] end]
+  if {$only_new} {
+    if {![llength $items]} { return "" }
+    set half $items
+  } else {
+    if {[llength $items] < 2} { return "" }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set items [lsort -integer -index $index $items]
+    set half [lrange $items [expr {[llength $items] / 2}] end]
+  }
   set master [$driver getMaster]
   if {[string match $clock_gate_pattern [$master getName]]} {
     regsub {_copy[0-9]+$} [$driver getName] {} base

@@ -109,26 +109,12 @@ proc legalize_and_unroute {} {
       lappend locked $inst
     }
   }
-  # The release's clock cells are fixed: one that changed kind is freed to
-  # legalize, and fixed again after
-  set freed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst isFixed] && [dict exists $before_cells $name]
-        && [dict get $before_cells $name] ne [[$inst getMaster] getName]} {
-      lappend freed [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus PLACED
-    }
-  }
+  # The release's clock cells stay fixed: one that changed kind fits in its
+  # place (eco_clock_fix.tcl)
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  foreach entry $freed {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
-  puts "cells of a new kind legalized: [llength $freed] fixed, of the release's clock trees"
   set rerouted 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -184,6 +170,28 @@ proc write_final {} {
   extract_corners $final_dir/$design
 }
 
+# Repair setup behind the slew and load repair
+# Buffers that repair puts on a long net can cost a path its slack: in run
+# 073 the last round's buffers on a net into u_rx_buffer0.stage1_valid left
+# it at -0.67 ns. Setup is repaired on the new cells with scan_en held low,
+# as the functional mode does.
+set final_setup_margin 0.05
+proc repair_setup_behind {} {
+  global final_setup_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $final_setup_margin
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Whether setup misses on the extracted wires, with scan_en held low
+proc setup_missed {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set missed [expr {[sta::worst_slack_cmd max] < 0.0}]
+  unset_case_analysis [get_ports scan_en]
+  puts "extracted wires: setup [expr {$missed ? "missed" : "met"}]"
+  return $missed
+}
+
 # Count the pins over the slew and load limits on the extracted wires
 proc limit_violations {} {
   unset_case_analysis [get_ports test_mode]
@@ -219,10 +227,12 @@ global_route -start_incremental
 hold_cells
 clock_pin_slews_over $clock_pin_slew_bar
 refeed_new_clock_cells $clock_feed_slew_bar $clock_input_slew_bar
+fix_clock_net_slews $clock_input_slew_bar
 fix_clock_pin_slews $clock_pin_slew_bar $clock_feed_slew_bar $clock_input_slew_bar $clock_fix_rounds
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
 set_case_analysis 0 [get_ports test_mode]
+repair_setup_behind
 legalize_and_unroute
 route_changes
 write_final
@@ -235,20 +245,23 @@ clock_pin_slews_over $clock_pin_slew_bar
 # congested change (0.27 pF of wire), and a branch that a tap of clkinv_16
 # loaded, which the clock fix now refuses. A round first steps up the new
 # drivers of nets over the bar on their routed wires, and repair then buffers
-# what remains. Rounds are two at most, because in run 061 a round's buffers
-# had not routed after 40 minutes in that change.
+# what remains, and setup is repaired behind it. A round also runs where setup
+# misses. Rounds are two at most, because in run 061 a round's buffers had not
+# routed after 40 minutes in that change.
 set eco_limit_rounds 2
-for {set round 1} {[limit_violations] && $round <= $eco_limit_rounds} {incr round} {
+for {set round 1} {([limit_violations] + [setup_missed]) && $round <= $eco_limit_rounds} {incr round} {
   puts "limit repair round $round"
   record_layout
   remove_fillers
   global_route -start_incremental
   hold_cells
+  fix_clock_net_slews $clock_input_slew_bar
   fix_clock_pin_slews $clock_pin_slew_bar $clock_feed_slew_bar $clock_input_slew_bar $clock_fix_rounds
   unset_case_analysis [get_ports test_mode]
   fix_signal_slews $signal_slew_bar 4
   repair_design -slew_margin $final_slew_margin -cap_margin $final_cap_margin
   set_case_analysis 0 [get_ports test_mode]
+  repair_setup_behind
   legalize_and_unroute
   route_changes
   write_final

@@ -1068,15 +1068,31 @@ proc sibling_leaves {siblings} {
   return $leaves
 }
 proc leaf_feed {driver} {
+  global clock_pad_cells
   if {![is_buffer [$driver getMaster]]} {
     return NULL
   }
+  set feed NULL
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
+      set feed [$iterm getNet]
+      break
     }
   }
-  return NULL
+  # Step past a trim delay cell that drives this leaf alone
+  # The release's trim puts a delay cell ahead of an early leaf, and a new
+  # cell hung on its output arrives late with that leaf: in run 068 the new
+  # leaf eco2_clock_leaf38 on clock_trim_delay217 clocked its registers at
+  # 3.80 ns at ss, over the 3.5 ns insertion limit, where the tap's other
+  # leaves arrive at about 3.05 ns.
+  while {$feed ne "NULL" && [llength [$feed getITerms]] == 2} {
+    set trim [net_driver $feed]
+    if {$trim eq "NULL" || [[[$trim getInst] getMaster] getName] ni $clock_pad_cells} break
+    set upstream [[$trim getInst] findITerm A]
+    if {$upstream eq "NULL" || [$upstream getNet] eq "NULL"} break
+    set feed [$upstream getNet]
+  }
+  return $feed
 }
 
 # Split each added gate's registers into groups of a leaf's span
@@ -1154,7 +1170,7 @@ puts "copies of added clock gates: $gate_copy_count"
 # Find the leaf of a clock whose driver is nearest to a point
 # With gates set, only buffer leaves count; with a limit, only leaves with
 # fewer added registers than the limit.
-proc nearest_leaf {leaves x y gates limit} {
+proc nearest_leaf {leaves x y gates limit {spare_trims 0}} {
   global leaf_added feed_added
   set best ""
   set best_distance inf
@@ -1164,6 +1180,7 @@ proc nearest_leaf {leaves x y gates limit} {
       set feed [leaf_feed $driver]
       if {$feed eq "NULL"} continue
       if {[dict exists $feed_added [$feed getName]] && [dict get $feed_added [$feed getName]] >= $limit} continue
+      if {$spare_trims && [drives_delay_cell $feed]} continue
     } elseif {[dict exists $leaf_added $name] && [dict get $leaf_added $name] >= $limit} {
       continue
     }
@@ -1178,17 +1195,35 @@ proc nearest_leaf {leaves x y gates limit} {
 }
 
 # Find the feed for a new leaf or gate
+# A feed that drives one of the balance's delay cells is passed over while
+# any other feed of the clock serves: such a cell's delay follows the slew at
+# its input, and in run 069 the new cells on two such tap nets (one on one,
+# eight on the other) made the released registers behind their delay cells
+# 0.36 to 0.37 ns later than in the release, over the 3.5 ns insertion limit
+# at ss.
 # A feed takes one new cell while another feed within a leaf's span is free,
 # and two while another such feed has one, because several new
 # leaves on one net slowed it: in run 065 a leaf's input read 1.37 ns of slew,
 # and the clock divider's registers, on a leaf of such a net, came 0.29 ns
 # later. Keeping the divider's feeds free, or the limit without the reach,
 # sent groups up to 900 um away.
+proc drives_delay_cell {net} {
+  global clock_pad_cells
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_pad_cells} {
+      return 1
+    }
+  }
+  return 0
+}
 proc nearest_feed {leaves x y} {
   global feed_added clock_leaf_span dbu
-  foreach limit {1 2 inf} {
-    lassign [nearest_leaf $leaves $x $y 1 $limit] best best_distance
-    if {$best ne "" && ($best_distance <= $clock_leaf_span * $dbu || $limit eq "inf")} break
+  foreach spare_trims {1 0} {
+    foreach limit {1 2 inf} {
+      lassign [nearest_leaf $leaves $x $y 1 $limit $spare_trims] best best_distance
+      if {$best ne "" && ($best_distance <= $clock_leaf_span * $dbu || $limit eq "inf")} break
+    }
+    if {$best ne ""} break
   }
   if {$best ne ""} {
     dict incr feed_added [[leaf_feed [lindex [dict get $leaves $best] 1]] getName]
@@ -1321,14 +1356,28 @@ estimate_parasitics -placement
 read_corner_spefs $base_dir/$design
 
 # Repair slew, load, setup and hold around the change
-# Setup keeps a margin here, because the new nets are timed on estimates and
-# the next stage repairs on the routed wires without one.
-set eco_setup_margin 0.3
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# The estimates read slower than the routed wires: in run 069 the global
+# routes gave 0.26 ns of setup slack where the extracted wires gave 0.78 ns,
+# and repair for a 0.3 ns margin on them took 1,611 buffers and 3,656 larger
+# cells, so the change ended 11,600 um2 over the cell-area goal. Setup is therefore repaired here without a margin, and
+# the next stage repairs it on the extracted wires with one. Setup repair
+# holds scan_en low, as the functional mode does, and hold repair leaves it
+# free for the shift paths. Slew and load keep smaller margins than the
+# release's, because the final stage repairs both on its extracted wires.
+set eco_setup_margin 0.0
+set eco_slew_margin 10
+set eco_cap_margin 5
+proc repair_change {} {
+  global eco_setup_margin eco_slew_margin eco_cap_margin hold_margin
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+}
+repair_change
 
 # Legalize the new and resized cells only
 set locked {}
@@ -1390,11 +1439,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_change
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

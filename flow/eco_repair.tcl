@@ -30,25 +30,63 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup and hold with a margin
-# The release's ECO stage follows without a setup margin, and sign-off's
-# extraction reads some paths slower than the layout tool's.
+# Size the new cells down, and repair setup and hold with a margin
+# The change comes close to the cell-area goal (run 071: 980,454 um2 against
+# 980,000 after this stage), so the new cells are first sized down where
+# their paths have slack, on the extracted wires before anything changes
+# them. The sizing is taken back whole where it ends under its margin, and
+# its end does not follow the margin in order: at eight threads on run 073's
+# change, 0.05 ns ended at 0.017 ns and was taken back, while 0.1 ns gave back
+# 4,090 um2 and ended at 0.10 ns (run 071's change at four threads: 0.1 ns
+# taken back, 0.05 ns gave 4,470 um2). The margin is 0.1 ns, and the repair
+# below restores the setup margin.
+# The change stage repairs setup on estimates without a margin, so this stage
+# repairs it on the extracted wires. Sign-off read the same setup slack as
+# the layout tool on the final wires of runs 067 and 068 (0.467 and 0.47 ns,
+# 0.580 and 0.58 ns), so the margin is 0.15 ns, for the clock fixes of the
+# final stage. Setup repair and sizing hold scan_en low, as the functional
+# mode does, and hold repair leaves it free for the shift paths. Slew and
+# load keep the change stage's margins.
 # The released cells, which the change stage held, stay locked through the
 # repair and the route, because repair on the global routes legalizes its
 # buffers around them.
-set eco_setup_margin 0.3
-set released_locked {}
+set eco_setup_margin 0.15
+set eco_recover_margin 0.1
+set eco_slew_margin 10
+set eco_cap_margin 5
+set released_places {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend released_locked $inst
+    lappend released_places [list $inst {*}[$inst getLocation]]
   }
 }
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -recover_power 100 -setup_margin $eco_recover_margin
+unset_case_analysis [get_ports scan_en]
+
+# Put back any released cell that the sizing moved
+# The sizing was taken back whole while the released cells were locked (run
+# 074), so they are only held by their mark during it, and each keeps its
+# released place.
+set moved_back 0
+set released_locked {}
+foreach entry $released_places {
+  lassign $entry inst x y
+  if {[$inst getLocation] ne [list $x $y]} {
+    $inst setLocation $x $y
+    incr moved_back
+  }
+  $inst setPlacementStatus LOCKED
+  lappend released_locked $inst
+}
+puts "released cells put back after sizing: $moved_back"
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the new and resized cells only
