@@ -196,9 +196,107 @@ A trace of the change stage, a copy of ``flow/eco_function.tcl`` with the moved 
    MOVES global_route_repair: 0
    MOVES antennas: 0
 
+Runs 069 to 075
+---------------
+
+These runs rebuilt the released database from release 2.0's sources (``make flow-final``, eight threads) and ran ``make ECO=eco2 eco`` at eight threads on the working tree after each change below. Cell area is sign-off's measure (cells without fill, decap and taps), read from each DEF by a short script, and the clock figures are those of ``scripts/clock_report.tcl`` at ss in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 9 9 18
+
+   * - run
+     - change
+     - cell area um²
+     - setup ns
+     - hold ns
+     - clk_link insertion, skew, clk_cmd/clk_link crossing (ns)
+   * - 068
+     - as recorded above
+     - 993,890
+     - +0.58
+     - +0.12
+     - 3.990, 1.133, 0.966
+   * - 069
+     - a new leaf or gate is fed from ahead of a trim delay cell that serves one leaf; a released clock cell steps only where the larger kind fits in its place, else hands the ECO's loads to a copy
+     - 991,573
+     - +0.76
+     - +0.15
+     - 3.574, 0.718, 0.630 (clk_cmd insertion 3.498)
+   * - 070
+     - a copy of each released tap drives the new leaves and gates on it; setup margin 0.1 ns in the change stage
+     - 991,383 (change stage)
+     - 
+     - 
+     - stopped: a tap copy on ``clock_delay166`` read 1.85 ns at its input and clocked its registers at 4.8 ns
+   * - 071
+     - no tap copy behind a delay cell; change stage setup margin 0, scan_en low for setup repair, slew and load margins 10% and 5%; sizing down in the repair stage
+     - 980,454 (repair stage)
+     - 
+     - 
+     - stopped: tap copies loaded the branch nets (``clk_link_branch10`` 5 to 8 loads), clk_link insertion 3.925 before the final stage
+   * - 072
+     - no tap copies; feeds that drive a balance delay cell passed over
+     - 981,865
+     - +0.11
+     - +0.12
+     - 3.828, 0.975, 0.766; 32 leaf inputs at 0.86 ns on ``clk_link_tap4``, which took 14 new cells
+   * - 073
+     - final stage mends clock nets over the slew limit; repair stage sizes down ahead of its slew repair
+     - 981,849
+     - −0.67
+     - +0.14
+     - 3.627, 0.783, 0.649 (clk_cmd 3.502)
+   * - 074
+     - final stage repairs setup behind its slew repair; sizing down before the incremental route, with released cells locked
+     - 981,861
+     - +0.10
+     - +0.14
+     - not measured
+   * - 075
+     - sizing down with released cells held only by their mark, to a 0.1 ns margin, moved released cells put back
+     - 978,161
+     - +0.11
+     - +0.14
+     - sign-off run below
+
+The area came from repair on estimates. In run 069 the change stage's global routes read 0.26 ns of setup slack where the same netlist's extracted wires read 0.78 ns, and repair for the 0.3 ns margin on them had taken 1,611 buffers and sized up 3,656 new cells. Repair's new cells in run 070's change stage were 4,399 slew buffers (31,876 um²), 2,208 setup buffers (14,151 um²), 2,211 cells of rebuilt logic (13,111 um²) and 408 hold buffers (1,968 um²), against 86,508 um² of removed cells and 88,486 um² of new cone cells. Without a setup margin on estimates and with scan_en held low in setup repair, run 071's change stage added no setup buffers in its placement round and 289 on the global routes. A trial change stage with slew and load margins of 10% and 5% (at four threads, in a scratch folder) took 5,000 um² less than one with 25% and 10%, and one whose setup repair rebuilt no logic (``-skip_pin_swap``) took the same area and ended at −0.58 ns on the extracted wires, so it was not kept.
+
+Sizing down (``repair_timing -recover_power 100``) gives back area only where it can end above its margin, and is otherwise taken back whole. On the global routes of the change stages of runs 069 and 070 it sized nothing, and in the repair stage it was taken back three times: under the incremental global route (run 073), with the released cells locked (run 074), and, in a trial at eight threads on run 073's change, with a 0.05 ns margin (ended at 0.017 ns). With the released cells held only by their mark and a 0.1 ns margin it sized 3,066 cells and gave back about 4,100 um² (run 075). It moved 4 released cells, which the stage put back before legalizing.
+
+Tap copies (runs 070 and 071) were dropped: a copy loads its tap's input net, which is a branch net or the output of one of the balance's small delay cells, and every register behind that net came later.
+
+Run 075
+-------
+
+Run 075 is ``make ECO=eco2 eco`` on commit edca810's flow scripts, built before two comments in ``flow/eco_function.tcl`` were reworded for that commit; no command changed. The change stage added 1,535 and 2,385 slew buffers, 2,733 setup buffers on the global routes and 157 hold buffers, and read +0.37 ns of setup and +0.11 ns of hold on its extracted wires. The repair stage sized 3,066 new cells, added 72 slew buffers and 370 hold buffers, and routed 7,566 nets. The final stage found ``clk_link_tap4`` (0.80 ns), ``clk_link_tap137`` (0.89 ns) and ``clock_trim_delay258`` (1.10 ns) over the slew limit at their loads, gave the tap clkinv_8 in its place and handed the new loads of the other two to copies, took the register clock pins over 147 ps at tt from 184 to 0 in four rounds, and after one round on the extracted wires (8 slew violations, a copy for ``clock_delay73``) ended with 0 slew and load violations, setup +0.11 ns and hold +0.14 ns. The floorplan check passed, and ``make ECO=eco2 eco-except`` wrote 13,676 removed cells, 384 added registers and clock gates and 77 new or resized clock tree cells into the frozen table. A partial sign-off (``--only lock,design,size,frozen,goals``) read ``cells_moved`` 0 and ``cells_resized`` 10, and the frozen group passed 7 of 7.
+
+The whole sign-off of this layout and the except list of commit edca810 (``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record``, given ``-o`` for the GDS and the floorplan check's stamp so that make did not build the layout again for the two reworded comments) took 37 minutes and gave:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench (15 of 15), crossings, grid, equiv (6 of 6),
+         parasitics, electrical (19 of 19), corners, slack (45 of 45), antenna, placement,
+         coverage (6 of 6), macros, exceptions, clocks (16 of 16), constrained, sdc, routing,
+         rtl (6 of 6), power, frozen (7 of 7), ir, gatesim (24 of 24), mutants (2 of 2;
+         survivors 10, 98, 99), lvs (11 of 11), drc (3 of 3), goals (13 of 13)
+   figures: bench_stall_cycles=0 bench_first_xfer_rdy_cycles=63 bench_sof_latency_cycles=6
+            bench_pt_latency_cycles=2 cell_area_um2=9.7816e+05 power_mw=105.47
+            setup_slack_ns=0.10957 hold_slack_ns=0.14458 synth_cells=56322
+   SIGNOFF PASS gunnera_sas_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   clock report: 8 failed
+     func/shift ss_100C_1v60 insertion clk_cmd  3.504 (3.5) FAIL u_tag_state.routed[34]
+     func/shift ss_100C_1v60 insertion clk_link 3.616 (3.5) FAIL u_tx_buffer1.release_tag[6]
+     func/shift ss_100C_1v60 skew clk_link      0.772 (0.6) FAIL u_resp_router.last_tag[2] to u_tx_buffer1.release_tag[6]
+     func/shift ss_100C_1v60 crossing clk_cmd/clk_link 0.650 (0.6) FAIL u_tag_state.aborted[42] to u_resp_router.s2_dropped
+   domain timing: pass;  scan-shift: PASS, 8 chains;  reset-x: PASS, 858 checks
+
+Every row at tt and ff passed, and clk_reg passed at every corner. The late registers are the ECO's own. ``u_tx_buffer1.release_tag`` hangs on a copy of the added gate ``u_tx_buffer1.u_release_gate``, and ``u_tx_buffer1.stage1_data`` on the new leaf ``eco2_clock_leaf53``, both fed from ``clk_link_tap142``. That tap drove 2 leaves in the release (registers at up to 3.22 ns at ss) and sits behind the trim delay ``clock_trim_delay318``; the change stage hung 10 new leaves and 3 gate copies on it, the feed limit's last step allowing any number, and its new registers arrive at 3.59 to 3.62 ns. The added ``u_tag_state`` registers at 3.50 ns sit on the released leaf ``clk_cmd_leaf259`` under ``clk_cmd_tap136``, a clkinv_2. The earliest clk_link registers (``u_resp_router.last_tag``, 2.81 ns) are released ones, as in the release, so the skew follows the late new registers.
+
+A trial change stage that passed over every leaf whose registers arrive after 3.3 ns at ss (in a scratch folder at four threads, run through the final stage and the clock report) took clk_cmd to 3.467 ns, but sent new leaves up to 1,118 um from their feeds and left clk_link at 3.872 ns, skew 0.990 ns, and 986,670 um² of cell area, so it was not kept.
+
 Next steps
 ----------
 
-- Feed no new leaf or gate from a released delay cell (``nearest_feed`` in ``flow/eco_function.tcl``, or the final stage's refeed without its slew condition), so that the new leaves arrive with the taps' other leaves, and judge the clock report on the result.
-- Recover cell area to the locked 980,000 um² goal, about 14,000 um²: the added cells' sizes and the hold and repair buffers of the change are where to look first.
-- Keep resized released clock cells in place (step only where the larger kind fits, or accept a move and change the ECO's own goal with its reason), and run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` again.
+- Bring the ECO's clock arrivals within the specification's limits at ss (clk_link insertion 3.616 ns and skew 0.772 ns, clk_cmd insertion 3.504 ns, the clk_cmd/clk_link crossing 0.650 ns): feed new leaves and gates from taps that are neither behind a trim delay nor weak, judged by the arrival at the tap's output rather than by the registers already on it, with a bound on the new cells a tap takes (``clk_link_tap142`` took 13), and give the added ``u_tag_state`` registers a leaf that is not under ``clk_cmd_tap136``; then run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` and the clock report again.
+- Cell area is 1,839 um² inside the goal. Sizing down is taken back whole where it ends under its margin, so a change upstream can lose its 4,100 um²; read ``released cells put back`` and the sizing's table in the repair stage's log after each run.

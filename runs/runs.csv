@@ -79,3 +79,10 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 066,035_functional_eco_2,56330,ECO 2: 1838 released cells moved in the repair on the global routes; repair stage left 6 shorts; final stage's route did not close in 50 minutes; stopped; routed change passes sign-off's function and equivalence groups,0.6,-,-,0.550,0.0,0.15,-,yes,6,equivalent (routed change)
 067,035_functional_eco_2,56330,ECO 2 layout of commit 578a142: no released cell moved; 0 violations; floorplan check passes; partial sign-off passes slack equiv routing antenna and fails electrical (12 slew and 1 load pins) clocks (154 clock pins over 150 ps at tt) and frozen clock_tree (58 new clock cells unlisted),0.6,-,53.4,0.470,0.0,0.15,-,yes,0,equivalent
 068,035_functional_eco_2,56330,ECO 2 final stage with clock-pin slew and slew-limit fixes on run 067's repair stage: 0 clock pins over 147 ps at tt; 0 slew and load violations; no released cell moved but 20 resized clock cells; whole eco-signoff SIGNOFF FAIL on goals (cell area 993890 um2 against 980000; 7 released clock cells moved) and the clock report (clk_link insertion and skew at ss at a new leaf on a trim delay cell),0.6,-,53.4,0.580,0.0,0.12,-,yes,0,equivalent
+069,035_functional_eco_2,56330,ECO 2 on a rebuilt release database: new feeds taken ahead of single-leaf trim delays; released clock cells step only in place else hand the ECO's loads to a copy; final stage clean; clock report fails at ss (clk_link insertion 3.574 skew 0.718 crossing 0.630),0.6,991573,-,0.760,0.0,0.15,-,yes,0,not run
+070,035_functional_eco_2,56330,ECO 2 with a copy of each released tap for its new cells and a 0.1 ns change-stage margin: a tap copy on a balance delay cell read 1.85 ns at its input; stopped in the final stage,0.6,-,-,0.530,0.0,0.09,-,yes,-,not run
+071,035_functional_eco_2,56330,ECO 2 with tap copies only on strongly fed taps; change stage without setup margin and with scan_en low and 10/5 percent slew and load margins: 978381 um2 after the change stage; sizing down taken back in the repair stage; tap copies loaded branch nets; stopped in the final stage,0.6,-,-,0.110,0.0,0.15,-,yes,-,not run
+072,035_functional_eco_2,56330,ECO 2 without tap copies; feeds that drive a balance delay cell passed over: 32 clock leaf inputs over the slew limit on clk_link_tap4; clock report 3.828/0.975/0.766,0.6,981865,-,0.110,0.0,0.12,-,yes,0,not run
+073,035_functional_eco_2,56330,ECO 2 with clock nets over the slew limit mended in the final stage: setup -0.67 ns after the final slew repair; sizing down taken back,0.6,981849,-,-0.670,-1.14,0.14,-,yes,0,not run
+074,035_functional_eco_2,56330,ECO 2 with setup repaired behind the final slew repair: 0 violations setup +0.10 ns; sizing down taken back with released cells locked,0.6,981861,-,0.100,0.0,0.14,-,yes,0,not run
+075,035_functional_eco_2,56330,ECO 2 with sizing down in the repair stage (0.1 ns margin; released cells held only by their mark): whole eco-signoff SIGNOFF PASS (30 groups; goals 13 of 13); clock report fails 8 rows at ss (clk_link insertion 3.616 skew 0.772; clk_cmd insertion 3.504; crossing 0.650),0.6,978161,53.2,0.110,0.0,0.14,-,yes,0,equivalent
