@@ -293,10 +293,10 @@ The whole sign-off of this layout and the except list of commit edca810 (``make 
 
 Every row at tt and ff passed, and clk_reg passed at every corner. The late registers are the ECO's own. ``u_tx_buffer1.release_tag`` hangs on a copy of the added gate ``u_tx_buffer1.u_release_gate``, and ``u_tx_buffer1.stage1_data`` on the new leaf ``eco2_clock_leaf53``, both fed from ``clk_link_tap142``. That tap drove 2 leaves in the release (registers at up to 3.22 ns at ss) and sits behind the trim delay ``clock_trim_delay318``; the change stage hung 10 new leaves and 3 gate copies on it, the feed limit's last step allowing any number, and its new registers arrive at 3.59 to 3.62 ns. The added ``u_tag_state`` registers at 3.50 ns sit on the released leaf ``clk_cmd_leaf259`` under ``clk_cmd_tap136``, a clkinv_2. The earliest clk_link registers (``u_resp_router.last_tag``, 2.81 ns) are released ones, as in the release, so the skew follows the late new registers.
 
-A trial change stage that passed over every leaf whose registers arrive after 3.3 ns at ss (in a scratch folder at four threads, run through the final stage and the clock report) took clk_cmd to 3.467 ns, but sent new leaves up to 1,118 um from their feeds and left clk_link at 3.872 ns, skew 0.990 ns, and 986,670 um² of cell area, so it was not kept.
+A trial change stage that passed over every leaf whose registers arrive after 3.3 ns at ss (in a scratch folder at four threads, run through the final stage and the clock report) took clk_cmd to 3.467 ns, but sent new leaves up to 1,118 um from their feeds and left clk_link at 3.872 ns, skew 0.990 ns, and 986,670 um² of cell area, so it was not kept. A second trial at eight threads, which also took no feed behind one of the balance's delay cells and at most three new cells on a tap, hung new leaves a median 204 um and up to 901 um from their feeds; 17 tap nets read 0.68 to 1.86 ns at their loads before the final stage, and its route was stopped with 81 violations left in its later passes, so that trial has no clock report.
 
 Next steps
 ----------
 
-- Bring the ECO's clock arrivals within the specification's limits at ss (clk_link insertion 3.616 ns and skew 0.772 ns, clk_cmd insertion 3.504 ns, the clk_cmd/clk_link crossing 0.650 ns): feed new leaves and gates from taps that are neither behind a trim delay nor weak, judged by the arrival at the tap's output rather than by the registers already on it, with a bound on the new cells a tap takes (``clk_link_tap142`` took 13), and give the added ``u_tag_state`` registers a leaf that is not under ``clk_cmd_tap136``; then run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` and the clock report again.
+- Bring the ECO's clock arrivals within the specification's limits at ss (clk_link insertion 3.616 ns and skew 0.772 ns, clk_cmd insertion 3.504 ns, the clk_cmd/clk_link crossing 0.650 ns): feed new leaves and gates from taps that are neither behind a trim delay nor weak, judged by the arrival at the tap's output rather than by the registers already on it, with a bound on the new cells a tap takes (``clk_link_tap142`` took 13) that does not send them far (the second trial above), for example a copy of a crowded tap placed beside it on the tap's own input where that input is a strong branch net, and give the added ``u_tag_state`` registers a leaf that is not under ``clk_cmd_tap136``; then run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` and the clock report again.
 - Cell area is 1,839 um² inside the goal. Sizing down is taken back whole where it ends under its margin, so a change upstream can lose its 4,100 um²; read ``released cells put back`` and the sizing's table in the repair stage's log after each run.
