@@ -295,6 +295,8 @@ Every row at tt and ff passed, and clk_reg passed at every corner. The late regi
 
 A trial change stage that passed over every leaf whose registers arrive after 3.3 ns at ss (in a scratch folder at four threads, run through the final stage and the clock report) took clk_cmd to 3.467 ns, but sent new leaves up to 1,118 um from their feeds and left clk_link at 3.872 ns, skew 0.990 ns, and 986,670 um² of cell area, so it was not kept. A second trial at eight threads, which also took no feed behind one of the balance's delay cells and at most three new cells on a tap, hung new leaves a median 204 um and up to 901 um from their feeds; 17 tap nets read 0.68 to 1.86 ns at their loads before the final stage, and its route was stopped with 81 violations left in its later passes, so that trial has no clock report.
 
+Run 076 tried the mend in the final stage instead, on run 075's change and repair stages (make rebuilt the change stage at commit 6414344, whose comments had changed, and it came out the same, so the repair stage was kept): each new leaf, gate or added register whose registers arrived after 3.40 ns at ss moved to the feed or leaf of the nearest released leaf of its clock whose registers arrived by 3.20 ns, within a leaf's span and two to a target. It moved 32 of them and found no earlier feed within reach for 14. The stage ended with 0 slew and load violations, setup +0.10 ns, hold +0.10 ns and 978,190 um² of cell area, but the clock report read worse: clk_cmd insertion 3.657 ns and skew 0.689 ns (at ``u_tag_state.cause[98]``, on a leaf that had taken moved registers), clk_link insertion 3.635 ns and skew 0.789 ns, and the clk_cmd/clk_link crossing 0.655 ns, 10 rows failed. The moved loads made their new leaves late in turn, so the change was not committed.
+
 Next steps
 ----------
 

@@ -86,3 +86,4 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 073,035_functional_eco_2,56330,ECO 2 with clock nets over the slew limit mended in the final stage: setup -0.67 ns after the final slew repair; sizing down taken back,0.6,981849,-,-0.670,-1.14,0.14,-,yes,0,not run
 074,035_functional_eco_2,56330,ECO 2 with setup repaired behind the final slew repair: 0 violations setup +0.10 ns; sizing down taken back with released cells locked,0.6,981861,-,0.100,0.0,0.14,-,yes,0,not run
 075,035_functional_eco_2,56330,ECO 2 with sizing down in the repair stage (0.1 ns margin; released cells held only by their mark): whole eco-signoff SIGNOFF PASS (30 groups; goals 13 of 13); clock report fails 8 rows at ss (clk_link insertion 3.616 skew 0.772; clk_cmd insertion 3.504; crossing 0.650),0.6,978161,53.2,0.110,0.0,0.14,-,yes,0,equivalent
+076,035_functional_eco_2,56330,ECO 2 final stage moving late new clock cells and added registers to earlier released feeds and leaves (not committed): 0 violations; clock report worse (clk_cmd insertion 3.657 skew 0.689; clk_link insertion 3.635 skew 0.789; crossing 0.655),0.6,978190,53.2,0.100,0.0,0.10,-,yes,0,not run
