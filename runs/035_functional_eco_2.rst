@@ -297,6 +297,8 @@ A trial change stage that passed over every leaf whose registers arrive after 3.
 
 Run 076 tried the mend in the final stage instead, on run 075's change and repair stages (make rebuilt the change stage at commit 6414344, whose comments had changed, and it came out the same, so the repair stage was kept): each new leaf, gate or added register whose registers arrived after 3.40 ns at ss moved to the feed or leaf of the nearest released leaf of its clock whose registers arrived by 3.20 ns, within a leaf's span and two to a target. It moved 32 of them and found no earlier feed within reach for 14. The stage ended with 0 slew and load violations, setup +0.10 ns, hold +0.10 ns and 978,190 um² of cell area, but the clock report read worse: clk_cmd insertion 3.657 ns and skew 0.689 ns (at ``u_tag_state.cause[98]``, on a leaf that had taken moved registers), clk_link insertion 3.635 ns and skew 0.789 ns, and the clk_cmd/clk_link crossing 0.655 ns, 10 rows failed. The moved loads made their new leaves late in turn, so the change was not committed.
 
+After it, ``make ECO=eco2 eco`` at commit 0f2b5d6 rebuilt run 075's final stage: the layout came out with the same cell area (978,160 um² by the short script), setup +0.11 ns, hold +0.14 ns and 0 slew and load violations, and ``make ECO=eco2 eco-except`` left the frozen table unchanged.
+
 Next steps
 ----------
 
