@@ -33,12 +33,9 @@ early: $(FLOW_DB)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DB)/5_detail.def --out $(SIGNOFF_OUT)/early
 
 # What CI runs on every landing
-# Coverage and mutants need every testbench run to pass. While
-# run/test=credit_hold, a listed miss, fails its beat-to-SOF check, neither can
-# be judged, so CI runs the testbench alone and says so; make mutants still
-# runs both.
-ci: bench flow-ci early
-	@echo "make ci: coverage and mutants not run: run/test=credit_hold, a listed miss, fails (see the README's status)"
+# Coverage and mutants need every testbench run to pass, so while
+# run/test=credit_hold fails they end open, as the list of open items says.
+ci: mutants flow-ci early
 
 # Full sign-off from a clean checkout
 # The layout is rebuilt and signed off with the project's scripts. Every check
