@@ -139,7 +139,11 @@ after the pin changes, in both directions.
      - The command domain's queues, hazard state and FTL port are cleared.
        Tag ownership, the nexus table and the configuration are kept. When
        the reset ends, every allocated tag is aborted with cause
-       command-domain reset (see Aborts). Links stay up and keep receiving.
+       command-domain reset (see Aborts). Until that abort has passed every
+       tag, no GOOD or MEDIUM ERROR RESPONSE starts on either port, and the
+       frames queued behind one wait, so a command whose completion was taken
+       before the reset but whose RESPONSE had not started answers CHECK
+       CONDITION. Links stay up and keep receiving.
    * - ``rst_reg_n``
      - The register port and the interrupt status and enable are cleared.
        Configuration registers and counters are kept.
@@ -498,9 +502,12 @@ ABORT TASK is not supported, because the command domain keeps no initiator
 tag for each tag. An initiator can abort the task set instead.
 
 The response to ABORT TASK SET, CLEAR TASK SET or I_T NEXUS RESET is queued
-once every command of the nexus has been aborted. Answers already queued for
-the port ahead of it may still go out before it, but no RESPONSE of a command
-that it aborted follows it.
+once every command of the nexus has been aborted, and it waits for the read
+data of the nexus already staged for the port and for any RESPONSE that the
+router has already taken. Answers queued ahead of it may still go out before
+it, but nothing of a command that it aborted (XFER_RDY, DATA frame or
+RESPONSE) follows it, and the block opens no connection for such a command
+after it.
 
 A TASK frame that reached dword 4 but whose payload is shorter than seven
 dwords (28 bytes) is answered with a task management response whose response
@@ -691,7 +698,10 @@ until one of them has all its data or is aborted, and XFER_RDYs of different
 commands leave in any order. The RESPONSE is sent after the FTL's completion,
 and for a READ after the tag's last DATA frame. The tag is free once its
 RESPONSE frame has started on the line, or once an abort has dropped that
-frame.
+frame. A port whose initiator holds back credit holds at most two RESPONSEs
+that wait to be sent. A further RESPONSE for that port is put back and offered
+again later, so it never holds up commands or frames of the other port, and
+RESPONSEs of different tags then leave in any order.
 
 Aborts
 ~~~~~~
@@ -720,14 +730,20 @@ no RESPONSE.
      - RESPONSE CHECK CONDITION at ABORT_DONE, freed
 
 A tag aborted twice keeps its first cause, but for one case. A HARD_RESET,
-loss or nexus loss that reaches a tag already aborted by a command-domain reset
-or a CRC error turns its cause into host reset, so it sends no RESPONSE after
-all, because the initiator that would receive it is gone and its nexus entry
-may already serve another initiator. Such a tag is freed at its ABORT_DONE, or
+loss, nexus loss or task management function that reaches a tag already
+aborted by a command-domain reset or a CRC error turns its cause into host
+reset, so it sends no RESPONSE after all. After a HARD_RESET, loss or nexus
+loss the initiator that would receive it is gone and its nexus entry may
+already serve another initiator, and after task management the initiator has
+been told that the command is over. Such a tag is freed at its ABORT_DONE, or
 at once if its RESPONSE was already due. A RESPONSE that a tag still owes is
 dropped once the tag's own port has been reset by HARD_RESET or loss since the
-command arrived, for the same reason. ``bm_rd`` beats of an aborted tag are
-accepted and dropped.
+command arrived, for the same reason.
+
+What is left of an aborted command is dropped, also after its tag has been
+freed, until the tag is given to a new command: an XFER_RDY that waits for one
+of the port's four WRITE slots, DATA frames and RESPONSEs that wait in the
+transmit buffer, and ``bm_rd`` beats, which are accepted and dropped.
 
 A tag whose FTL completion has been taken is no longer with the FTL, even while
 its GOOD RESPONSE or read data are still to be sent. An abort then gets no ABORT
@@ -778,6 +794,13 @@ port in any two consecutive cycles. While room is high for a beat's port,
 staging and free transmit-buffer space can take at least 8 more beats, which
 covers the round trip, so a port whose initiator holds back credit never holds
 up the other port.
+
+A beat of another tag than the port's previous beat starts a new DATA frame,
+with its own six header dwords and CRC. A port therefore carries one dword per
+clk_link cycle only on runs of one tag's beats. Beats that alternate between
+tags give a frame of two payload dwords each, eleven dwords on the line with
+its SOF, header, CRC and EOF, and with two initiators on the port each frame
+also needs a connection of its own.
 
 During the flush after a link reset the buffer manager may still offer beats
 from before the reset, whatever ``bm_rd_room`` shows. The block accepts and

@@ -1800,7 +1800,7 @@ These rules came out of writing the models and are part of this specification.
    * - H4
      - An issued aborted command gets exactly one ABORT and is freed only at ABORT_DONE, even if its normal completion comes first. A command whose normal completion was taken before it was aborted gets no ABORT.
    * - H5
-     - A tag aborted twice keeps its first cause. A tag aborted by a command-domain reset or a CRC error and then caught by a nexus loss or task management still gets its CHECK CONDITION. When its own port is reset by HARD_RESET or loss before the RESPONSE leaves, the port epoch stamped in its context no longer matches, and the router drops the RESPONSE.
+     - A tag aborted twice keeps its first cause, but a HARD_RESET, loss or nexus loss that reaches a tag already aborted by a command-domain reset or a CRC error gives it the host-reset cause, so it sends no RESPONSE. Task management that reaches such a tag does the same, so that nothing of the command follows the task management response. When its own port is reset by HARD_RESET or loss before the RESPONSE leaves, the port epoch stamped in its context no longer matches, and the router drops the RESPONSE.
    * - H6
      - At most two tags leave the scan set at one clk_cmd edge, and the address stage, key stage, compare, scan vector and every held slot are masked with them at that edge. A held slot issues in the cycle after its count reaches zero.
    * - H7
@@ -1890,7 +1890,7 @@ The routed database of a release is the block's base, and a change of function i
 The released RTL, testbench and scripts stay as they are, so ``make`` rebuilds the released database first.
 ECOs are numbered over the block's life.
 Release 1.2 was the first (``eco1``) on release 1.1, and release 2.0 folds it into the sources, so the next change on release 2.0 is ``eco2``.
-The change itself is a set of patches in ``eco/eco2/`` (RTL, reference model and testbench), which ``make ECO=eco2 eco-src`` applies in name order to a copy in ``build/eco2/src``: ``01_rtl.patch`` and ``02_testbench.patch`` mend the eleven faults at the ports of release 2.0 with a directed case for each, and ``03_sof_latency.patch`` takes the read beat to SOF from 7 cycles to 6 (Read data to SOF).
+The change itself is a set of patches in ``eco/eco2/`` (RTL, reference model and testbench), which ``make ECO=eco2 eco-src`` applies in name order to a copy in ``build/eco2/src``: ``01_rtl.patch`` and ``02_testbench.patch`` mend the eleven faults at the ports of release 2.0 with a directed case for each, ``03_sof_latency.patch`` takes the read beat to SOF from 7 cycles to 6 (Read data to SOF), ``04_aborted_read_case.patch`` adds a case for DATA frames of an aborted READ, and ``05_abort_and_router_mends.patch`` with ``06_port_fault_cases.patch`` mend six further faults with a case for each: a completion taken before a command-domain reset answered GOOD, frames of commands that task management aborted sent after its response, a CHECK CONDITION after that response, and a port whose RESPONSEs cannot leave stopping every command of both ports.
 The ECO has its own sign-off configuration, ``signoff/gunnera_sas_eco2.toml``, with the same limits as the block, a frozen table and its own size goals.
 The spare cells of the base (Floorplan, Spare cells) serve a change that can be made in the metal layers alone.
 
