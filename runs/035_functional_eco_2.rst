@@ -299,6 +299,34 @@ Run 076 tried the mend in the final stage instead, on run 075's change and repai
 
 After it, ``make ECO=eco2 eco`` at commit 0f2b5d6 rebuilt run 075's final stage: the layout came out with the same cell area (978,160 um² by the short script), setup +0.11 ns, hold +0.14 ns and 0 slew and load violations, and ``make ECO=eco2 eco-except`` left the frozen table unchanged.
 
+Runs 077 to 079: late clock drivers split in the final stage
+------------------------------------------------------------
+
+Three trials ran the final stage alone on run 075's repair database (``build/eco2/db/7_route``, in scratch folders, at four or eight threads) with a new step ahead of the clock-pin slew repair, and were judged by ``scripts/clock_report.tcl`` on the first written layout (func, ss). None was kept; the code stands in no commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 12 30
+
+   * - run
+     - step
+     - cell area um²
+     - clk_cmd insertion; clk_link insertion, skew; crossing (ns)
+   * - 077
+     - for every register over 3.38 ns at ss, the first released driver above it that carries ECO loads hands them to copies of itself beside it, up to seven loads a copy (30 drivers, 52 copies)
+     - 978,931
+     - 3.471; 3.816, 0.961; 0.815
+   * - 078
+     - as 077, each copy fed through its own copy of the chain of balance delay cells above the driver (``clock_delay169`` and ``clock_trim_delay318`` above ``clk_link_tap142``)
+     - 978,587
+     - 3.465; 3.796, 0.993; 0.797
+   * - 079
+     - as 078, four loads a copy, copies keep their kind, and taps fed straight from a branch net keep their loads
+     - 978,623
+     - 3.509; 4.031, 1.165; 0.680
+
+Run 077 mended clk_cmd, but the final stage's own feed step moved the copies of ``clk_link_tap142`` and ``clk_link_tap137`` ahead of their delay cells onto ``clock_delay169`` and ``clock_delay165`` (clkbuf_1 and clkdlybuf4s15_1), which then read 0.77 ns at their loads, and the registers behind ``clk_link_tap137``'s copy arrived at 3.82 ns. In run 078 the copied chains kept the released delay cells' loads, but the slew repair gave the copy of ``clk_link_tap21`` a clkinv_8, which loaded ``clk_link_branch10`` to 0.89 ns, and the net repair then copied ``clk_link_branch10`` onto ``clk_link_trunk3`` and the trunk in turn: every register under ``clk_link_branch11`` and the delay cells ``clock_delay146`` to ``clock_delay149`` came 0.40 ns later than in the release. Run 079 held the copies' kind, so the slew repair split them again behind the clkbuf_1 chain copies, and clk_link reached 4.03 ns. The tap copies of runs 070 and 071 and these three trials show the same limit: a copy anywhere in the trees loads a net that was balanced for its released loads, and the late registers are the ECO's added registers in ``u_tx_buffer0`` and ``u_tx_buffer1``, whose nearest taps are weak or trimmed.
+
 Next steps
 ----------
 

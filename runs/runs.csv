@@ -87,3 +87,6 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 074,035_functional_eco_2,56330,ECO 2 with setup repaired behind the final slew repair: 0 violations setup +0.10 ns; sizing down taken back with released cells locked,0.6,981861,-,0.100,0.0,0.14,-,yes,0,not run
 075,035_functional_eco_2,56330,ECO 2 with sizing down in the repair stage (0.1 ns margin; released cells held only by their mark): whole eco-signoff SIGNOFF PASS (30 groups; goals 13 of 13); clock report fails 8 rows at ss (clk_link insertion 3.616 skew 0.772; clk_cmd insertion 3.504; crossing 0.650),0.6,978161,53.2,0.110,0.0,0.14,-,yes,0,equivalent
 076,035_functional_eco_2,56330,ECO 2 final stage moving late new clock cells and added registers to earlier released feeds and leaves (not committed): 0 violations; clock report worse (clk_cmd insertion 3.657 skew 0.689; clk_link insertion 3.635 skew 0.789; crossing 0.655),0.6,978190,53.2,0.100,0.0,0.10,-,yes,0,not run
+077,035_functional_eco_2,56330,ECO 2 final stage on run 075's repair database with late released clock drivers handing their new loads to copies beside them (not committed): clock report clk_cmd 3.471 pass; clk_link insertion 3.816 skew 0.961; crossing 0.815,0.6,978931,-,-,-,-,-,yes,-,not run
+078,035_functional_eco_2,56330,as 077 with each copy fed through a copy of the balance delay chain above its driver (not committed): clk_cmd 3.465; clk_link 3.796 skew 0.993; crossing 0.797; branch and trunk copies from the net slew repair,0.6,978587,-,-,-,-,-,yes,-,not run
+079,035_functional_eco_2,56330,as 078 with four loads a copy; copies keep their kind; taps on branch nets keep their loads (not committed): clk_cmd 3.509; clk_link 4.031 skew 1.165; crossing 0.680,0.6,978623,-,-,-,-,-,yes,-,not run
