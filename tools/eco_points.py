@@ -43,8 +43,9 @@ def main():
 
     # List the output ports of the given prefix that differ
     # The proof with ports leaves out of its list some register points that
-    # the comparison without them lists, while its count holds them. The
-    # shortfall must be exactly those, so that no port is left unlisted.
+    # the comparison without them lists, data and clear or preset alike, while
+    # its count holds them. The shortfall must be exactly those, so that no
+    # port is left unlisted.
     if ports is not None:
         objects = reasons[0].get("objects", [])
         try:
@@ -52,8 +53,9 @@ def main():
                 compared = json.load(handle)["reasons"][0]["objects"]
         except (OSError, ValueError, KeyError, IndexError) as error:
             fail(f"cannot read the comparison {against}: {error}")
-        registers = {entry for entry in objects if entry.endswith(":data")}
-        unlisted = {entry for entry in compared if entry.endswith(":data")} - registers
+        kinds = (":data", ":clear or preset")
+        registers = {entry for entry in objects if entry.endswith(kinds)}
+        unlisted = {entry for entry in compared if entry.endswith(kinds)} - registers
         if len(objects) + len(unlisted) != reasons[0].get("objects_count"):
             fail(f"{len(objects)} points listed and {len(unlisted)} register points known of "
                  f"{reasons[0].get('objects_count')}")
