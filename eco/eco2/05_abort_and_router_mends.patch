@@ -1,6 +1,6 @@
 diff -ru a/rtl/find_first.sv b/rtl/find_first.sv
---- a/rtl/find_first.sv	2026-12-24 01:54:50.430366013 +0000
-+++ b/rtl/find_first.sv	2026-12-24 02:37:32.960062545 +0000
+--- a/rtl/find_first.sv
++++ b/rtl/find_first.sv
 @@ -1,7 +1,8 @@
  // Lowest set bit at or above a start position
  
@@ -28,8 +28,8 @@ diff -ru a/rtl/find_first.sv b/rtl/find_first.sv
          group_any[g] = 4'(g) > start[7:4] && |padded[g*GROUP +: GROUP];
        end
 diff -ru a/rtl/ftl_port.sv b/rtl/ftl_port.sv
---- a/rtl/ftl_port.sv	2026-12-24 01:54:50.430725434 +0000
-+++ b/rtl/ftl_port.sv	2026-12-24 02:37:32.960430362 +0000
+--- a/rtl/ftl_port.sv
++++ b/rtl/ftl_port.sv
 @@ -54,6 +54,7 @@
    output logic                 route_response_valid,
    output logic                 route_response_taken,
@@ -109,8 +109,8 @@ diff -ru a/rtl/ftl_port.sv b/rtl/ftl_port.sv
                           && !(purge_holding && !(purge_walking && respond_tag < purge_position));
  
 diff -ru a/rtl/gunnera_sas.sv b/rtl/gunnera_sas.sv
---- a/rtl/gunnera_sas.sv	2026-12-24 01:54:50.430611222 +0000
-+++ b/rtl/gunnera_sas.sv	2026-12-24 02:37:32.961359456 +0000
+--- a/rtl/gunnera_sas.sv
++++ b/rtl/gunnera_sas.sv
 @@ -249,6 +249,9 @@
    resp_code_t                 reject1_code;
    logic [NUM_TAGS-1:0]        tag_aborted;
@@ -191,8 +191,8 @@ diff -ru a/rtl/gunnera_sas.sv b/rtl/gunnera_sas.sv
      .route_ready          (route_ready),
      .route_kind           (route_kind),
 diff -ru a/rtl/nexus_purge.sv b/rtl/nexus_purge.sv
---- a/rtl/nexus_purge.sv	2026-12-24 01:54:50.430774510 +0000
-+++ b/rtl/nexus_purge.sv	2026-12-24 02:21:47.520154323 +0000
+--- a/rtl/nexus_purge.sv
++++ b/rtl/nexus_purge.sv
 @@ -41,9 +41,11 @@
  
    output logic            applying,
@@ -213,7 +213,7 @@ diff -ru a/rtl/nexus_purge.sv b/rtl/nexus_purge.sv
    logic [3:0]   source;
    logic [3:0]   taking;
    logic         walk_last;
-@@ -199,6 +202,21 @@
+@@ -199,6 +202,23 @@
    assign reset_hold = reset_pending;
    assign tmf_done = walk_end && event_tmf;
  
@@ -221,7 +221,9 @@ diff -ru a/rtl/nexus_purge.sv b/rtl/nexus_purge.sv
 +  // The hold lasts until a clk_cmd cycle after the walk that follows a
 +  // command-domain reset, because the transmit buffers look up the aborted
 +  // tags a clk_link cycle late. Every tag that such a RESPONSE answers is
-+  // then aborted and the RESPONSE is dropped for its CHECK CONDITION.
++  // then aborted and the RESPONSE is dropped for its CHECK CONDITION. The
++  // pending reset rises only with the reset itself, so the trailing register
++  // alone covers it, and the hold leaves a flop for the clk_link domain.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      reset_trail <= 1'b1;
@@ -230,12 +232,12 @@ diff -ru a/rtl/nexus_purge.sv b/rtl/nexus_purge.sv
 +    end
 +  end
 +
-+  assign response_hold = reset_pending || reset_trail;
++  assign response_hold = reset_trail;
 +
    // Keep a port reset or nexus loss until its own walk ends
    // The link engine drops its request once the purge is taken, and a
    // command-domain reset clears the sequencer. The purge is then walked again
-@@ -271,9 +289,11 @@
+@@ -271,9 +291,11 @@
    // nexus loss is still owed, because that purge may yet silence them.
    assign response_walk = state == STATE_WALK && !(reset_pending && purge_owed);
  
@@ -251,8 +253,8 @@ diff -ru a/rtl/nexus_purge.sv b/rtl/nexus_purge.sv
  
  endmodule
 diff -ru a/rtl/resp_router.sv b/rtl/resp_router.sv
---- a/rtl/resp_router.sv	2026-12-24 01:54:50.430792465 +0000
-+++ b/rtl/resp_router.sv	2026-12-24 02:37:32.961037223 +0000
+--- a/rtl/resp_router.sv
++++ b/rtl/resp_router.sv
 @@ -55,6 +55,11 @@
    input  logic [NUM_TAGS-1:0]        tag_aborted,
    input  logic                       flush_pending,
@@ -265,15 +267,17 @@ diff -ru a/rtl/resp_router.sv b/rtl/resp_router.sv
    // Port events
    input  logic                       port_reset0,
    input  logic                       port_reset1,
-@@ -176,6 +181,7 @@
+@@ -176,6 +181,9 @@
    logic             kill;
    logic [7:0]       kill_tag;
    logic             engine_kill;
 +  logic             response_stuck;
++  logic             bounce_held;
++  logic             bounce_take;
  
    // Read beat registered at the port
    logic             in_valid;
-@@ -262,6 +268,7 @@
+@@ -262,6 +270,7 @@
    logic [1:0]       response_valid;
    logic [1:0]       response_ready;
    logic [1:0]       response_free;
@@ -281,23 +285,43 @@ diff -ru a/rtl/resp_router.sv b/rtl/resp_router.sv
    logic [1:0]       reject_take;
    logic [1:0]       reject_hold;
    logic [1:0]       head_valid;
-@@ -461,6 +468,15 @@
+@@ -454,13 +463,34 @@
+ 
+   // Clear router state of a reallocated or finished tag
+   assign engine_kill = e_state == E_HANDOFF && e_request == REQUEST_RESPONSE
+-                     && response_clear_of_beats && !ctx_move
++                     && response_clear_of_beats && !ctx_move && !bounce_held
+                      && (response_free[e_target] || !park_valid[e_target] || e_dropped);
+   assign kill = ctx_move || engine_kill;
+   assign kill_tag = ctx_move ? ctx_tag : e_tag;
    assign xfer_kill = kill;
    assign xfer_kill_tag = kill_tag;
  
 +  // Give back a RESPONSE whose port holds two that cannot leave
 +  // Its tag then waits in the command domain, so the engine and the context
-+  // writes go on for the other port. The give-back waits for a clk_cmd edge
-+  // at which port 0's transmit buffer releases no tag.
++  // writes go on for the other port. The give-back is registered, and the
++  // engine keeps the tag until a clk_cmd edge at which port 0's transmit
++  // buffer releases no tag, so the command domain sees flops only.
 +  assign response_stuck = park_valid[e_target] && !response_ready[e_target] && !e_dropped;
-+  assign bounce_valid = e_state == E_HANDOFF && e_request == REQUEST_RESPONSE && response_stuck
-+                      && cmd_tick && !release_busy;
++  assign bounce_take = bounce_held && cmd_tick && !release_busy;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      bounce_held <= 1'b0;
++    end else if (bounce_take) begin
++      bounce_held <= 1'b0;
++    end else if (e_state == E_HANDOFF && e_request == REQUEST_RESPONSE && response_stuck) begin
++      bounce_held <= 1'b1;
++    end
++  end
++
++  assign bounce_valid = bounce_held && !release_busy;
 +  assign bounce_tag = e_tag;
 +
    // Keep each tag's port
    // The context write is the only source of a tag's port, so the port of a
    // beat is known when the beat is taken.
-@@ -920,14 +936,18 @@
+@@ -920,14 +950,18 @@
            // The builder itself holds it behind the tag's staged beats. A tag
            // allocated before a reset of its port carries an old port epoch, so
            // its RESPONSE is dropped whatever its abort cause. While the port's
@@ -312,13 +336,13 @@ diff -ru a/rtl/resp_router.sv b/rtl/resp_router.sv
                park_load[e_target] = !e_dropped && !response_free[e_target];
                resp_clear = 1'b1;
                e_state_next = E_IDLE;
-+            end else if (bounce_valid) begin
++            end else if (bounce_take) begin
 +              resp_clear = 1'b1;
 +              e_state_next = E_IDLE;
              end
            end
  
-@@ -1028,6 +1048,7 @@
+@@ -1028,6 +1062,7 @@
        builder_response_itag[p] = park_send[p] ? park_itag[p] : e_itag;
        builder_response_tag[p] = park_send[p] ? park_tag[p] : e_tag;
        builder_response_code[p] = park_send[p] ? park_code[p] : e_code;
@@ -326,7 +350,7 @@ diff -ru a/rtl/resp_router.sv b/rtl/resp_router.sv
      end
    end
  
-@@ -1122,6 +1143,7 @@
+@@ -1122,6 +1157,7 @@
        .response_initiator_tag (builder_response_itag[p]),
        .response_tag         (builder_response_tag[p]),
        .response_code        (builder_response_code[p]),
@@ -335,8 +359,8 @@ diff -ru a/rtl/resp_router.sv b/rtl/resp_router.sv
        .reject_take          (reject_take[p]),
        .reject_hold          (reject_hold[p]),
 diff -ru a/rtl/tag_state.sv b/rtl/tag_state.sv
---- a/rtl/tag_state.sv	2026-12-24 01:54:50.430844570 +0000
-+++ b/rtl/tag_state.sv	2026-12-24 02:37:32.960702932 +0000
+--- a/rtl/tag_state.sv
++++ b/rtl/tag_state.sv
 @@ -42,13 +42,13 @@
    input  logic [1:0]           release_valid,
    input  logic [1:0]           release_aborted,
@@ -459,8 +483,8 @@ diff -ru a/rtl/tag_state.sv b/rtl/tag_state.sv
        respond <= ((((respond | done) & ~abort_issued) | (abort_done & ~host_cause) | never_respond
                    | dropped_respond | owed)) & ~free & ~committed;
 diff -ru a/rtl/tx_buffer.sv b/rtl/tx_buffer.sv
---- a/rtl/tx_buffer.sv	2026-12-24 01:54:50.430688563 +0000
-+++ b/rtl/tx_buffer.sv	2026-12-24 02:51:42.591832078 +0000
+--- a/rtl/tx_buffer.sv
++++ b/rtl/tx_buffer.sv
 @@ -53,6 +53,7 @@
  
    // Tag state
@@ -469,27 +493,31 @@ diff -ru a/rtl/tx_buffer.sv b/rtl/tx_buffer.sv
    output logic        release_valid,
    output logic        release_aborted,
    output logic [7:0]  release_tag
-@@ -364,10 +365,16 @@
+@@ -364,10 +365,20 @@
  
    logic        send_aborted;
    logic        send_blocked;
 +  logic        send_held;
++  logic        send_waits;
    logic        release_ready;
  
 +  // Hold a GOOD or MEDIUM ERROR RESPONSE until the walk after a
 +  // command-domain reset has passed every tag
 +  // Its tag may be aborted by that walk, and the RESPONSE is then dropped.
-+  assign send_held = response_hold && record_response[send_index] && record_abortable[send_index] && !sending;
++  // The hold joins the registered abort before the link engine's late
++  // sending term, so the send test keeps the depth it had without the hold.
++  assign send_held = response_hold && record_response[send_index] && record_abortable[send_index];
++  assign send_waits = send_aborted || send_held;
 +
    assign send_live = send != head;
 -  assign send_exists = send_live && !record_done[send_index] && !send_blocked;
-+  assign send_exists = send_live && !record_done[send_index] && !send_blocked && !send_held;
++  assign send_exists = send_live && !record_done[send_index] && !(send_waits && !sending);
    assign send_nexus = record_nexus[send_index];
    // With nothing to send, the nexus of a frame that the router starts, which
    // the link engine selects as the frame's record appears
 diff -ru a/rtl/tx_frame_builder.sv b/rtl/tx_frame_builder.sv
---- a/rtl/tx_frame_builder.sv	2026-12-24 01:54:50.430863611 +0000
-+++ b/rtl/tx_frame_builder.sv	2026-12-24 02:11:04.903100271 +0000
+--- a/rtl/tx_frame_builder.sv
++++ b/rtl/tx_frame_builder.sv
 @@ -38,6 +38,7 @@
    input  logic [15:0]                response_initiator_tag,
    input  logic [7:0]                 response_tag,

@@ -1,5 +1,4 @@
-diff --git a/design.json b/design.json
-index d8f3c78..f8f3392 100644
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -76,14 +76,14 @@
@@ -21,11 +20,10 @@ index d8f3c78..f8f3392 100644
        "+test=crossing",
        "+test=registers +case=break_answer,short_command"
      ],
-diff --git a/tb/gunnera_ref.sv b/tb/gunnera_ref.sv
-index a1288ec..8957448 100644
+diff -ruN a/tb/gunnera_ref.sv b/tb/gunnera_ref.sv
 --- a/tb/gunnera_ref.sv
 +++ b/tb/gunnera_ref.sv
-@@ -330,6 +330,7 @@ package gunnera_ref_pkg;
+@@ -330,6 +330,7 @@
      longint        t_response = -1;
      int            outcome;
      bit            freed;
@@ -33,7 +31,7 @@ index a1288ec..8957448 100644
  
      // Hazard bookkeeping
      sas_command    strict_blockers[$];
-@@ -413,6 +414,15 @@ package gunnera_ref_pkg;
+@@ -413,6 +414,15 @@
            mask = OUT_CRC;
          default: ;
        endcase
@@ -49,7 +47,7 @@ index a1288ec..8957448 100644
        return mask;
      endfunction
  
-@@ -844,6 +854,8 @@ package gunnera_ref_pkg;
+@@ -844,6 +854,8 @@
          v = live[i];
          if (v.is_task || v.initiator != c.initiator || v.responded || v == c)
            continue;
@@ -58,7 +56,7 @@ index a1288ec..8957448 100644
          abort(v, CAUSE_HOST, t, INTAKE_SLACK);
        end
      endfunction
-@@ -1025,6 +1037,11 @@ package gunnera_ref_pkg;
+@@ -1025,6 +1037,11 @@
                                c.name()));
          return null;
        end
@@ -70,7 +68,7 @@ index a1288ec..8957448 100644
        observe_tag(c, int'(tptt[7:0]), where);
        return c;
      endfunction
-@@ -1452,7 +1469,7 @@ package gunnera_ref_pkg;
+@@ -1452,7 +1469,7 @@
          c.abort_done = 1;
          c.t_abort_done = t;
          finish(c, t);
@@ -79,11 +77,10 @@ index a1288ec..8957448 100644
          if (c.abort_cause == CAUSE_HOST && !(c.allowed() & ~OUT_NONE))
            retire(c);
        end
-diff --git a/tb/gunnera_tb.sv b/tb/gunnera_tb.sv
-index 8418ffc..bdafe52 100644
+diff -ruN a/tb/gunnera_tb.sv b/tb/gunnera_tb.sv
 --- a/tb/gunnera_tb.sv
 +++ b/tb/gunnera_tb.sv
-@@ -735,6 +735,8 @@ module gunnera_tb;
+@@ -735,6 +735,8 @@
    `include "frame_tag_cases.svh"
    `include "abort_race_cases.svh"
    `include "abort_skip_cases.svh"
@@ -92,7 +89,7 @@ index 8418ffc..bdafe52 100644
  
    // Directed cases, named in a comma-separated list by +case
    task automatic run_cases(string names);
-@@ -761,6 +763,12 @@ module gunnera_tb;
+@@ -761,6 +763,12 @@
            "purge_cut_by_reset": purge_cut_by_reset();
            "abort_done_at_reset": abort_done_at_reset();
            "aborted_read_data": aborted_read_data();
@@ -105,12 +102,10 @@ index 8418ffc..bdafe52 100644
            default: begin
              fail("bench", $sformatf("unknown case %s", name));
              $finish;
-diff --git a/tests/cases/abort_order_cases.svh b/tests/cases/abort_order_cases.svh
-new file mode 100644
-index 0000000..82a3328
---- /dev/null
+diff -ruN a/tests/cases/abort_order_cases.svh b/tests/cases/abort_order_cases.svh
+--- a/tests/cases/abort_order_cases.svh
 +++ b/tests/cases/abort_order_cases.svh
-@@ -0,0 +1,286 @@
+@@ -0,0 +1,295 @@
 +// Answers after a command-domain reset or task management
 +
 +// Commands of one ABORT TASK SET, watched at the partner
@@ -161,23 +156,26 @@ index 0000000..82a3328
 +  order_aborted.delete();
 +endfunction
 +
-+// A WRITE completes while its initiator gives no credit, so its RESPONSE waits, and READs of port 1 held at the
-+// FTL keep the tags below it. rst_cmd_n then falls for 8 cycles, and credit returns 40 cycles after the pin
-+// rises, while the walk after the reset is still on its way to the WRITE's tag. The completion was taken before
-+// the reset, so the WRITE must be answered with CHECK CONDITION B/44/00.
-+task automatic completion_before_walk();
++// A WRITE completes while its initiator gives no credit, so its RESPONSE waits, and READs of the other port held
++// at the FTL keep the tags below it. rst_cmd_n then falls for 8 cycles, and credit returns 40 cycles after the
++// pin rises, while the walk after the reset is still on its way to the WRITE's tag. The completion was taken
++// before the reset, so the WRITE must be answered with CHECK CONDITION B/44/00.
++task automatic completion_ahead_of_walk(int port);
 +  initiator_info holder;
 +  initiator_info filler;
 +  sas_command padding[$];
 +  sas_command w;
++  longint unsigned lba;
 +  int window;
-+  note("completion_before_walk: rst_cmd_n while a completed WRITE with a high tag waits for credit");
++  note($sformatf("completion_before_walk: rst_cmd_n while a completed WRITE on port %0d with a high tag waits for credit",
++                 port));
 +  wait_until_quiet("before the completion ahead of the walk", 40000);
-+  holder = new_initiator(0);
-+  filler = new_initiator(1);
++  holder = new_initiator(port);
++  filler = new_initiator(1 - port);
++  lba = 64'hF_8000 + 64'h4000 * port;
 +  for (int i = 0; i < 64; i++) begin
 +    sas_command c;
-+    c = read(filler, 64'hF_8000 + 64'h10 * i, 1);
++    c = read(filler, lba + 64'h10 * i, 1);
 +    c.hold_completion = 1;
 +    c.hold_data = 1;
 +    padding.push_back(c);
@@ -187,7 +185,7 @@ index 0000000..82a3328
 +
 +  // complete the WRITE after its XFER_RDY took the only credit
 +  limit_credit(holder, 1, window);
-+  w = write(holder, 64'hF_9000, 1);
++  w = write(holder, lba + 64'h1000, 1);
 +  stop_credit_after_open(holder, 1);
 +  wait_issued(w, 4000);
 +  `WAIT_FOR(w.done_delivered, 8000, "the completion of the WRITE")
@@ -206,6 +204,12 @@ index 0000000..82a3328
 +    fail("aborts", $sformatf("RESPONSE%s for %s, whose completion was taken %0d cycles before rst_cmd_n fell, expected CHECK CONDITION B/44/00, since the tag was still allocated when the reset acted (interface specification, Aborts; Resets)",
 +                             outcome_names(w.outcome), w.name(), w.t_abort - w.t_done));
 +  wait_until_quiet("after the completion ahead of the walk", 40000);
++endtask
++
++// Each port holds its own waiting RESPONSE, so the WRITE goes on port 0 and then on port 1
++task automatic completion_before_walk();
++  for (int port = 0; port < 2; port++)
++    completion_ahead_of_walk(port);
 +endtask
 +
 +// Eight WRITEs of one initiator wait for data, four of them for a burst slot, when ABORT TASK SET or
@@ -397,10 +401,8 @@ index 0000000..82a3328
 +                                 other.name(), init.name(), tmf.name()));
 +  wait_until_quiet("after the BREAK after the response", 40000);
 +endtask
-diff --git a/tests/cases/router_hold_cases.svh b/tests/cases/router_hold_cases.svh
-new file mode 100644
-index 0000000..300cb9b
---- /dev/null
+diff -ruN a/tests/cases/router_hold_cases.svh b/tests/cases/router_hold_cases.svh
+--- a/tests/cases/router_hold_cases.svh
 +++ b/tests/cases/router_hold_cases.svh
 @@ -0,0 +1,75 @@
 +// One port's waiting RESPONSEs against the other port's commands
