@@ -208,8 +208,74 @@ run on release 2.0.
        ABORT_DONE, and the READ gets no RESPONSE. This case came later than
        the others, from a mutant that survived sign-off's mutants check on the
        patched RTL, and it failed 16 checks with that mutant.
+   * - ``completion_before_walk``
+     - reset_cmd
+     - 64 READs of one port are held at the FTL so that they keep tags 0 to
+       63, and a WRITE of the other port gets tag 64 and completes while its
+       initiator gives no credit. ``rst_cmd_n`` falls, and credit comes back
+       before the walk after the reset reaches tag 64. The WRITE must answer
+       CHECK CONDITION B/44/00. The case runs with the WRITE on port 0 and
+       then on port 1.
+   * - ``cmd_reset_then_task``
+     - reset_cmd
+     - A READ aborted by ``rst_cmd_n`` waits for its ABORT_DONE while its
+       initiator sends ABORT TASK SET. Nothing of the READ may follow the
+       task management response.
+   * - ``xfer_rdy_after_task``
+     - crc_error
+     - Eight one-block WRITEs with their data held back, four open for data
+       and four waiting for a slot, then ABORT TASK SET and, in a second
+       round, I_T NEXUS RESET. No frame of an aborted WRITE may start after
+       the response.
+   * - ``data_after_task``
+     - reset_reg
+     - Two READs with their beats interleaved, so that each beat makes its
+       own DATA frame, while the initiator delays its ACKs by 1,200 cycles,
+       then ABORT TASK SET. No DATA frame of an aborted READ may start after
+       the response or after the READ's ABORT_DONE.
+   * - ``open_after_task``
+     - reset_reg
+     - As ``data_after_task``, then a second initiator of the port sends a
+       READ. The block must open no connection to the first initiator and
+       must not send DONE in the second initiator's connection before it
+       should (interface specification, Address frames and connections).
+   * - ``response_park_hold``
+     - credit_hold
+     - Three WRITEs of port 0 complete after the initiator has spent its
+       credit, while a READ's data fill port 0's transmit buffer. Four READs
+       of port 1 that overlap nothing must each be issued within the hazard
+       check's bound and answered.
 
-What these cases leave out: the FTL waiting for data that never comes and the
+The last six cases came with the ECO's fifth and sixth patches. Each failed on
+the RTL of the first four patches, under sign-off's simulator, and each passes
+with the fifth (sign-off's bench, 15 of 15 items, and three seeds in the same
+simulator). ``completion_before_walk`` ran on port 0 only at first, and its
+second pass on port 1 came from a mutant of port 1's transmit buffer (the
+hold of GOOD RESPONSEs after the reset stuck off) that survived sign-off's
+mutants check; the port-1 pass fails with that mutant.
+
+What the last six cases leave out, or depend on:
+
+- The reference model still accepts a GOOD RESPONSE at any time for a
+  completion taken before ``rst_cmd_n``, so only the case's own check catches
+  a late GOOD.
+- ``completion_before_walk`` shows the fault only while credit comes back
+  before the walk reaches the WRITE's tag, about 130 cycles after the reset.
+- ``data_after_task`` and ``open_after_task`` hold the frames back with a
+  1,200-cycle ACK delay, and ``response_park_hold`` completes the WRITEs 600
+  cycles after the credit is spent, because an earlier completion let a frame
+  drain. Neither follows the traffic in which the faults were first seen.
+- Under sign-off's simulator ``open_after_task`` stops on the RTL of the
+  first four patches at the first late DATA frame, so its connection checks
+  were seen to fail there only in the four-state simulator.
+- A DATA frame that started before the task management response and is sent
+  again after a NAK or BREAK is not dropped, by design, and no case sends
+  one.
+- While a port's RESPONSEs cannot leave, the router gives the third one back
+  again and again, and each pass takes the route channel and ``bm_rd_room``
+  for a cycle. What that costs the other port was not measured.
+
+What the earlier cases leave out: the FTL waiting for data that never comes and the
 freed tag given to a new command in ``abort_into_held_slot``, which a block
 reset ends first; a frame ending at dword 0 in
 ``short_command``, which release 2.0 already answered correctly; a cut before
@@ -415,8 +481,9 @@ tested or mended:
   is still forgotten on the patched RTL, so the tag answers CHECK CONDITION
   with the command-domain reset's sense in place of the CRC error's.
 - A READ aborted by a host reset while it is with the FTL is freed at
-  ABORT_DONE, and DATA frames of it that have not started by then are still
-  sent.
+  ABORT_DONE, and DATA frames of it that have not started by then were still
+  sent. The fifth patch keeps a tag's abort mark until the tag is allocated
+  again, which is the cause; ``data_after_task`` tests one such timing.
 - The reference model expects a tag's release at ABORT_DONE when a TASK
   frame arrives before the completion and the walk comes after it, and then
   reports a reused tag as still held; the ``tag_release`` case frees the tag
@@ -435,7 +502,9 @@ RTL, and not mended. The case keeps clear of both timings:
   frame leaves about 84 cycles after the ABORT_DONE.
 - The transmit buffer looks up only the record at its send position. DATA
   frames of an aborted READ queued behind another unsent frame reach the send
-  position after the ABORT_DONE and are sent.
+  position after the ABORT_DONE and were sent. The fifth patch's abort mark,
+  kept until the tag is allocated again, covers them too, but no case runs
+  this timing or the ``+abort_wait=0`` one above.
 - In the same trial the reference model expected no RESPONSE for a READ of
   transfer length 0 queued ahead of the task management response, which the
   interface specification allows to go out.

@@ -327,8 +327,89 @@ Three trials ran the final stage alone on run 075's repair database (``build/eco
 
 Run 077 mended clk_cmd, but the final stage's own feed step moved the copies of ``clk_link_tap142`` and ``clk_link_tap137`` ahead of their delay cells onto ``clock_delay169`` and ``clock_delay165`` (clkbuf_1 and clkdlybuf4s15_1), which then read 0.77 ns at their loads, and the registers behind ``clk_link_tap137``'s copy arrived at 3.82 ns. In run 078 the copied chains kept the released delay cells' loads, but the slew repair gave the copy of ``clk_link_tap21`` a clkinv_8, which loaded ``clk_link_branch10`` to 0.89 ns, and the net repair then copied ``clk_link_branch10`` onto ``clk_link_trunk3`` and the trunk in turn: every register under ``clk_link_branch11`` and the delay cells ``clock_delay146`` to ``clock_delay149`` came 0.40 ns later than in the release. Run 079 held the copies' kind, so the slew repair split them again behind the clkbuf_1 chain copies, and clk_link reached 4.03 ns. The tap copies of runs 070 and 071 and these three trials show the same limit: a copy anywhere in the trees loads a net that was balanced for its released loads, and the late registers are the ECO's added registers in ``u_tx_buffer0`` and ``u_tx_buffer1``, whose nearest taps are weak or trimmed.
 
+Runs 080 to 082: six more faults in the ECO
+-------------------------------------------
+
+The fifth and sixth patches mend six more faults at the ports (a completion taken before ``rst_cmd_n`` answered GOOD, XFER_RDY and DATA frames and a CHECK CONDITION after a task management response, a DONE and an OPEN for an initiator with nothing left to send, and a port whose RESPONSEs cannot leave stopping every command of both ports), with a directed case for each (``doc/testbench.rst``). The patched copy synthesizes to 56,520 cells and 608,718 um² of standard cells, against 56,322 cells and 605,911 um² with the first four patches. Every run below was ``make ECO=eco2 eco`` at eight threads on the released database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 10 12 12 12
+
+   * - run
+     - RTL
+     - changed points
+     - cells removed
+     - area, change stage (um²)
+     - area, repair stage (um²)
+     - area, final (um²)
+   * - 075
+     - patches 01 to 04
+     - 2,959
+     - 13,678
+     - 979,498
+     - 
+     - 978,161
+   * - 080
+     - first form of patch 05, and 06
+     - 2,967
+     - 14,536
+     - 994,914
+     - 988,302
+     - stopped in the final stage
+   * - 081
+     - patch 05 with the give-back registered, and 06 with the reset case on both ports
+     - 3,375
+     - 15,667
+     - 994,286
+     - 990,176
+     - 992,032
+   * - 082
+     - as 081, with no setup repair on the change stage's global routes (scratch flow copy, six threads)
+     - 3,375
+     - 15,667
+     - 969,536
+     - 988,087
+     - stopped
+
+Cell area is sign-off's measure, read from each DEF by a short script. The growth is repair, not the new logic: against the release, run 081's final layout holds 101,190 um² of new cone cells for 99,169 um² of removed cells, and 36,360 um² of slew and load buffers (5,260), 14,943 um² of setup buffers (2,926), 7,914 um² of rebuilt logic (1,446) and 2,342 um² of hold buffers (585), where run 075 had 28,037, 11,361, 5,500 and 2,016 um². On the change stage's global routes run 080 started its setup repair at −3.57 ns with 1,067 failing endpoints, where run 075's netlist started at −2.27 ns with 546; the worst routed path ran from ``u_link1.port_reset`` through the router's give-back into ``u_tag_state.allocated`` in one clk_link period. With the give-back registered (run 081) the start was −2.25 ns and 423 endpoints, but the repair took the same area: 2,758 cells sized up and 2,926 buffers to −0.54 ns, then rebuilt logic to +0.26 ns. Run 082 left setup to the repair stage, which read −1.71 ns on the extracted wires, ended at −0.26 ns with 2,113 buffers, and came to the same area. Sizing down in the repair stage gave back about 3,000 um² in runs 080 and 081.
+
+The whole ``make ECO=eco2 eco-signoff`` on run 081's layout and the except list that it wrote took 41 minutes and gave:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, bench (15 of 15), crossings, equiv (6 of 6), grid,
+         parasitics, electrical (19 of 19), slack (45 of 45), placement, corners, coverage (6 of 6),
+         macros, antenna, gatesim (24 of 24), power, rtl (6 of 6), exceptions, clocks (16 of 16),
+         constrained, sdc, ir, routing, frozen (7 of 7), mutants (2 of 2; survivors 10, 98, 99),
+         lvs (11 of 11), drc (3 of 3)
+   FAIL  goals        12 of 13 items passed
+           fail cell_area_um2: 9.9203e+05 (at most 9.8e+05)
+   FAIL  record       20 of 22 items passed
+           fail excepted_endpoints: 18422, recorded as 18416 (within 0.02)
+           fail wire_length_um: 8.2389e+06, recorded as 7.952e+06 (within 1.59e+05)
+   figures: bench_sof_latency_cycles=6 synth_cells=56520 cell_area_um2=9.9203e+05
+            power_mw=106.06 setup_slack_ns=0.21903 hold_slack_ns=0.1307
+   SIGNOFF FAIL gunnera_sas_eco2 (not signed off): 29 passed; failed: goals, record
+   clock report: 10 failed
+     func/shift ss_100C_1v60 insertion clk_cmd  3.550 (3.5) FAIL u_tag_state.routed[109]
+     func/shift ss_100C_1v60 insertion clk_link 3.692 (3.5) FAIL u_tx_buffer1.stage1_data[27]
+     func/shift ss_100C_1v60 skew clk_link      0.791 (0.6) FAIL u_resp_router.park_code[0][3] to u_tx_buffer1.stage1_data[27]
+     func/shift ss_100C_1v60 crossing clk_cmd/clk_link 0.700 (0.6) FAIL
+     func/shift ss_100C_1v60 crossing clk_link/clk_reg 0.622 (0.6) FAIL u_reg_block.port_enable[0] to u_link0.open_nexus[1]
+   domain timing: pass;  scan-shift: PASS, 8 chains;  reset-x: PASS, 858 checks
+
+The record group compares with ``runs/signoff.csv``, which held run 075's figures. A second whole run, ``signoff run signoff/gunnera_sas_eco2.toml -j 8 --record`` on the same layout (38 minutes), wrote run 081's figures there and ended ``SIGNOFF FAIL gunnera_sas_eco2 (not signed off): 29 passed; failed: goals``, with the same cell area, slack and power.
+
+The mutants check of the first form of the sixth patch found survivor 111, the hold of GOOD RESPONSEs after ``rst_cmd_n`` stuck off in port 1's transmit buffer, because ``completion_before_walk`` ran on port 0 only; the case now runs on both ports, and with it the survivors are 10, 98 and 99, as before.
+
+Before run 081, run 080's match stage was the first to meet changed clears: the patched netlist changes the clear of three registers (``u_nexus_purge.event_port``, ``u_ftl_port.cpl_held``, ``u_ftl_port.cpl_after_flush``), which the proof of equal nets counts but does not list, and ``tools/eco_points.py`` now counts them with the data points that it leaves unlisted.
+
+A restart of the released flow at four threads (a trial make target given another thread count) rewrote the release's stamps and its early stages; ``make ECO=eco2 eco`` at eight threads then rebuilt synthesis with the same netlist (same digest as before) and the layout stages from it, before run 081.
+
 Next steps
 ----------
 
-- Bring the ECO's clock arrivals within the specification's limits at ss (clk_link insertion 3.616 ns and skew 0.772 ns, clk_cmd insertion 3.504 ns, the clk_cmd/clk_link crossing 0.650 ns): feed new leaves and gates from taps that are neither behind a trim delay nor weak, judged by the arrival at the tap's output rather than by the registers already on it, with a bound on the new cells a tap takes (``clk_link_tap142`` took 13) that does not send them far (the second trial above), for example a copy of a crowded tap placed beside it on the tap's own input where that input is a strong branch net, and give the added ``u_tag_state`` registers a leaf that is not under ``clk_cmd_tap136``; then run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` and the clock report again.
-- Cell area is 1,839 um² inside the goal. Sizing down is taken back whole where it ends under its margin, so a change upstream can lose its 4,100 um²; read ``released cells put back`` and the sizing's table in the repair stage's log after each run.
+- Bring ECO 2's cell area within the goal of 980,000 um² (run 081: 992,030). The repair of the change is most of it (slew and load buffers 36,360 um², setup buffers 14,943 um², rebuilt logic 7,914 um²), and the change stage repairs on the global routes of a wholly rerouted block. Ways not yet tried: reuse the released buffer trees and the spare cells for the cone's inputs in place of new buffers, and place the cone cells where their released counterparts stood so that fewer nets need buffers.
+- Bring the ECO's clock arrivals within the specification's limits at ss (run 081: clk_cmd insertion 3.550 ns, clk_link insertion 3.692 ns and skew 0.791 ns, crossings 0.700 and 0.622 ns). Copies of taps and leaves in the final stage failed in runs 070, 071 and 077 to 079, because any copy loads a net balanced for its released loads. The added registers of ``u_tx_buffer0`` and ``u_tx_buffer1`` could instead take a leaf of their own from a trunk net through a delay matched to the taps' arrival, or the change stage could place them next to taps that are neither trimmed nor weak.
+- Then run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` and the clock report again.

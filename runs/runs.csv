@@ -90,3 +90,6 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 077,035_functional_eco_2,56330,ECO 2 final stage on run 075's repair database with late released clock drivers handing their new loads to copies beside them (not committed): clock report clk_cmd 3.471 pass; clk_link insertion 3.816 skew 0.961; crossing 0.815,0.6,978931,-,-,-,-,-,yes,-,not run
 078,035_functional_eco_2,56330,as 077 with each copy fed through a copy of the balance delay chain above its driver (not committed): clk_cmd 3.465; clk_link 3.796 skew 0.993; crossing 0.797; branch and trunk copies from the net slew repair,0.6,978587,-,-,-,-,-,yes,-,not run
 079,035_functional_eco_2,56330,as 078 with four loads a copy; copies keep their kind; taps on branch nets keep their loads (not committed): clk_cmd 3.509; clk_link 4.031 skew 1.165; crossing 0.680,0.6,978623,-,-,-,-,-,yes,-,not run
+080,035_functional_eco_2,56486,ECO 2 with the first form of the fifth patch and the sixth: change stage 994914 um2 (global-route setup repair from -3.57 ns on 1067 endpoints); repair stage 988302 um2; stopped in the final stage,0.6,-,-,0.140,0.0,0.15,-,yes,-,not run
+081,035_functional_eco_2,56520,ECO 2 with all six patches (give-back registered; reset case on both ports): whole eco-signoff SIGNOFF FAIL (29 groups passed; goals on cell area and record failed); clock report fails 10 rows at ss (clk_cmd 3.550; clk_link 3.692 skew 0.791; crossings 0.700 and 0.622),0.6,992032,53.4,0.219,0.0,0.131,-,yes,0,equivalent
+082,035_functional_eco_2,56520,as 081 without setup repair on the change stage's global routes (scratch flow copy at six threads): change stage 969536 um2 at -1.71 ns on the extracted wires; repair stage 988087 um2 and -0.26 ns; stopped,0.6,-,-,-0.262,-2.0,-,-,yes,-,not run
