@@ -407,9 +407,90 @@ Before run 081, run 080's match stage was the first to meet changed clears: the 
 
 A restart of the released flow at four threads (a trial make target given another thread count) rewrote the release's stamps and its early stages; ``make ECO=eco2 eco`` at eight threads then rebuilt synthesis with the same netlist (same digest as before) and the layout stages from it, before run 081.
 
+Runs 083 to 085: the cell area of the change
+--------------------------------------------
+
+These trials ran the change stage of run 081's commit in a scratch copy of the flow, on the released database that the working build holds, and measured the cell area in each session, by sign-off's measure, after repair on the global routes (the point at which run 081 read 993,000 um² and its routed change 994,286). Each ran at three or four threads, so the reference row is the same stage at four threads; the change and its cones were those of run 081 throughout.
+
+.. list-table:: Run 083, settings of the change stage, stopped after repair on the global routes
+   :header-rows: 1
+   :widths: 52 16 14 18
+
+   * - setting
+     - cell area um²
+     - setup ns
+     - overflow (tracks)
+   * - reference, run 081's settings
+     - 993,000
+     - +0.28
+     - 61,458
+   * - the same with the placer's seed 2
+     - 991,205
+     - +0.31
+     - 
+   * - new cells spread to a density of 0.45, or 0.5 (0.6 in run 081)
+     - 990,751, 993,581
+     - +0.34, +0.31
+     - 60,104, 59,757
+   * - slew and load margins 0 (10% and 5%)
+     - 993,385
+     - +0.02
+     - 
+   * - ``set_opt_config -spend_slack 1``
+     - 994,343
+     - +0.23
+     - 
+   * - ``set_opt_config -area_per_period 3``
+     - 992,919
+     - −0.83
+     - 
+   * - margins 0, with both settings above
+     - 990,491
+     - +0.06
+     - 
+   * - global-route layer adjustments 0.3, 0.3, 0.2, 0.05 on met1 to met4
+     - 989,298
+     - +0.25
+     - 19,329
+   * - the same, 0.15, 0.15, 0.1, 0
+     - 988,020
+     - +0.26
+     - 5,251
+   * - timing-driven placement of the new cells
+     - 1,012,478
+     - 
+     - 
+   * - routability-driven placement of the new cells
+     - 993,000
+     - +0.28
+     - 61,458
+   * - high effort in repair
+     - 995,712
+     - +0.31
+     - 
+   * - released leaves take added registers up to 10 loads each, within 75 um (two added registers a leaf in run 081), seed 1 and seed 2
+     - 984,105, 994,174
+     - +0.01, +0.17
+     - 
+   * - the same up to 12 loads, within 100 um
+     - 988,152
+     - −0.05
+     - 
+   * - the same up to 12 loads, within 150 um, seed 1 and seed 2
+     - 993,858, 995,820
+     - +0.30, +0.37
+     - 
+
+The placer's seed alone moves the area by about 2,000 um² in the reference and 10,000 um² with the leaf limit of 10, so no row above is a gain beyond that spread. The global routes run long (10.33 million um, where the released flow's routing stage read 8.47 million and run 081's final layout 8.24 million), but lower layer adjustments took the overflow from 61,458 to 5,251 tracks and the wire length down by 1.7% alone, and the repair took about as much area.
+
+Run 084 left the repair on the global routes out (parasitics of the placement there, with the released nets' extracted ones), so that all repair ran on the extracted wires of the routed change, at eight threads through the repair stage. The routed change read −20.95 ns before any repair, at 948,220 um². The repair stage's slew repair added 2,468 buffers, and setup repair started at −2.36 ns on 509 endpoints and added 2,323 buffers and 1,052 larger cells; it ended at 985,321 um² and −0.21 ns, where run 081's settings, in the same scratch flow at six threads, ended that stage at 989,954 um² and +0.17 ns. The repair therefore follows the real wires, not the estimates. The layout tool's list of failing paths on that routed change, after slew repair, gives the cause: 56 of the 70 registers that missed setup are fed from ``u_link0.nexus_select`` or ``u_link1.nexus_select``, through 17 to 24 gates and up to 18 buffers, over 2.6 to 4.8 mm of wire between registers 230 to 1,760 um apart. These cones run from the link engines' registers in the middle band to their receive logic by the south edge and back, because the placer puts each new cell by wire length among the released cells that it reads. The same paths also lose 0.3 to 1.2 ns to clock skew, since the taps ``clk_link_tap137`` and ``clk_link_tap142`` above ``nexus_select`` take new leaves in the ECO (15 loads each in run 075, against 6 and 2 in the release), which makes the launch late.
+
+Run 085 took the leaf limit of 10 through all three stages in the scratch flow at eight threads (seed 1, the draw that had read 984,105 um²). The repair stage ended at 983,508 um² and +0.11 ns, and the final stage at 989,909 um² and −0.07 ns of setup in the layout tool, and the clock report failed the same rows as run 081's, worse: clk_link insertion 3.714 ns and skew 0.849 ns, clk_cmd insertion 3.547 ns, crossings 0.735 and 0.625 ns. More registers on released leaves (48 leaves took them, 59 new leaves against 65) left the late new leaves of ``u_tx_buffer1`` where they were. It was not kept.
+
+The cell-area goal has now been missed by the settings of runs 069 to 075 on the first four patches' cones, by the six further mends (runs 080 to 082) and by the settings above, all within 984,000 to 996,000 um² after repair. The releases' own repair added 70 buffers on its global routes; this change needs 5,000 to 6,000 to rebuild the buffering of cones that span the die, on a placement in which no released cell may move. Following the specification's rule for a target missed by three well-founded attempts, run 081's layout is the ECO's best routed database, and its views are handed off with the miss stated (README, Status).
+
 Next steps
 ----------
 
-- Bring ECO 2's cell area within the goal of 980,000 um² (run 081: 992,030). The repair of the change is most of it (slew and load buffers 36,360 um², setup buffers 14,943 um², rebuilt logic 7,914 um²), and the change stage repairs on the global routes of a wholly rerouted block. Ways not yet tried: reuse the released buffer trees and the spare cells for the cone's inputs in place of new buffers, and place the cone cells where their released counterparts stood so that fewer nets need buffers.
-- Bring the ECO's clock arrivals within the specification's limits at ss (run 081: clk_cmd insertion 3.550 ns, clk_link insertion 3.692 ns and skew 0.791 ns, crossings 0.700 and 0.622 ns). Copies of taps and leaves in the final stage failed in runs 070, 071 and 077 to 079, because any copy loads a net balanced for its released loads. The added registers of ``u_tx_buffer0`` and ``u_tx_buffer1`` could instead take a leaf of their own from a trunk net through a delay matched to the taps' arrival, or the change stage could place them next to taps that are neither trimmed nor weak.
-- Then run the whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` and the clock report again.
+- ECO 2's layout (run 081) is handed off without sign-off, on cell area (992,030 um² against 980,000) and the clock report at ss. A re-spin that folds ECO 2 into ``rtl/`` and places the whole block again is the way left to both goals, because the change's cones join the link engines' registers in the middle band to their receive logic by the south edge, and with the released cells fixed their repair takes 5,000 to 6,000 buffers in every setting tried.
+- Within the ECO, the ways not yet tried are to place the cones of the registers fed from ``nexus_select`` by their paths' timing with the released cells fixed, and to clock the added registers of ``u_tx_buffer0`` and ``u_tx_buffer1`` from a leaf of their own on a trunk net, through a delay matched to the taps' arrival.

@@ -93,3 +93,6 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 080,035_functional_eco_2,56486,ECO 2 with the first form of the fifth patch and the sixth: change stage 994914 um2 (global-route setup repair from -3.57 ns on 1067 endpoints); repair stage 988302 um2; stopped in the final stage,0.6,-,-,0.140,0.0,0.15,-,yes,-,not run
 081,035_functional_eco_2,56520,ECO 2 with all six patches (give-back registered; reset case on both ports): whole eco-signoff SIGNOFF FAIL (29 groups passed; goals on cell area and record failed); clock report fails 10 rows at ss (clk_cmd 3.550; clk_link 3.692 skew 0.791; crossings 0.700 and 0.622),0.6,992032,53.4,0.219,0.0,0.131,-,yes,0,equivalent
 082,035_functional_eco_2,56520,as 081 without setup repair on the change stage's global routes (scratch flow copy at six threads): change stage 969536 um2 at -1.71 ns on the extracted wires; repair stage 988087 um2 and -0.26 ns; stopped,0.6,-,-,-0.262,-2.0,-,-,yes,-,not run
+083,035_functional_eco_2,56520,change stage of 081 in a scratch flow at three or four threads stopped after repair on the global routes; 16 settings (density; repair margins and prices; layer adjustments; placement modes; effort; leaf limits; seeds): 984105 to 1012478 um2 against 993000 for 081's settings,0.6,984105,-,0.01,0.0,-,-,no,-,not run
+084,035_functional_eco_2,56520,as 081 with repair on the change stage's global routes left to the extracted wires (scratch flow; eight threads): routed change 948220 um2 at -20.95 ns; repair stage 985321 um2 at -0.21 ns; 56 of 70 failing registers fed from nexus_select over 2.6 to 4.8 mm of wire,0.6,-,-,-0.211,-1.8,-,-,yes,-,not run
+085,035_functional_eco_2,56520,as 081 with released leaves taking added registers up to 10 loads (scratch flow; eight threads; not kept): final 989909 um2; clock report clk_link 3.714 skew 0.849; clk_cmd 3.547; crossings 0.735 and 0.625,0.6,989909,-,-0.07,-,0.12,-,yes,-,not run
