@@ -8,8 +8,50 @@ A 144-bit buffer-manager bus enters on the west edge and leaves on the east edge
 The block takes one clock, ``clk_link``, and makes its two slower clocks itself.
 The port and register formats are given in the Gunnera-SAS interface specification, and the structure behind them in the Gunnera-SAS implementation plan.
 
-The figures in these notes come from the whole sign-off of release 2.0, run 058, and from the hand-off views of its layout (``runs/034_release_2_0.rst``), except where a figure of release 1.1 (run 034, ``runs/029_release_1_1.rst``) or release 1.2 (run 040, ``runs/031_release_1_2.rst``) is named.
+The figures in these notes come from the whole sign-off of release 2.0, run 058, and from the hand-off views of its layout (``runs/034_release_2_0.rst``), except where a figure of ECO 2 (run 081), release 1.1 (run 034, ``runs/029_release_1_1.rst``) or release 1.2 (run 040, ``runs/031_release_1_2.rst``) is named.
 Pin sides and layers, port budgets, clocks and resets follow the implementation plan and do not depend on the layout.
+
+Changes in ECO 2
+================
+
+ECO 2 mends faults at the ports of release 2.0 on its routed database.
+Pins, pin positions, the outline, the clock trees and the place of every released cell are unchanged.
+What you can see at the ports is the behaviour that the Gunnera-SAS interface specification now gives in its sections TASK frames, Aborts, Resets, Commands and tags, and Read data, and a read-data beat reaches its frame's SOF in 6 clk_link cycles where release 2.0 takes 7.
+
+ECO 2's layout is not signed off.
+Its sign-off (run 081, ``runs/035_functional_eco_2.rst``) passes every group but the goals, where cell area reads 992,030 um² against the goal of 980,000, and the project's clock report misses the clock targets at ss: clock insertion up to 3.692 ns on clk_link and 3.550 ns on clk_cmd, against 3.5 ns, and skew up to 0.791 ns within clk_link and 0.700 ns across the clk_cmd/clk_link crossings, against 0.6 ns.
+Setup and hold pass in both modes at both corners, +0.219 ns and +0.131 ns.
+A top level that balances its own clock to the block sees the later latency in the Liberty views.
+
+The views were written by ``make ECO=eco2 eco-handoff`` from run 081's layout into ``build/eco2/views`` and checked there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - view
+     - release 2.0 (run 058)
+     - ECO 2 (run 081)
+   * - LEF pins and shapes
+     - 858 pins, 1,098 shapes
+     - the same pins, layers and rectangles
+   * - clock latency in the Liberty view at ss (``min_clock_tree_path`` to ``max_clock_tree_path``)
+     - 2.43 to 3.65 ns
+     - 2.46 to 3.90 ns
+   * - the same at ff
+     - 0.93 to 1.48 ns
+     - 0.94 to 1.57 ns
+   * - Liberty arcs against the layout's own timing, ss and ff
+     - within 9.8 and 2.6 ps
+     - within 9.7 and 5.5 ps
+   * - views' SDC read on the layout, func: worst setup and hold
+     - +0.931 and +0.148 ns
+     - +0.220 and +0.131 ns, against sign-off's +0.219 and +0.131 ns
+   * - the same in shift
+     - +5.165 and +0.118 ns
+     - +4.146 and +0.102 ns
+
+Every domain pair passes in the timing table, with the least setup slack +0.219 ns within clk_link at ss in func and the least hold slack +0.131 ns within clk_link at ff in both modes.
 
 Changes in release 2.0
 ======================
