@@ -252,7 +252,10 @@ with the fifth (sign-off's bench, 15 of 15 items, and three seeds in the same
 simulator). ``completion_before_walk`` ran on port 0 only at first, and its
 second pass on port 1 came from a mutant of port 1's transmit buffer (the
 hold of GOOD RESPONSEs after the reset stuck off) that survived sign-off's
-mutants check; the port-1 pass fails with that mutant.
+mutants check; the port-1 pass fails with that mutant. With it, the
+mutants check of the ECO's configuration (run 081) leaves three survivors,
+numbered 10, 98 and 99 in its draw: the same three changes as mutants 10, 96
+and 97 below, described there.
 
 What the last six cases leave out, or depend on:
 

@@ -456,9 +456,17 @@ These trials ran the change stage of run 081's commit in a scratch copy of the f
      - 988,020
      - +0.26
      - 5,251
-   * - timing-driven placement of the new cells
+   * - timing-driven placement of the new cells, with the placer's own buffering
      - 1,012,478
      - 
+     - 
+   * - the same with the netlist left alone (``-keep_resize_below_overflow 0``), seed 1 and seed 2
+     - 997,344, 995,627
+     - +0.24, +0.25
+     - 
+   * - the same with net weights up to 10 on 30% of the endpoints
+     - 997,096
+     - −0.31
      - 
    * - routability-driven placement of the new cells
      - 993,000
@@ -487,7 +495,7 @@ Run 084 left the repair on the global routes out (parasitics of the placement th
 
 Run 085 took the leaf limit of 10 through all three stages in the scratch flow at eight threads (seed 1, the draw that had read 984,105 um²). The repair stage ended at 983,508 um² and +0.11 ns, and the final stage at 989,909 um² and −0.07 ns of setup in the layout tool, and the clock report failed the same rows as run 081's, worse: clk_link insertion 3.714 ns and skew 0.849 ns, clk_cmd insertion 3.547 ns, crossings 0.735 and 0.625 ns. More registers on released leaves (48 leaves took them, 59 new leaves against 65) left the late new leaves of ``u_tx_buffer1`` where they were. It was not kept.
 
-The cell-area goal has now been missed by the settings of runs 069 to 075 on the first four patches' cones, by the six further mends (runs 080 to 082) and by the settings above, all within 984,000 to 996,000 um² after repair. The releases' own repair added 70 buffers on its global routes; this change needs 5,000 to 6,000 to rebuild the buffering of cones that span the die, on a placement in which no released cell may move. Following the specification's rule for a target missed by three well-founded attempts, run 081's layout is the ECO's best routed database, and its views are handed off with the miss stated (README, Status).
+The cell-area goal has now been missed by the settings of runs 069 to 075 on the first four patches' cones, by the six further mends (runs 080 to 082) and by the settings above, all within 984,000 to 1,012,000 um² after repair. The release's own repair added 70 buffers on its global routes; this change needs 5,000 to 6,000 to rebuild the buffering of cones that span the die, on a placement in which no released cell may move. Following the specification's rule for a target missed by three well-founded attempts, run 081's layout is the ECO's best routed database, and its views are handed off with the miss stated (README, Status).
 
 Next steps
 ----------
