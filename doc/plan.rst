@@ -1909,7 +1909,7 @@ The spare cells of the base (Floorplan, Spare cells) serve a change that can be 
    * - cones
      - ``flow/eco_cone.tcl`` walks back from each changed point, and from every input but the clock of an added or replaced register, through the patched netlist to registers, clock gates, macros and ports, and writes the cells of these fan-in cones with their connections.
    * - match
-     - Synthesis restructures the whole netlist for a small change, so most of a cone is logic that the released layout already has under other names. ``flow/eco_match.py`` simulates both netlists on random values and pairs each patched gate output with a released one that reads the same on every pattern, or else with one that reads its complement, and the register comparison proves each pair through an output port for it (``build/eco2/equal_nets.txt``). The change stage reads a complement through an inverter on the released net.
+     - Synthesis restructures the whole netlist for a small change, so most of a cone is logic that the released layout already has under other names. ``flow/eco_match.py`` simulates both netlists on random values and pairs each patched gate output with a released one that reads the same on every pattern, and the register comparison proves each pair through an output port for it (``build/eco2/equal_nets.txt``).
    * - change
      - ``flow/eco_function.tcl`` makes each added register as its scan twin, and each added clock gate, and maps the cones' inputs onto the released database by register, macro and port name. A patched net proved equal to a released one is read from that net where the layout still has it with the same driver, and the cone cells behind it are not copied. Of the rest, a cell whose function and inputs the database already has, through buffers, is reused, and the others are made new. Each changed pin is connected to its new driver, removed registers leave their chains, and the released cells left without a load are removed with their diodes. Every released cell is then held (``dont_touch``), so that repair may add buffers and size new cells but never moves, sizes or removes a released one. New cells are pulled between their drivers and loads, read a released signal from the nearest net of its buffer tree, and are then spread by the placer with every released cell locked. An added register joins the shortest chain of its domain after the nearest register of its clock; the chains are then evened out to within one register, and their lengths are written for the scan shift run. Once the new cells are placed, each added register takes the leaf of its clock whose driver stands nearest, within half a leaf's span and with at most two added registers on a leaf, and the others get new leaf buffers, or copies of their released clock gate, in groups of a leaf's span; an added clock gate drives at strength 4, is copied for each group of its registers that a leaf's span holds, and is fed, as a new leaf is, from the net that feeds the nearest buffer leaf of its clock, where a feed takes a second new cell only when no free feed stands within a leaf's span. A feed is taken from ahead of a trim delay cell that serves one leaf alone, and a tap net that drives one of the balance's delay cells is passed over while another feed of the clock serves, because such a cell's delay follows the slew at its input. The clock divider's leaf takes no added register. After repair without a setup margin (the estimates read slower than the routed wires) and with slew and load margins of 10% and 5%, the new cells are legalized with every other cell locked, every signal net is routed again, slew, load, setup and hold are repaired on the global routes, and antennas are repaired with every released cell locked before the detailed route. Setup repair holds scan_en low, as the functional mode does, and hold repair leaves it free for the shift paths.
    * - repair

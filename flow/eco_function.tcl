@@ -241,38 +241,24 @@ foreach input $eco_inputs {
 }
 
 # Take the nets that the released layout already computes
-# A proof found each listed patched net equal to a released net, or to its
-# complement, which the layout still holds under its name where its driver
-# kept its name and function. Such a net is read from the layout, through an
-# inverter for a complement, and the cone cells behind it are not copied.
-# The inverter joins the cone cells as the net's driver, so it is made only
-# where a changed point needs the net, and a layout inverter on the same net
-# serves where there is one.
-set eco_inverter sky130_fd_sc_hd__inv_1
+# A proof found each listed patched net equal to a released net, which the
+# layout still holds under its name where its driver kept its name and
+# function. Such a net is read from the layout, and the cone cells behind it
+# are not copied.
 set premapped 0
-set inverters 0
 set file [open $::env(ECO_EQUAL_NETS)]
 while {[gets $file line] >= 0} {
-  lassign $line patched released driver function inverted
+  lassign $line patched released driver function
   set net [$block findNet $released]
   if {$net eq "NULL"} continue
   set source [net_driver $net]
   if {$source eq "NULL" || [[$source getInst] getName] ne $driver
       || [function_of [[[$source getInst] getMaster] getName]] ne $function} continue
-  set value [source_of $net]
-  if {$inverted eq "1"} {
-    if {$value in {const0 const1}} continue
-    set input ${eco_name}_released_$inverters
-    dict set mapped $input $value
-    lappend eco_cells [list ${eco_name}_not_$inverters $eco_inverter [list A $input Y $patched]]
-    incr inverters
-    continue
-  }
-  dict set mapped $patched $value
+  dict set mapped $patched [source_of $net]
   incr premapped
 }
 close $file
-puts "patched nets read from the layout: $premapped, and through an inverter: $inverters"
+puts "patched nets read from the layout: $premapped"
 
 # Keep the cone cells that a changed point still needs
 set cell_pins [dict create]

@@ -6,8 +6,7 @@ changed register's cone in the patched netlist is mostly logic that the
 released layout already has under other names. Both netlists are simulated
 together on random values of every register, macro output and input port
 (paired by name), and each patched gate output that reads the same as a
-released gate output on every pattern, or its complement on every pattern,
-becomes a candidate. The candidates are
+released gate output on every pattern becomes a candidate. The candidates are
 then proved by the register comparison: both netlists get an output port for
 each candidate, and the proof lists the ports that differ.
 
@@ -17,8 +16,7 @@ usage:
       ports, and OUT_DIR/candidates.txt
   eco_match.py finish OUT_DIR DIFFERING.txt EQUAL.txt
       writes the proved candidates, one a line: the patched net, the released
-      net, the released net's driver, its function, and 1 where the patched
-      net is the complement of the released one, each in braces
+      net, the released net's driver and its function, each in braces
 """
 import os
 import random
@@ -28,8 +26,6 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_pair import BUFFER, MASK, Netlist, Simulation, STATE, database_name, read_functions  # noqa: E402
 
-INVERTER = "sky130_fd_sc_hd__inv_1"
-
 
 def gate_outputs(netlist):
     for net, (name, _) in netlist.driver.items():
@@ -38,20 +34,12 @@ def gate_outputs(netlist):
             yield net, name, master
 
 
-def add_ports(text, ports, inverter=None):
-    """Add an output port driven by each named net to the netlist's module.
-
-    A net given as ("not", net) reaches its port through an inverter cell.
-    """
+def add_ports(text, ports):
+    """Add an output port driven by each named net to the netlist's module."""
     header_end = text.index(");")
     names = ", ".join(port for port, _ in ports)
     declarations = "".join(f"  output {port};\n" for port, _ in ports)
-    assigns = ""
-    for port, net in ports:
-        if isinstance(net, tuple):
-            assigns += f"  {inverter} {port}_not (.A({net[1]}), .Y({port}));\n"
-        else:
-            assigns += f"  assign {port} = {net};\n"
+    assigns = "".join(f"  assign {port} = {net};\n" for port, net in ports)
     body_start = header_end + 2
     end = text.rindex("endmodule")
     return text[:header_end] + ", " + names + text[header_end:body_start] + "\n" + declarations \
@@ -85,20 +73,10 @@ def prepare(liberty, released_path, patched_path, layout_path, out_dir):
     # a net of another value, for instance when it turns a pair of inverters
     # around. A pair is kept only where the layout's net of that name reads the
     # same as the released one, with the same driver.
-    # A patched net that reads as the complement of a released one pairs with
-    # it too, where no released net reads the same. The layout then computes
-    # it with an inverter on the released net, and the cone behind it is not
-    # copied.
     candidates = []
     renamed = 0
-    complements = 0
     for net, _, _ in gate_outputs(patched):
-        value = patched_sim.value(net)
-        found = by_value.get(value)
-        inverted = 0
-        if not found:
-            found = by_value.get(value ^ MASK)
-            inverted = 1
+        found = by_value.get(patched_sim.value(net))
         if not found:
             continue
         released_net, driver, _ = found
@@ -106,10 +84,8 @@ def prepare(liberty, released_path, patched_path, layout_path, out_dir):
                 or layout_sim.value(released_net) != released_sim.value(released_net)):
             renamed += 1
             continue
-        candidates.append((net, *found, inverted))
-        complements += inverted
+        candidates.append((net, *found))
     print(f"eco-match: {len(candidates)} candidates among {len(patched.driver)} patched nets, "
-          f"{complements} of them complements, "
           f"{renamed} more left out where the layout's net of that name reads otherwise")
 
     # Write both netlists with a port for each candidate
@@ -117,17 +93,17 @@ def prepare(liberty, released_path, patched_path, layout_path, out_dir):
     released_ports = []
     patched_ports = []
     with open(os.path.join(out_dir, "candidates.txt"), "w") as handle:
-        for index, (net, released_net, driver, master, inverted) in enumerate(candidates):
+        for index, (net, released_net, driver, master) in enumerate(candidates):
             port = f"eco_match_{index}"
             released_ports.append((port, released_net))
-            patched_ports.append((port, ("not", net) if inverted else net))
+            patched_ports.append((port, net))
             fields = (port, database_name(net), database_name(released_net), database_name(driver),
-                      re.sub(r"_[0-9]+$", "", master), str(inverted))
+                      re.sub(r"_[0-9]+$", "", master))
             handle.write(" ".join(f"{{{field}}}" for field in fields) + "\n")
     with open(os.path.join(out_dir, "in", "released.v"), "w") as handle:
         handle.write(add_ports(released.text, released_ports))
     with open(os.path.join(out_dir, "in", "patched.v"), "w") as handle:
-        handle.write(add_ports(patched.text, patched_ports, INVERTER))
+        handle.write(add_ports(patched.text, patched_ports))
 
 
 def finish(out_dir, differing_path, equal_path):
