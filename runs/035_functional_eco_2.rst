@@ -497,8 +497,59 @@ Run 085 took the leaf limit of 10 through all three stages in the scratch flow a
 
 The cell-area goal has now been missed by the settings of runs 069 to 075 on the first four patches' cones, by the six further mends (runs 080 to 082) and by the settings above, all within 984,000 to 1,012,000 um² after repair. The release's own repair added 70 buffers on its global routes; this change needs 5,000 to 6,000 to rebuild the buffering of cones that span the die, on a placement in which no released cell may move. Following the specification's rule for a target missed by three well-founded attempts, run 081's layout is the ECO's best routed database, and its views are handed off with the miss stated (README, Status).
 
+Runs 086 and 087: complements of released nets
+----------------------------------------------
+
+Of the patched gate outputs that no released net computes alike, 3,732 read as the complement of a released net on every pattern of the match step. Commit db8bcd4 paired them too: the register comparison proved 3,182 of them through an inverter on the patched side of each port, and the change stage read each such net through an inverter on the released net, or through a layout inverter already there, so that the cone behind it was not copied. A count on the cones first gave 11,953 um² less cone logic for 1,211 inverters.
+
+Run 086 is ``make ECO=eco2 eco`` at that commit (eight threads, 27 minutes). The change removed 14,913 released cells (15,667 in run 081) and made 16,170 new ones; the repair stage sized 2,434 new cells down and read 976,575 um² after it, and the final layout came to 981,230 um² by sign-off's measure. The same change in the scratch flow at six threads gave the same figures to the square micron. The whole ``make ECO=eco2 eco-signoff SIGNOFF_FLAGS=--record`` on it (38 minutes, except list of 14,911 removed cells, 385 added registers and gates and 83 clock tree cells) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/ss_100C_1v60: 3 pins over; worst load_slew55482/A 4.064 ns (at most 0.75),
+                load_slew55442/A 1.856 ns (at most 0.75)
+   FAIL  goals        12 of 13 items passed
+           fail cell_area_um2: 9.8123e+05 (at most 9.8e+05)
+   figures: cell_area_um2=9.8123e+05 power_mw=105.26 setup_slack_ns=0.12682 hold_slack_ns=0.13155
+            wire_length_um=8.0905e+06
+   SIGNOFF FAIL gunnera_sas_eco2 (not signed off): 28 passed; failed: electrical, goals
+   clock report: 8 failed
+     func/shift ss_100C_1v60 insertion clk_cmd  3.523 (3.5) FAIL u_tag_state.routed[106]
+     func/shift ss_100C_1v60 insertion clk_link 3.557 (3.5) FAIL u_tx_buffer1.stage1_data[26]
+     func/shift ss_100C_1v60 skew clk_link      0.674 (0.6) FAIL u_resp_router.last_tag[2] to u_tx_buffer1.stage1_data[26]
+     func/shift ss_100C_1v60 crossing clk_cmd/clk_link 0.609 (0.6) FAIL
+   domain timing: pass;  scan-shift: PASS, 8 chains;  reset-x: PASS, 858 checks
+
+The equivalence, gate-level simulation, bench, mutants (survivors 10, 98 and 99) and frozen groups passed, so the inverters read the right nets. The clk_link/clk_reg crossing passed (0.622 ns in run 081). The slew misses sit on two repair buffers (``wire55507`` and ``wire55508``, clkbuf_16) whose loads stand 150 um away, at about (830 to 1050, 720 to 775) um, where the router took their connections round the crowded change in 416 and 628 segments; the final stage's two rounds on the extracted wires found no larger kind for either driver and left them.
+
+Three trials ran on run 086's change in the scratch flow (IA, six threads, the same layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 14 26
+
+   * - run
+     - change
+     - cell area um²
+     - result
+   * - 087a
+     - the final stage also sizes the new cells down (0.1 ns margin) before its fixes
+     - 981,806
+     - no gain
+   * - 087b
+     - global-route layer adjustments of 0.3, 0.3, 0.2 and 0.05 in the change stage
+     - 986,576 after the repair stage
+     - the repair stage's sizing was taken back; stopped
+   * - 087c
+     - the repair stage's setup margin 0.10 ns (0.15)
+     - 980,342
+     - setup +0.07 ns in the layout tool; 3 slew violations left; clk_link 3.539 ns, skew 0.660 ns; clk_cmd 3.557 ns; crossing 0.653 ns
+
+Run 086 misses a limit that run 081 meets (slew), so it is not handed off. Commit f93e9f5 takes the complement matching out again, so that ``make ECO=eco2 eco`` rebuilds run 081's layout. Run 088 is that rebuild at commit f93e9f5 (eight threads, 25 minutes): its database, DEF and netlist have the same SHA-256 digests as run 081's, from which the hand-off views were written, and its SPEF differ only in their date line.
+
 Next steps
 ----------
 
 - ECO 2's layout (run 081) is handed off without sign-off, on cell area (992,030 um² against 980,000) and the clock report at ss. A re-spin that folds ECO 2 into ``rtl/`` and places the whole block again is the way left to both goals, because the change's cones join the link engines' registers in the middle band to their receive logic by the south edge, and with the released cells fixed their repair takes 5,000 to 6,000 buffers in every setting tried.
-- Within the ECO, the ways not yet tried are to place the cones of the registers fed from ``nexus_select`` by their paths' timing with the released cells fixed, and to clock the added registers of ``u_tx_buffer0`` and ``u_tx_buffer1`` from a leaf of their own on a trunk net, through a delay matched to the taps' arrival.
+- Within the ECO, complement matching (runs 086 and 087) takes the area within 1,300 um² of the goal and mends one clock row; the long connections of its last repair buffers need a route of their own, or a buffer at their loads, before it can be kept. The other ways not yet tried are to place the cones of the registers fed from ``nexus_select`` by their paths' timing with the released cells fixed, and to clock the added registers of ``u_tx_buffer0`` and ``u_tx_buffer1`` from a leaf of their own on a trunk net, through a delay matched to the taps' arrival.

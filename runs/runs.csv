@@ -96,3 +96,6 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 083,035_functional_eco_2,56520,change stage of 081 in a scratch flow at three or four threads stopped after repair on the global routes; 16 settings (density; repair margins and prices; layer adjustments; placement modes; effort; leaf limits; seeds): 984105 to 1012478 um2 against 993000 for 081's settings,0.6,984105,-,0.01,0.0,-,-,no,-,not run
 084,035_functional_eco_2,56520,as 081 with repair on the change stage's global routes left to the extracted wires (scratch flow; eight threads): routed change 948220 um2 at -20.95 ns; repair stage 985321 um2 at -0.21 ns; 56 of 70 failing registers fed from nexus_select over 2.6 to 4.8 mm of wire,0.6,-,-,-0.211,-1.8,-,-,yes,-,not run
 085,035_functional_eco_2,56520,as 081 with released leaves taking added registers up to 10 loads (scratch flow; eight threads; not kept): final 989909 um2; clock report clk_link 3.714 skew 0.849; clk_cmd 3.547; crossings 0.735 and 0.625,0.6,989909,-,-0.07,-,0.12,-,yes,-,not run
+086,035_functional_eco_2,56520,as 081 with patched nets read as complements of released nets through inverters (commit db8bcd4; not kept): whole eco-signoff SIGNOFF FAIL (28 groups passed; electrical on 3 slew pins up to 4.064 ns and goals on cell area); clock report fails 8 rows (clk_cmd 3.523; clk_link 3.557 skew 0.674; crossing 0.609),0.6,981230,53.2,0.127,0.0,0.132,-,yes,0,equivalent
+087,035_functional_eco_2,56520,three trials on 086's change in a scratch flow at six or seven threads: final-stage sizing 981806 um2; layer adjustments 986576 um2 after the repair stage; repair-stage setup margin 0.10 ns 980342 um2 with 3 slew violations (clk_link 3.539 skew 0.660; clk_cmd 3.557),0.6,980342,-,0.07,0.0,0.14,-,yes,-,not run
+088,035_functional_eco_2,56520,make ECO=eco2 eco at f93e9f5 rebuilt run 081's layout: database DEF and netlist equal to 081's byte for byte and 992032 um2,0.6,992032,53.4,0.219,0.0,0.131,-,yes,0,equivalent
