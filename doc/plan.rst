@@ -1911,9 +1911,9 @@ The spare cells of the base (Floorplan, Spare cells) serve a change that can be 
    * - match
      - Synthesis restructures the whole netlist for a small change, so most of a cone is logic that the released layout already has under other names. ``flow/eco_match.py`` simulates both netlists on random values and pairs each patched gate output with a released one that reads the same on every pattern, and the register comparison proves each pair through an output port for it (``build/eco2/equal_nets.txt``).
    * - change
-     - ``flow/eco_function.tcl`` makes each added register as its scan twin, and each added clock gate, and maps the cones' inputs onto the released database by register, macro and port name. A patched net proved equal to a released one is read from that net where the layout still has it with the same driver, and the cone cells behind it are not copied. Of the rest, a cell whose function and inputs the database already has, through buffers, is reused, and the others are made new. Each changed pin is connected to its new driver, removed registers leave their chains, and the released cells left without a load are removed with their diodes. Every released cell is then held (``dont_touch``), so that repair may add buffers and size new cells but never moves, sizes or removes a released one. New cells are pulled between their drivers and loads, read a released signal from the nearest net of its buffer tree, and are then spread by the placer with every released cell locked. An added register joins the shortest chain of its domain after the nearest register of its clock; the chains are then evened out to within one register, and their lengths are written for the scan shift run. Once the new cells are placed, each added register takes the leaf of its clock whose driver stands nearest, within half a leaf's span and with at most two added registers on a leaf, and the others get new leaf buffers, or copies of their released clock gate, in groups of a leaf's span; an added clock gate drives at strength 4, is copied for each group of its registers that a leaf's span holds, and is fed, as a new leaf is, from the net that feeds the nearest buffer leaf of its clock, where a feed takes a second new cell only when no free feed stands within a leaf's span. A feed is taken from ahead of a trim delay cell that serves one leaf alone, and a tap net that drives one of the balance's delay cells is passed over while another feed of the clock serves, because such a cell's delay follows the slew at its input. The clock divider's leaf takes no added register. After repair without a setup margin (the estimates read slower than the routed wires) and with slew and load margins of 10% and 5%, the new cells are legalized with every other cell locked, every signal net is routed again, slew, load, setup and hold are repaired on the global routes, and antennas are repaired with every released cell locked before the detailed route. Setup repair holds scan_en low, as the functional mode does, and hold repair leaves it free for the shift paths.
+     - ``flow/eco_function.tcl`` makes each added register as its scan twin, and each added clock gate, and maps the cones' inputs onto the released database by register, macro and port name. A patched net proved equal to a released one is read from that net where the layout still has it with the same driver, and the cone cells behind it are not copied. Of the rest, a cell whose function and inputs the database already has, through buffers, is reused, and the others are made new. Each changed pin is connected to its new driver, removed registers leave their chains, and the released cells left without a load are removed with their diodes. Every released cell is then held (``dont_touch``), so that repair may add buffers and size new cells but never moves or removes a released one. Only the repair stage's sizing for area gives released logic cells another kind, each in its own place. New cells are pulled between their drivers and loads, read a released signal from the nearest net of its buffer tree, and are then spread by the placer with every released cell locked. An added register joins the shortest chain of its domain after the nearest register of its clock; the chains are then evened out to within one register, and their lengths are written for the scan shift run. Once the new cells are placed, each added register takes the leaf of its clock whose driver stands nearest, within half a leaf's span and with at most two added registers on a leaf, and the others get new leaf buffers, or copies of their released clock gate, in groups of a leaf's span; an added clock gate drives at strength 4, is copied for each group of its registers that a leaf's span holds, and is fed, as a new leaf is, from the net that feeds the nearest buffer leaf of its clock, where a feed takes a second new cell only when no free feed stands within a leaf's span. A feed is taken from ahead of a trim delay cell that serves one leaf alone, and a tap net that drives one of the balance's delay cells is passed over while another feed of the clock serves, because such a cell's delay follows the slew at its input. The clock divider's leaf takes no added register. After repair without a setup margin (the estimates read slower than the routed wires) and with slew and load margins of 10% and 5%, the new cells are legalized with every other cell locked, every signal net is routed again, slew, load, setup and hold are repaired on the global routes, and antennas are repaired with every released cell locked before the detailed route. Setup repair holds scan_en low, as the functional mode does, and hold repair leaves it free for the shift paths.
    * - repair
-     - ``flow/eco_repair.tcl`` first sizes the new cells down where their paths have slack on the extracted wires of the change, to a 0.1 ns setup margin, and puts back any released cell that the sizing moved, because the change comes close to the cell-area goal. It then repairs slew and load, setup to a 0.15 ns margin, and hold, and routes what it changed.
+     - ``flow/eco_repair.tcl`` first sizes the released logic cells and the new cells down where their paths keep slack on the extracted wires of the change, with no cell moving, because the change alone ends above the cell-area goal. Registers, clock and delay cells, tie cells, diodes and spares keep their kind. The layout tool takes such a sizing back whole where a path ends under its margin, so the setup margins 0.25, 0.3, 0.2 and 0.35 ns are tried in that order until one stands. A released cell only keeps its outline or shrinks inside it: it takes back its released kind where the sizing made it wider, where one of its nets then breaks the slew or load limit, or where the detailed route finds a pin within 3 um of it without access. The new cells are then sized down again to a 0.1 ns margin, and any released cell that this moved is put back. The stage then repairs slew and load, setup to a 0.15 ns margin, and hold, and routes what it changed.
    * - final
      - ``flow/eco_final.tcl`` times the slow, typical and fast corners on the extracted wires of the repair stage and, with every placed cell held, first mends the clock pins against sign-off's slew bar of 150 ps at the typical corner (``flow/eco_clock_fix.tcl``, to 147 ps): a new clock cell hung on a released delay cell whose output is over 200 ps moves to that cell's input; then, for each leaf net over the bar, its feed takes the next larger kind where the leaf's input is over 200 ps, a new driver takes a larger kind or hands half its registers to a new copy of itself, and a released driver takes a larger kind where it fits in its own place, or else hands the loads that the ECO gave it to a copy of itself. Clock nets whose loads read over the slew limit are mended in the same way. A step stands only while the stepped cell's input keeps within the constraints' 0.75 ns less a tenth at the slow corner, and a released cell fed by a branch net (over four leaf spans) keeps its kind, since a change there routes the whole branch again. Slew and load are then repaired with margins of 10% and 5%, setup is repaired behind them to a 0.05 ns margin, the new and resized cells are legalized with the rest locked, and the changed nets are routed; antennas are repaired, the rows filled, and the final database, DEF, netlist and SPEF written into ``build/eco2/final``, where the GDS is merged too. Up to two rounds on the extracted wires, where a pin is over a limit or setup misses, then step up new drivers of nets over the slew limit, repair, and route what they changed. The release's own ECO stage is not used, because its clock trim would change the clock trees that the ECO keeps.
 

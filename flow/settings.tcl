@@ -213,6 +213,7 @@ set filler_cells {
 # Options that only the layout tool of tools/ takes
 # The make include names a file that sets them. Without it they stay empty.
 set tool_cts_options {}
+set tool_recover_options {}
 if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
   source $::env(FLOW_TOOL_HOOKS)
 }
