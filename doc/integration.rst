@@ -19,11 +19,12 @@ Pins, pin positions, the outline, the clock trees and the place of every release
 What you can see at the ports is the behaviour that the Gunnera-SAS interface specification now gives in its sections TASK frames, Aborts, Resets, Commands and tags, and Read data, and a read-data beat reaches its frame's SOF in 6 clk_link cycles where release 2.0 takes 7.
 
 ECO 2's layout is not signed off.
-Its sign-off (run 081, ``runs/035_functional_eco_2.rst``) passes every group but the goals, where cell area reads 992,030 um² against the goal of 980,000, and the project's clock report misses the clock targets at ss: clock insertion up to 3.692 ns on clk_link and 3.550 ns on clk_cmd, against 3.5 ns, and skew up to 0.791 ns within clk_link and 0.700 ns across the clk_cmd/clk_link crossings, against 0.6 ns.
-Setup and hold pass in both modes at both corners, +0.219 ns and +0.131 ns.
+Its sign-off (run 092, ``runs/035_functional_eco_2.rst``) ends SIGNOFF PASS, with cell area 973,140 um² against the goal of 980,000, but the project's clock report misses the clock targets at ss: clock insertion up to 3.750 ns on clk_link and 3.530 ns on clk_cmd, against 3.5 ns, and skew up to 0.846 ns within clk_link and 0.756 ns across the clk_cmd/clk_link crossings, against 0.6 ns.
+Setup and hold pass in both modes at both corners, +0.042 ns and +0.109 ns.
 A top level that balances its own clock to the block sees the later latency in the Liberty views.
+Run 092 also gives many released logic cells a smaller kind in their own places, so the netlist and SPEF differ from release 2.0's well beyond the changed cones.
 
-The views were written by ``make ECO=eco2 eco-handoff`` from run 081's layout into ``build/eco2/views`` and checked there.
+The table below is for the views that ``make ECO=eco2 eco-handoff`` wrote from run 081's layout into ``build/eco2/views`` and checked there. They have not been written again from run 092's layout, so run ``make ECO=eco2 eco-handoff`` before you take the views of ECO 2.
 
 .. list-table::
    :header-rows: 1

@@ -99,3 +99,7 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 086,035_functional_eco_2,56520,as 081 with patched nets read as complements of released nets through inverters (commit db8bcd4; not kept): whole eco-signoff SIGNOFF FAIL (28 groups passed; electrical on 3 slew pins up to 4.064 ns and goals on cell area); clock report fails 8 rows (clk_cmd 3.523; clk_link 3.557 skew 0.674; crossing 0.609),0.6,981230,53.2,0.127,0.0,0.132,-,yes,0,equivalent
 087,035_functional_eco_2,56520,three trials on 086's change in a scratch flow at six or seven threads: final-stage sizing 981806 um2; layer adjustments 986576 um2 after the repair stage; repair-stage setup margin 0.10 ns 980342 um2 with 3 slew violations (clk_link 3.539 skew 0.660; clk_cmd 3.557),0.6,980342,-,0.07,0.0,0.14,-,yes,-,not run
 088,035_functional_eco_2,56520,make ECO=eco2 eco at f93e9f5 rebuilt run 081's layout: database DEF and netlist equal to 081's byte for byte and 992032 um2,0.6,992032,53.4,0.219,0.0,0.131,-,yes,0,equivalent
+089,035_functional_eco_2,56520,sizing the released logic cells down measured in scratch sessions without routing: on release 2.0's final layout margins of 0.1 0.3 and 0.5 ns taken back whole and 50% of paths at 0.2 ns gave back 32326 um2 at +0.216 ns with 19 slew pins; on run 081's change database 0.25 ns with the layout tool's options gave back 23480 um2 at +0.25 ns,-,-,-,-,-,-,-,no,-,not run
+090,035_functional_eco_2,56520,repair stage with that sizing in a scratch flow at six threads (not kept): detailed route stopped on 3 pins without access; with wider kinds given back it ended after 29 minutes at 327 VPWR/VGND shorts on met1 from 412 released cells put back without their orientation,0.6,-,-,-0.01,-,0.15,-,yes,327,not run
+091,035_functional_eco_2,56520,repair and final stages with the orientation put back (scratch flow at six threads on 081's change database): repair route 40 violations in the crowded change which the final stage closed; 0 slew and load violations; clock report fails 10 rows at ss (clk_link 3.750 skew 0.846; clk_cmd 3.530; crossings 0.756 and 0.684),0.6,973136,53.1,0.04,0.0,0.11,-,yes,0,not run
+092,035_functional_eco_2,56520,make ECO=eco2 eco at 100d8ea's scripts (eight threads): final DEF equal to run 091's; whole eco-signoff SIGNOFF PASS (30 groups; goals 13 of 13 with cell area 973140 um2); clock report fails 10 rows at ss (clk_link 3.750 skew 0.846; clk_cmd 3.530; crossings 0.756 and 0.684),0.6,973140,53.1,0.042,0.0,0.109,-,yes,0,equivalent

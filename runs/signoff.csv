@@ -45,17 +45,17 @@ gunnera_sas_eco2,bench_first_xfer_rdy_cycles,63
 gunnera_sas_eco2,bench_pt_latency_cycles,2
 gunnera_sas_eco2,bench_sof_latency_cycles,6
 gunnera_sas_eco2,bench_stall_cycles,0
-gunnera_sas_eco2,cell_area_um2,992033
+gunnera_sas_eco2,cell_area_um2,973136
 gunnera_sas_eco2,core_area_um2,5.52588e+06
 gunnera_sas_eco2,die_area_um2,5.63298e+06
 gunnera_sas_eco2,die_aspect,2
-gunnera_sas_eco2,excepted_endpoints,18422
+gunnera_sas_eco2,excepted_endpoints,18424
 gunnera_sas_eco2,exceptions,6
-gunnera_sas_eco2,hold_slack_ns,0.130701
+gunnera_sas_eco2,hold_slack_ns,0.109307
 gunnera_sas_eco2,max_delays_ns,58.033
 gunnera_sas_eco2,period_ns,13.333
-gunnera_sas_eco2,power_mw,106.063
-gunnera_sas_eco2,setup_slack_ns,0.21903
+gunnera_sas_eco2,power_mw,105.521
+gunnera_sas_eco2,setup_slack_ns,0.041767
 gunnera_sas_eco2,synth_cells,56520
-gunnera_sas_eco2,timed_endpoints,81201
-gunnera_sas_eco2,wire_length_um,8.23887e+06
+gunnera_sas_eco2,timed_endpoints,81202
+gunnera_sas_eco2,wire_length_um,8.2295e+06
