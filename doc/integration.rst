@@ -24,7 +24,7 @@ Setup and hold pass in both modes at both corners, +0.042 ns and +0.109 ns.
 A top level that balances its own clock to the block sees the later latency in the Liberty views.
 Run 092 also gives many released logic cells a smaller kind in their own places, so the netlist and SPEF differ from release 2.0's well beyond the changed cones.
 
-The table below is for the views that ``make ECO=eco2 eco-handoff`` wrote from run 081's layout into ``build/eco2/views`` and checked there. They have not been written again from run 092's layout, so run ``make ECO=eco2 eco-handoff`` before you take the views of ECO 2.
+``make ECO=eco2 eco-handoff`` wrote run 092's views into ``build/eco2/views`` and checked them there: the LEF's 858 pins equal the DEF's, and the Liberty ports lie within 7.8 ps at ss and 4.3 ps at ff of the layout's timing. The table below gives run 081's figures, which were read from its views before run 092.
 
 .. list-table::
    :header-rows: 1
