@@ -33,17 +33,14 @@ early: $(FLOW_DB)/5_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DB)/5_detail.def --out $(SIGNOFF_OUT)/early
 
 # What CI runs on every landing
-# Coverage and mutants need every testbench run to pass, so while
-# run/test=credit_hold fails they end open, as the list of open items says.
 ci: mutants flow-ci early
 
 # Full sign-off from a clean checkout
-# The layout is rebuilt and signed off with the project's scripts, and then
-# each ECO in eco/ is built on it and signed off in the same way. Every check
+# The layout is rebuilt and signed off with the project's scripts. Every check
 # runs even when an earlier one fails, and the target fails if any did. The
-# clock and domain reports read the final layout and its SPEF.
+# clock and domain reports read the final layout and its SPEF. ECOs whose
+# patches rtl/ already holds are not built (README, ECOs).
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv.
-SIGNOFF_ECOS := $(notdir $(wildcard eco/*))
 signoff: flow flow-final
 	@status=0; \
 	echo "signing off the released layout"; \
@@ -56,9 +53,6 @@ signoff: flow flow-final
 	$(SCAN_SHIFT_ENV) tclsh scripts/scan_shift.tcl || status=1; \
 	echo "running reset_x.tcl"; \
 	$(RESET_X_ENV) tclsh scripts/reset_x.tcl || status=1; \
-	for eco in $(SIGNOFF_ECOS); do \
-	  $(MAKE) --no-print-directory ECO=$$eco eco-signoff || status=1; \
-	done; \
 	exit $$status
 
 # Slack and limits of the current layout, between layouts

@@ -75,17 +75,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_link",
-      "+test=reset_cmd",
-      "+test=reset_reg",
-      "+test=purge",
+      "+test=reset_link +case=open_collision,late_ack",
+      "+test=reset_cmd +case=tag_release,purge_cut_by_reset,completion_before_walk,cmd_reset_then_task",
+      "+test=reset_reg +case=abort_done_at_reset,aborted_read_data,data_after_task,open_after_task",
+      "+test=purge +case=data_frame_break,abort_into_held_slot",
       "+test=overlap",
-      "+test=crc_error +case=short_task",
+      "+test=crc_error +case=short_task,xfer_rdy_after_task",
       "+test=tags",
-      "+test=read_stall",
-      "+test=credit_hold",
+      "+test=read_stall +case=read_response_order,data_at_slot_release",
+      "+test=credit_hold +case=response_park_hold",
       "+test=crossing",
-      "+test=registers"
+      "+test=registers +case=break_answer,short_command"
     ],
     "timescale": "1ns/1ps"
   },

@@ -349,9 +349,9 @@ Rows F5 and F6 were found by reasoning and by that reader's runs, outside the ch
    * - F5
      - A COMMAND frame that ends before dword 4 is still answered with invalid field in CDB and the initiator tag that the port's last frame to reach dword 4 left behind, as in release 1.1.
      - low
-     - None in the first ECO, which changes TASK frames only. The second ECO drops a COMMAND frame that ends before dword 4 without an answer (interface specification, Frames that the block receives).
+     - None in the first ECO, which changes TASK frames only. Release 3.0 drops a COMMAND frame that ends before dword 4 without an answer (interface specification, Frames that the block receives).
      - the ``short_command`` case of the run ``registers``, frames ending at dwords 0 to 5 on both ports
-     - Met on the second ECO's patched RTL: no answer for dwords 0 to 3, and invalid field in CDB with the frame's own tag for dwords 4 and 5, in the four-state simulator and under sign-off's bench (``make ECO=eco2 eco-bench``). The case fails on release 2.0 for dwords 1 to 3.
+     - Met in release 3.0: no answer for dwords 0 to 3, and invalid field in CDB with the frame's own tag for dwords 4 and 5, in the four-state simulator and under sign-off's bench. The case fails on release 2.0 for dwords 1 to 3.
    * - F6
      - The released testbench leaves a TASK frame's LUN unset, which reads X in a four-state simulation, so the ACK of such a frame is X there. Sign-off runs the testbench in two states, where it reads 0.
      - low

@@ -165,9 +165,9 @@ A frame therefore never has a gap, and a late beat costs one frame's overhead in
 Read data to SOF
 ----------------
 
-With a connection open and credit held, a read-data beat that is on ``bm_rd`` in cycle t puts its frame's SOF on the PHY port in cycle t + 6 with ECO 2's RTL, and in cycle t + 7 in release 2.0.
+With a connection open and credit held, a read-data beat that is on ``bm_rd`` in cycle t puts its frame's SOF on the PHY port in cycle t + 6.
 The count is the pass-through's: a cycle for each register from the ``bm_rd`` input register to the PHY output register.
-The target is at most 6 cycles, which ECO 2 meets with no cycle to spare and release 2.0 misses by one.
+The target is at most 6 cycles, which the path meets with no cycle to spare.
 The beat is registered at the pins before any logic, because with the tag taken straight from the ``bm_rd`` pins to the context read port only about 5.5 ns remained after the 6.7 ns input budget for the tag's port lookup and the room arithmetic, and clk_link missed by 7.2 ns at placement (``runs/016_read_input_register.rst``).
 Each step below takes one cycle from cycle t on and ends in a register.
 
@@ -176,7 +176,7 @@ Each step below takes one cycle from cycle t on and ends in a register.
    :widths: 10 90
 
    * - cycle
-     - step in ECO 2
+     - step
    * - 0
      - the beat is taken into the ``bm_rd`` input register
    * - 1
@@ -190,11 +190,12 @@ Each step below takes one cycle from cycle t on and ends in a register.
    * - 5
      - the link engine sees the new frame with its first dword under way and selects SOF, which enters the PHY output register
 
-In release 2.0 the transmit buffer reads the first dword from the SRAM in the cycle after its write, and the link engine selects the frame's nexus in the cycle after its record appears, so SOF is selected in cycle 6.
-ECO 2's transmit buffer forwards each dword that the router writes to its read stages while the reader has caught up with the writer, and reads the SRAM otherwise, as after a rewind; the rest of the frame then follows its SOF a dword a cycle, as before.
+The transmit buffer forwards each dword that the router writes to its read stages while the reader has caught up with the writer, and reads the SRAM otherwise, as after a rewind.
+The rest of the frame then follows its SOF a dword a cycle.
+Without the forwarding the first dword would come from the SRAM in the cycle after its write and SOF would leave in cycle t + 7.
 The forwarding adds two 32-bit registers and a word multiplexer behind the wrapper's read register in each transmit buffer.
 
-The testbench measures this path as ``FIGURE sof_latency_cycles`` against its goal of 6: it reads 6 on ECO 2's patched RTL and 7 on release 2.0's.
+The testbench measures this path as ``FIGURE sof_latency_cycles`` against its goal of 6.
 
 Memories
 ========
@@ -1889,8 +1890,13 @@ Functional ECOs
 The routed database of a release is the block's base, and a change of function is made on it as an ECO.
 The released RTL, testbench and scripts stay as they are, so ``make`` rebuilds the released database first.
 ECOs are numbered over the block's life.
-Release 1.2 was the first (``eco1``) on release 1.1, and release 2.0 folds it into the sources, so the next change on release 2.0 is ``eco2``.
-The change itself is a set of patches in ``eco/eco2/`` (RTL, reference model and testbench), which ``make ECO=eco2 eco-src`` applies in name order to a copy in ``build/eco2/src``: ``01_rtl.patch`` and ``02_testbench.patch`` mend the eleven faults at the ports of release 2.0 with a directed case for each, ``03_sof_latency.patch`` takes the read beat to SOF from 7 cycles to 6 (Read data to SOF), ``04_aborted_read_case.patch`` adds a case for DATA frames of an aborted READ, and ``05_abort_and_router_mends.patch`` with ``06_port_fault_cases.patch`` mend six further faults with a case for each: a completion taken before a command-domain reset answered GOOD, frames of commands that task management aborted sent after its response, a CHECK CONDITION after that response, and a port whose RESPONSEs cannot leave stopping every command of both ports.
+Release 1.2 was the first (``eco1``) on release 1.1, and release 2.0 folded it into the sources.
+The second (``eco2``) was made on release 2.0, and release 3.0 folds it into the sources in turn, so the next change on release 3.0 is ``eco3``.
+The rules in ``flow/functional_eco.mk`` take the ECO's name.
+ECO 2's patches, configuration and scripts stay in the tree, but they apply to release 2.0's sources and are neither built nor signed off on release 3.0, which holds their change already.
+They run at commit 43dbdae, and the steps below are described as they ran there.
+
+ECO 2's change is a set of patches in ``eco/eco2/`` (RTL, reference model and testbench), which ``make ECO=eco2 eco-src`` applies in name order to a copy in ``build/eco2/src``: ``01_rtl.patch`` and ``02_testbench.patch`` mend the eleven faults at the ports of release 2.0 with a directed case for each, ``03_sof_latency.patch`` takes the read beat to SOF from 7 cycles to 6 (Read data to SOF), ``04_aborted_read_case.patch`` adds a case for DATA frames of an aborted READ, and ``05_abort_and_router_mends.patch`` with ``06_port_fault_cases.patch`` mend six further faults with a case for each: a completion taken before a command-domain reset answered GOOD, frames of commands that task management aborted sent after its response, a CHECK CONDITION after that response, and a port whose RESPONSEs cannot leave stopping every command of both ports.
 The ECO has its own sign-off configuration, ``signoff/gunnera_sas_eco2.toml``, with the same limits as the block, a frozen table and its own size goals.
 The spare cells of the base (Floorplan, Spare cells) serve a change that can be made in the metal layers alone.
 
