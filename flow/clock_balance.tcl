@@ -69,6 +69,30 @@ proc output_slew {inst} {
   get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max
 }
 
+# Find the worst slew at the loads of a cell's output net
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[output_net $inst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Find the worst slew at the loads of the net into a cell
+proc input_load_slew {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  set driver [net_driver [$input getNet]]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  load_slew [$driver getInst]
+}
+
 # Balance the trees by the choice of their own cells
 # Levels are {name slew_limit pad_limit ?pad_window?}, from the roots down. A
 # cell gets delay cells only while its latest register is more than
@@ -86,9 +110,12 @@ proc output_slew {inst} {
 # procedure pad_proc, which makes one. Each delay cell takes the kind of
 # clock_pad_cells that leaves the subtree latest while still pad_margin below
 # the target, and one that no kind keeps there is taken out again, and its
-# cell and net are listed in removed_clock_objects. Returns the counts of cells changed
-# and of delay cells added, less those taken out.
-proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0}} {
+# cell and net are listed in removed_clock_objects. Every change must also
+# keep the slew at each load of the nets that it touches within load_limit,
+# which counts on routed wires only: a faster cell or a delay cell taken out
+# loads the input net more. Returns the counts of cells changed and of delay
+# cells added, less those taken out.
+proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0} {load_limit 1e9}} {
   set registers_below [dict create]
   dict for {register chain} [register_chains] {
     set pin [get_pins $register/CLK]
@@ -124,7 +151,7 @@ proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0}} {
         foreach candidate [lrange $kind [expr {$current + 1}] end] {
           $cell swapMaster [[ord::get_db] findMaster $candidate]
           set trial [latest_arrival $pins]
-          if {$trial < $best_arrival - 0.02} {
+          if {$trial < $best_arrival - 0.02 && [input_load_slew $cell] <= $load_limit} {
             set best $candidate
             set best_arrival $trial
           }
@@ -147,7 +174,7 @@ proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0}} {
       set delay_net [$input getNet]
       $input disconnect
       $input connect [[$delay findITerm A] getNet]
-      if {[latest_arrival $pins] < $best_arrival - 0.02} {
+      if {[latest_arrival $pins] < $best_arrival - 0.02 && [input_load_slew $cell] <= $load_limit} {
         lappend ::removed_clock_objects $delay $delay_net
         odb::dbInst_destroy $delay
         odb::dbNet_destroy $delay_net
@@ -178,7 +205,8 @@ proc balance_clocks {levels window limit kinds {pad_proc ""} {pad_margin 0.0}} {
           $cell swapMaster [[ord::get_db] findMaster $candidate]
           set trial [latest_arrival $pins]
           set error [expr {abs($aim - $trial)}]
-          if {$trial <= $target && [output_slew $cell] <= $slew_limit && $error < $best_error} {
+          if {$trial <= $target && [output_slew $cell] <= $slew_limit && $error < $best_error
+              && [load_slew $cell] <= $load_limit} {
             set best $candidate
             set best_error $error
           }

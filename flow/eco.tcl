@@ -70,8 +70,9 @@ proc trim_pad {input} {
 }
 proc trim_clocks {round} {
   global clock_trim_levels clock_trim_window clock_balance_limit clock_balance_cells clock_trim_pad_margin
+  global clock_load_slew_limit
   lassign [balance_clocks $clock_trim_levels $clock_trim_window $clock_balance_limit $clock_balance_cells \
-    trim_pad $clock_trim_pad_margin] trimmed padded
+    trim_pad $clock_trim_pad_margin $clock_load_slew_limit] trimmed padded
   puts "clock trim $round: $trimmed cells changed, $padded delay cells"
   expr {$trimmed + abs($padded)}
 }

@@ -174,6 +174,11 @@ set clock_trim_rounds 3
 # 0.1 ns margin. With the level's own window, the trials at every early leaf
 # ran over 30 minutes in one round without ending (run 057).
 set clock_trim_levels {{root 0.55 0} {trunk 0.55 0} {branch 0.55 1} {tap 0.45 2} {leaf 0.18 1 0.35}}
+# Worst slew that the trim leaves at the loads of a clock net, on the routed
+# wires at ss: the constraints' 0.75 ns less a tenth, for the rounds of
+# routing after the trim. A faster cell loads its input net more, and a
+# slower one drives its own net less.
+set clock_load_slew_limit 0.675
 set clock_balance_cells {
   {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
     sky130_fd_sc_hd__clkinv_16}
