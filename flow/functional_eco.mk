@@ -3,7 +3,9 @@
 # release: make ECO=eco2 eco applies the patches in eco/eco2/ to a copy of the
 # sources, copies the changed registers' cones into the final database and
 # routes only the nets whose pins changed. The ECO's sign-off configuration is
-# signoff/gunnera_sas_eco2.toml. Without ECO, none of these rules is defined.
+# signoff/gunnera_sas_ECO.toml. Without ECO, none of these rules is defined.
+# ECO 2's patches in eco/eco2/ apply to release 2.0's sources, which rtl/
+# holds at commit 43dbdae; release 3.0's rtl/ holds them folded in.
 
 ECO ?=
 ifneq ($(ECO),)
