@@ -103,3 +103,6 @@ run,record,netlist_cells,stage_reached,place_density,cell_area_um2,utilization_p
 090,035_functional_eco_2,56520,repair stage with that sizing in a scratch flow at six threads (not kept): detailed route stopped on 3 pins without access; with wider kinds given back it ended after 29 minutes at 327 VPWR/VGND shorts on met1 from 412 released cells put back without their orientation,0.6,-,-,-0.01,-,0.15,-,yes,327,not run
 091,035_functional_eco_2,56520,repair and final stages with the orientation put back (scratch flow at six threads on 081's change database): repair route 40 violations in the crowded change which the final stage closed; 0 slew and load violations; clock report fails 10 rows at ss (clk_link 3.750 skew 0.846; clk_cmd 3.530; crossings 0.756 and 0.684),0.6,973136,53.1,0.04,0.0,0.11,-,yes,0,not run
 092,035_functional_eco_2,56520,make ECO=eco2 eco at 100d8ea's scripts (eight threads): final DEF equal to run 091's; whole eco-signoff SIGNOFF PASS (30 groups; goals 13 of 13 with cell area 973140 um2); clock report fails 10 rows at ss (clk_link 3.750 skew 0.846; clk_cmd 3.530; crossings 0.756 and 0.684),0.6,973140,53.1,0.042,0.0,0.109,-,yes,0,equivalent
+093,036_release_3_0,56520,release 3.0 sources (commit 5470640) to the final layout in the working build; clock report passes (clk_cmd 3.431 ns at ss); sign-off electrical fails 2 clock tap inputs at ss (0.7596 and 0.757 ns) after the trim sped their taps,0.30,-,52.7,1.353,0.0,0.151,0,yes,0,not run
+094,036_release_3_0,56520,ECO stage of commit c24a4c1 alone on run 093's routed database (scratch build); 0 slew and load violations; electrical 19 of 19 and slack 45 of 45; clock report passes (clk_cmd 3.497 ns at ss),0.30,-,52.7,1.353,0.0,0.151,0,yes,0,not run
+095,036_release_3_0,56520,release 3.0: make signoff of a clean clone of c24a4c1; SIGNOFF PASS 29 groups and every own script passes; final DEF equal to run 094's,0.30,953496,52.7,1.353,0.0,0.151,0,yes,0,equivalent

@@ -1,24 +1,24 @@
 name,figure,value
 gunnera_sas,bench_credit_hold_stall_cycles,1242
-gunnera_sas,bench_cycles,37580
-gunnera_sas,bench_first_xfer_rdy_cycles,64
+gunnera_sas,bench_cycles,37610
+gunnera_sas,bench_first_xfer_rdy_cycles,63
 gunnera_sas,bench_pt_latency_cycles,2
 gunnera_sas,bench_sof_latency_cycles,6
 gunnera_sas,bench_stall_cycles,0
-gunnera_sas,cell_area_um2,914612
+gunnera_sas,cell_area_um2,953496
 gunnera_sas,core_area_um2,5.52588e+06
 gunnera_sas,die_area_um2,5.63298e+06
 gunnera_sas,die_aspect,2
-gunnera_sas,excepted_endpoints,17686
+gunnera_sas,excepted_endpoints,18418
 gunnera_sas,exceptions,6
-gunnera_sas,hold_slack_ns,0.14845
+gunnera_sas,hold_slack_ns,0.150827
 gunnera_sas,max_delays_ns,58.033
 gunnera_sas,period_ns,13.333
-gunnera_sas,power_mw,100.861
-gunnera_sas,setup_slack_ns,0.930222
-gunnera_sas,synth_cells,53623
-gunnera_sas,timed_endpoints,78968
-gunnera_sas,wire_length_um,6.6578e+06
+gunnera_sas,power_mw,103.06
+gunnera_sas,setup_slack_ns,1.35346
+gunnera_sas,synth_cells,56520
+gunnera_sas,timed_endpoints,81389
+gunnera_sas,wire_length_um,7.41704e+06
 gunnera_sas_eco1,bench_credit_hold_stall_cycles,1242
 gunnera_sas_eco1,bench_cycles,37580
 gunnera_sas_eco1,bench_first_xfer_rdy_cycles,64
