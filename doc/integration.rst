@@ -8,51 +8,46 @@ A 144-bit buffer-manager bus enters on the west edge and leaves on the east edge
 The block takes one clock, ``clk_link``, and makes its two slower clocks itself.
 The port and register formats are given in the Gunnera-SAS interface specification, and the structure behind them in the Gunnera-SAS implementation plan.
 
-The figures in these notes come from the whole sign-off of release 2.0, run 058, and from the hand-off views of its layout (``runs/034_release_2_0.rst``), except where a figure of ECO 2 (run 081), release 1.1 (run 034, ``runs/029_release_1_1.rst``) or release 1.2 (run 040, ``runs/031_release_1_2.rst``) is named.
+The figures in these notes come from the whole sign-off of release 3.0, run 095, and from the hand-off views of its layout (``runs/036_release_3_0.rst``), except where a figure of release 2.0 (run 058, ``runs/034_release_2_0.rst``), release 1.1 (run 034, ``runs/029_release_1_1.rst``) or release 1.2 (run 040, ``runs/031_release_1_2.rst``) is named.
 Pin sides and layers, port budgets, clocks and resets follow the implementation plan and do not depend on the layout.
 
-Changes in ECO 2
-================
+Changes in release 3.0
+======================
 
-ECO 2 mends faults at the ports of release 2.0 on its routed database.
-Pins, pin positions, the outline, the clock trees and the place of every released cell are unchanged.
-What you can see at the ports is the behaviour that the Gunnera-SAS interface specification now gives in its sections TASK frames, Aborts, Resets, Commands and tags, and Read data, and a read-data beat reaches its frame's SOF in 6 clk_link cycles where release 2.0 takes 7.
-
-ECO 2's layout is not signed off.
-Its sign-off (run 092, ``runs/035_functional_eco_2.rst``) ends SIGNOFF PASS, with cell area 973,140 um² against the goal of 980,000, but the project's clock report misses the clock targets at ss: clock insertion up to 3.750 ns on clk_link and 3.530 ns on clk_cmd, against 3.5 ns, and skew up to 0.846 ns within clk_link and 0.756 ns across the clk_cmd/clk_link crossings, against 0.6 ns.
-Setup and hold pass in both modes at both corners, +0.042 ns and +0.109 ns.
-A top level that balances its own clock to the block sees the later latency in the Liberty views.
-Run 092 also gives many released logic cells a smaller kind in their own places, so the netlist and SPEF differ from release 2.0's well beyond the changed cones.
-
-``make ECO=eco2 eco-handoff`` wrote run 092's views into ``build/eco2/views`` and checked them there: the LEF's 858 pins equal the DEF's, and the Liberty ports lie within 7.8 ps at ss and 4.3 ps at ff of the layout's timing. The table below gives run 081's figures, which were read from its views before run 092.
+Release 3.0 mends faults at the ports of release 2.0 and lays the block out again from the mended sources, with release 2.0's pins, pin positions and outline.
+What you can see at the ports is the behaviour that the Gunnera-SAS interface specification gives in its sections TASK frames, Aborts, Resets, Commands and tags, and Read data, and a read-data beat reaches its frame's SOF in 6 clk_link cycles where release 2.0 takes 7.
+The mends were first made as a second functional ECO on release 2.0's layout, which met every limit but the clock targets at ss and was not handed off.
+The views below were written by ``make views`` and checked by ``make handoff`` in the clean clone of run 095, from its final layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - view
      - release 2.0 (run 058)
-     - ECO 2 (run 081)
+     - release 3.0 (run 095)
    * - LEF pins and shapes
      - 858 pins, 1,098 shapes
      - the same pins, layers and rectangles
-   * - clock latency in the Liberty view at ss (``min_clock_tree_path`` to ``max_clock_tree_path``)
+   * - clock latency in the Liberty view at ss (``min_clock_tree_path`` to ``max_clock_tree_path``, over both edges and every input slew)
      - 2.43 to 3.65 ns
-     - 2.46 to 3.90 ns
+     - 2.27 to 3.61 ns
    * - the same at ff
      - 0.93 to 1.48 ns
-     - 0.94 to 1.57 ns
+     - 0.86 to 1.53 ns
    * - Liberty arcs against the layout's own timing, ss and ff
      - within 9.8 and 2.6 ps
-     - within 9.7 and 5.5 ps
+     - within 9.3 and 1.9 ps
    * - views' SDC read on the layout, func: worst setup and hold
-     - +0.931 and +0.148 ns
-     - +0.220 and +0.131 ns, against sign-off's +0.219 and +0.131 ns
+     - +0.931 and +0.148 ns, against sign-off's +0.930 and +0.148 ns
+     - +1.352 and +0.151 ns, against sign-off's +1.353 and +0.151 ns
    * - the same in shift
      - +5.165 and +0.118 ns
-     - +4.146 and +0.102 ns
+     - +3.846 and +0.060 ns
 
-Every domain pair passes in the timing table, with the least setup slack +0.219 ns within clk_link at ss in func and the least hold slack +0.131 ns within clk_link at ff in both modes.
+At zero clock slew the rising clock-tree arcs are 2.37 and 3.29 ns at ss and 0.89 and 1.30 ns at ff.
+The netlist and SPEF are new: the whole block was synthesized, placed and routed again, and it holds 56,520 synthesized cells where release 2.0 held 53,623, with 178 clusters of spare gates.
+The scan chains hold 1,647 or 1,648 registers on clk_link, 2,423 on clk_cmd and 244 on clk_reg.
 
 Changes in release 2.0
 ======================
@@ -214,24 +209,24 @@ The specification allows 3.5 ns at every corner, and every corner meets it in bo
    :widths: 16 28 28 28
 
    * - corner
-     - latest register of each clock, late (release 2.0, run 058)
-     - the Liberty view's clock-tree arc, early and late (release 2.0)
-     - the same arc, releases 1.1 and 1.2
+     - latest register of each clock, late (release 3.0, run 095)
+     - the Liberty view's clock-tree arc, early and late (release 3.0)
+     - the same arc, release 2.0
    * - ss_100C_1v60
-     - 3.25 to 3.38 ns
+     - 3.20 to 3.50 ns
+     - 2.37 and 3.29 ns
      - 2.53 and 3.17 ns
-     - 1.97 and 3.01 ns
    * - tt_025C_1v80
-     - 1.73 to 1.92 ns
+     - 1.72 to 2.02 ns
      - no view
      - no view
    * - ff_n40C_1v95
-     - 1.13 to 1.32 ns
+     - 1.13 to 1.38 ns
+     - 0.89 and 1.30 ns
      - 0.96 and 1.24 ns
-     - 0.78 and 1.14 ns
 
 The clock-tree arcs are those of the views of each release's layout, rising, at zero clock slew, and the early arc takes the earliest macro clock pin, which the tree does not balance.
-Release 1.1's registers arrived at 3.14 to 3.28 ns at ss.
+The latest clk_cmd register arrives at 3.497 ns at ss, 3 ps inside the limit.
 The port budgets count from the mean of the early and late arrival at the block's registers, so balance your tree to the middle of the two arcs.
 The timer adds the arcs when your clock is propagated, and leaves them out when it is ideal.
 
@@ -372,7 +367,7 @@ Pass-through bus
 
 ``pt_out`` equals ``pt_in`` two clk_link cycles earlier.
 The bus is registered once next to each pin row, so one clk_link period covers your path to ``pt_in``, one covers the 3.2 mm run across the block, and one covers your path from ``pt_out``.
-The testbench measures the latency as 2 cycles (run 058, as in runs 034 and 040).
+The testbench measures the latency as 2 cycles (run 095, as in runs 034, 040 and 058).
 The two stages have no reset, and ``pt_out`` carries bus data from the second clk_link edge after the clock starts.
 The bus keeps running in every reset.
 
@@ -385,7 +380,7 @@ With ``test_mode`` high, every clk_link pulse reaches all three domains, and eac
 The tester then drives one clock at 25 MHz and controls the resets directly.
 ``scan_en`` high shifts the chains, and capture runs with ``scan_en`` low on the same clock.
 
-There are four chains on clk_link, three on clk_cmd and one on clk_reg, each balanced within its domain (run 058: 1,589 registers in each clk_link chain, 2,379 in each clk_cmd chain and 244 in the clk_reg chain).
+There are four chains on clk_link, three on clk_cmd and one on clk_reg, each balanced within its domain (run 095: 1,647 or 1,648 registers in each clk_link chain, 2,423 in each clk_cmd chain and 244 in the clk_reg chain).
 
 .. list-table::
    :header-rows: 1
@@ -396,15 +391,15 @@ There are four chains on clk_link, three on clk_cmd and one on clk_reg, each bal
      - registers per chain
    * - 0 to 3
      - clk_link
-     - 1,589
+     - 1,647 (chain 0), 1,648
    * - 4 to 6
      - clk_cmd
-     - 2,379
+     - 2,423
    * - 7
      - clk_reg
      - 244
 
-At 25 MHz, a load of the longest chain takes about 95 us.
+At 25 MHz, a load of the longest chain takes about 97 us.
 
 In shift, every pin has a 20.0 ns budget against the 40 ns clock, as given under Port budgets.
 Shift mode has no timing model, so time scan shift at your level with the netlist, the SPEF and the shift SDC.
@@ -417,8 +412,8 @@ Their pins are 1.6 by 1.6 um squares on met5 at the west and east ends of every 
 Connect every one of them on met5 at both edges, because the block is fed only there and its IR-drop figure assumes it.
 
 The specification allows a static drop of 3% of 1.60 V (48 mV) from the supply to any cell, and the percentages below are of 1.60 V as well.
-The block's own grid drops 6.87 mV (0.43%) from its feed points in release 2.0 (run 058), which leaves 41.1 mV (2.57%) for your grid from the supply to the feed points; release 1.2's dropped 7.69 mV (0.48%).
-The workload draws 100.9 mW at tt in release 2.0, 21.8 mW of it in the clock trees, where release 1.2 drew 125.2 mW, 45.3 mW of it in the clock trees.
+The block's own grid drops 7.05 mV (0.44%) from its feed points in release 3.0 (run 095), which leaves 40.9 mV (2.56%) for your grid from the supply to the feed points; release 2.0's dropped 6.87 mV (0.43%).
+The workload draws 103.1 mW at tt in release 3.0, 22.9 mW of it in the clock trees, where release 2.0 drew 100.9 mW, 21.8 mW of it in the clock trees.
 Both figures rest on the SRAMs' typical-only views and their stated power, so they are estimates.
 
 Figures that are estimates
@@ -469,7 +464,7 @@ They were written without the constraints' input drivers, so each arc counts fro
 The SDC files name each port budget's reference as the register nearest the mean clock arrival, and they need no other file.
 Read them with the netlist and SPEF when you time the block flat inside your design, and replace the port budgets, drivers and loads with your own paths.
 
-Every view is checked before it is handed over, with these results on release 2.0's layout (run 058):
+Every view is checked before it is handed over, with these results on release 3.0's layout (run 095):
 
 .. list-table::
    :header-rows: 1
@@ -480,15 +475,18 @@ Every view is checked before it is handed over, with these results on release 2.
    * - LEF pins against the DEF
      - 858 pins and 1,098 shapes equal, signal pins on met2 (418) and met3 (438), both supply pins on met5
    * - Liberty arcs against the layout's timing of the same ports, with 20 fF on each output
-     - 787 ports, largest difference 9.8 ps at ss and 2.6 ps at ff, against a limit of 20 ps
+     - 787 ports, largest difference 9.3 ps at ss and 1.9 ps at ff, against a limit of 20 ps
    * - LEF and Liberty read back
      - both Liberty views agree with the LEF on all 856 signal pins
    * - SDC read back with the netlist
-     - no warning, and the same worst slack as the layout, 0.931 ns setup and 0.148 ns hold in func and 5.165 and 0.118 ns in shift
+     - no warning, and the same worst slack as the layout, 1.352 ns setup and 0.151 ns hold in func and 3.846 and 0.060 ns in shift
    * - timing per domain pair
-     - every pair passes, with the least setup slack +0.930 ns within clk_link at ss in func and the least hold slack +0.148 ns within clk_cmd at ff in both modes
+     - every pair passes, with the least setup slack +1.353 ns within clk_link at ss in func and the least hold slack +0.151 ns within clk_cmd at ff in both modes
 
-These slacks are timed on the views' own SPEF with the layout tool's timer. The sign-off command's figures of the same layout are +0.930 ns setup and +0.148 ns hold.
+These slacks are timed on the views' own SPEF with the layout tool's timer. The sign-off command's figures of the same layout are +1.353 ns setup and +0.151 ns hold.
+In shift the views' check reads hold +0.060 ns, where sign-off and the timing table per domain pair read +0.151 ns at ff; the difference was not traced for this release, and release 2.0's views showed the same kind of gap (+0.118 against +0.148 ns).
+
+The views of release 2.0, from run 058's layout, passed the same checks: Liberty arcs within 9.8 ps at ss and 2.6 ps at ff, and the SDC read back with 0.931 ns setup and 0.148 ns hold in func and 5.165 and 0.118 ns in shift.
 
 The views of release 1.1, from run 034's layout, passed the same checks: Liberty arcs within 8.5 ps at ss and 5.4 ps at ff, and the SDC read back with 0.988 ns setup and 0.137 ns hold in func and 5.343 and 0.104 ns in shift, where sign-off read +1.100 and +0.135 ns.
 

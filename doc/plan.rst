@@ -1035,7 +1035,7 @@ Three gates a cluster at 100 um would also come to 1%, but would take the invert
      - 50.4%
 
 The 1,490 gates are 348 NAND gates, 174 NOR gates, 348 inverters, 174 each of ``a21oi``, ``o21ai`` and ``mux2``, and 98 buffers.
-The release's layout (run 058), placed with the pins of the pin plan, holds 176 clusters and 1,507 gates (352 NAND, 176 NOR, 352 inverters, 176 each of ``a21oi``, ``o21ai`` and ``mux2``, and 99 buffers), and every unit has a cluster in reach.
+Release 3.0's layout (run 095), placed with the pins of the pin plan, holds 178 clusters and 1,516 gates (356 NAND, 178 NOR, 356 inverters, 178 each of ``a21oi``, ``o21ai`` and ``mux2``, and 92 buffers), and every unit has a cluster in reach.
 The larger mix costs 4,494 um² over the four-gate one.
 
 Reach of the changed units
@@ -1636,6 +1636,9 @@ No leaf driver is padded at the tree stage.
 
 Routing moves the arrivals of weak cells on long nets most, so the ECO stage takes the levels again on the extracted wires, with a window of 0.1 ns.
 A cell within the window of the target may first take a faster cell of its kind, or lose a delay cell ahead of it, where that brings its latest register earlier.
+Either change loads the net into the cell more, and a slower cell drives its own net less, so the trim makes a change only while every load of the nets that it touches keeps 0.675 ns at ss on the routed wires, the constraints' 0.75 ns less a tenth.
+Without that rule the trim took four taps of one branch from ``clkinv_4`` to ``clkinv_16``, and two of them read 0.76 ns at ss on a net that the largest inverter already drove over 1.1 mm (run 093).
+The tenth is not kept through the later rounds' routing: with the rule, the first round still took two of those taps to ``clkinv_16``, and after the later rounds they read 0.73 ns on the release's layout (run 095).
 Branches and taps that are early may get one or two delay cells, and leaf drivers that are more than 0.35 ns early one, which the ECO stage places and routes with its repair.
 A leaf driver with a few registers is fast and has no slower kind within the leaf slew limit (on run 055 ``clkdlybuf4s15_1`` in place of a ``clkbuf_4`` with three registers read 0.186 ns against 0.18), while the latest register of its tap is on time, so neither the tap nor the leaf's size can bring it later; a delay cell ahead of the leaf drives only the leaf's input, and the registers keep the leaf's slew.
 On run 055 such a leaf set clk_link's skew at 0.634 ns, and a ``clkdlybuf4s15_1`` ahead of it would have brought its registers from 2.72 to 3.03 ns.
@@ -1644,14 +1647,14 @@ The new cell's own nets have no extracted wire in that session, so a delay cell 
 
 Every cell that the trim changes has its nets routed again, among the finished signal wires, and those routes come out longer than the tree stage's: on run 052 the nets of a root, trunk and branch whose cells kept their sizes gained a fifth of their capacitance, because cells below them were resized, and a register under them arrived 0.37 ns later than before the stage, which the trim, measuring on the old wires, could not foresee (``runs/034_release_2_0.rst``).
 The ECO stage therefore trims in rounds: trim, repair, legalize, route the changed nets, extract, and trim again on the new wires, until a trim changes nothing or three rounds have run.
-Each round changes fewer nets than the first, though not always fewer than the one before it (400, 123 and 104 cells in the release's three rounds, run 058; 479, 96 and 169 in run 053), so the clock report, not the loop, judges the result.
+Each round changes fewer nets than the first, though not always fewer than the one before it (323, 36 and 3 cells in release 3.0's three rounds, run 095; 400, 123 and 104 in release 2.0's, run 058), so the clock report, not the loop, judges the result.
 Macro clock pins hang on leaves with registers but do not enter the balance, and their paths are timed as they fall.
 Hold at ff in both modes is repaired by the flow after the tree, and sign-off's slack check covers it.
 
 Insertion budget
 ----------------
 
-The budget below follows the latest register of all three clocks at ss, ``u_resp_router.g_port[1].u_reject_queue.g_entry[2].code[0]`` on clk_link, on the routed layout of release 2.0 (run 058, ``runs/034_release_2_0.rst``), with the flow's extraction, which equals sign-off's.
+The budget below follows the latest register of all three clocks at ss, ``u_tag_state.allocated[24]`` on clk_cmd, on the routed layout of release 3.0 (run 095, ``runs/036_release_3_0.rst``), with the flow's extraction, which equals sign-off's.
 Every figure carries the constraints' 5% late derate, each delay counts the wire into the next cell's input, and the arrival is of the edge that reaches the register as a rising one.
 
 .. list-table::
@@ -1670,39 +1673,36 @@ Every figure carries the constraints' 5% late derate, each delay counts the wire
      - 0.25
      - 0.27
      - three gates beside it
-   * - head gate ``sdlclkp_4``
+   * - divider gate ``sdlclkp_4``
      - 0.46
      - 0.73
      - one root
    * - root ``clkinv_16``
-     - 0.44
-     - 1.17
-     - 12 trunks
+     - 0.49
+     - 1.23
+     - 15 trunks
    * - trunk ``clkinv_16``
-     - 0.41
-     - 1.58
+     - 0.48
+     - 1.71
      - three branches
    * - branch ``clkinv_16``
-     - 0.60
-     - 2.18
+     - 0.47
+     - 2.17
      - four taps
-   * - trim delay cell ``clkbuf_1``
-     - 0.41
-     - 2.59
-     - the tap
    * - tap ``clkinv_4``
-     - 0.28
-     - 2.88
-     - twelve leaf drivers
-   * - gate copy ``sdlclkp_4``
-     - 0.50
-     - 3.38
-     - four registers
+     - 0.90
+     - 3.07
+     - nine leaf drivers
+   * - leaf driver ``clkbuf_8``
+     - 0.42
+     - 3.50
+     - five registers
 
-The input buffer, the gate and the root take 1.17 ns before any distribution, and the trunk and branch, which carry the clock over up to 2.5 mm, take 1.01 ns.
-This register's tap got a delay cell from the ECO stage's trim, which then read its latest register at least 0.1 ns below the 3.25 ns target; the routing of that round and of the later ones brought it to 3.38 ns, so the margin of review row S1 did not hold here, and the insertion limit did.
-The latest clk_cmd register arrives at 3.31 ns and the latest clk_reg register at 3.25 ns, so the tree leaves 0.12 ns below the 3.5 ns limit at ss.
-At tt the latest register arrives at 1.92 ns and at ff at 1.32 ns.
+The input buffer, the gate and the root take 1.23 ns before any distribution, and the trunk and branch, which carry the clock over up to 2.5 mm, take 0.95 ns.
+This register's tap is the slowest cell on the path.
+The trim would take it to a faster inverter, but its larger input would load the branch's net, 1.1 mm long and already driven by the largest inverter, past the trim's slew limit at the other taps (Balancing, above), so the tap keeps its ``clkinv_4`` and the register arrives at 3.497 ns, 3 ps below the 3.5 ns limit at ss.
+The latest clk_link register arrives at 3.32 ns and the latest clk_reg register at 3.20 ns.
+At tt the latest register arrives at 2.02 ns and at ff at 1.38 ns.
 
 Skew budget and margins
 -----------------------
@@ -1712,12 +1712,12 @@ It is taken on the mean of each register's early and late arrival, so the 5% der
 The tree aims below 0.6 ns by the margins that the flow cannot see when it balances:
 
 - Routing. The first balance works on placement estimates, and on the trial layouts the spread of the routed registers came out 0.10 to 0.15 ns wider than the estimate's (runs/033). The ECO stage's trim takes most of that back on the extracted wires.
-- Corners. Skew grows with delay, so ss sets it: the release's layout (run 058) reads at most 0.30 ns at tt and 0.23 ns at ff where ss reads 0.47 ns.
+- Corners. Skew grows with delay, so ss sets it: release 3.0's layout (run 095) reads at most 0.42 ns at tt and 0.30 ns at ff where ss reads 0.55 ns.
 - Routing after the trim. Nets of changed clock cells are routed again after each trim, and a route among the finished signal wires can move a subtree by a few tenths of a nanosecond (run 052). The rounds of trim take most of it back; what the last round's routing moves stays in the result, and the last round changes the fewest nets. Setup and hold repair move the clock cells' loads by a few picoseconds at a register.
 - Hold across crossings. A clk_link launch into a clk_cmd or clk_reg register, or back, gets hold repair only from the flow, which repairs to a margin of 0.1 ns at ff on propagated clocks. Skew does not add to that margin, because the repair sees it.
 
 The balance therefore takes a window of 0.15 ns on the estimates and 0.1 ns on the extracted wires, and caps its target at 3.25 ns, so that a late branch cannot draw the tree past the insertion budget.
-The routed layout of release 2.0 (run 058) reads 0.39 ns of skew within clk_cmd at ss, 0.47 ns within clk_link, 0.27 ns within clk_reg, and 0.38 and 0.32 ns across the crossings, which leaves 0.13 ns below the limit. Run 054, with the trim's margin but no delay cells at the leaves, read 0.51 ns within clk_link, and run 050, with one round of trim and no margin, 0.42 ns.
+The routed layout of release 3.0 (run 095) reads 0.55 ns of skew within clk_cmd at ss, 0.40 ns within clk_link, 0.27 ns within clk_reg, and 0.55 and 0.26 ns across the crossings, which leaves 0.05 ns below the limit; release 2.0's (run 058) left 0.13 ns. Run 054, with the trim's margin but no delay cells at the leaves, read 0.51 ns within clk_link, and run 050, with one round of trim and no margin, 0.42 ns.
 
 Skew and checks
 ---------------
